@@ -164,35 +164,35 @@ The slice ports are listed below by edge for the west copy. In the east
 copies the outer and inner edges change sides. Every port except the bus is
 registered at the pins inside the slice.
 
-=================================  ======  =====  ===========  ===================================
-Port                               Width   Dir    Clock        Edge
-=================================  ======  =====  ===========  ===================================
-``tap_ar_*`` (section 3.3)         77      in     ``clk``      outer, north half
-``tap_r_*``                        12      in     ``clk``      outer, north half
-``tap_aw_*``                       76      in     ``clk``      outer, south half
-``tap_b_*``                        11      in     ``clk``      outer, south half
-``bus_in``                         257     in     ``clk``      north
-``bus_out``                        257     out    ``clk``      south, bit *i* below ``bus_in[i]``
-``ts_time``                        32      in     ``clk``      inner
-``ts_window``                      1       in     ``clk``      inner
-``ts_sample``                      1       in     ``clk``      inner
-``outlier_valid``                  1       out    ``clk``      inner
-``outlier_ready``                  1       in     ``clk``      inner
-``outlier_data``                   64      out    ``clk``      inner
-``summary_valid``                  1       out    ``clk``      inner
-``summary_ready``                  1       in     ``clk``      inner
-``summary_data``                   64      out    ``clk``      inner
-``ring_in_valid``                  1       in     ``ring_clk`` inner
-``ring_in_data``                   16      in     ``ring_clk`` inner
-``ring_out_valid``                 1       out    ``ring_clk`` inner
-``ring_out_data``                  16      out    ``ring_clk`` inner
-``clk``, ``ring_clk``              2       in                  inner, mid-height
-``rst_n``, ``ring_rst_n``          2       in     async        inner
-``slice_id``                       2       in     static       inner
-``scan_en``, ``scan_mode``         2       in     static       inner
-``scan_in``                        8       in     ``clk``/ring inner
-``scan_out``                       8       out    ``clk``/ring inner
-=================================  ======  =====  ===========  ===================================
+==========================  =====  ===  ==================  ==================================
+Port                        Width  Dir  Clock               Edge
+==========================  =====  ===  ==================  ==================================
+``tap_ar_*`` (section 3.3)  77     in   ``clk``             outer, north half
+``tap_r_*``                 12     in   ``clk``             outer, north half
+``tap_aw_*``                76     in   ``clk``             outer, south half
+``tap_b_*``                 11     in   ``clk``             outer, south half
+``bus_in``                  257    in   ``clk``             north
+``bus_out``                 257    out  ``clk``             south, bit *i* below ``bus_in[i]``
+``ts_time``                 32     in   ``clk``             inner
+``ts_window``               1      in   ``clk``             inner
+``ts_sample``               1      in   ``clk``             inner
+``outlier_valid``           1      out  ``clk``             inner
+``outlier_ready``           1      in   ``clk``             inner
+``outlier_data``            64     out  ``clk``             inner
+``summary_valid``           1      out  ``clk``             inner
+``summary_ready``           1      in   ``clk``             inner
+``summary_data``            64     out  ``clk``             inner
+``ring_in_valid``           1      in   ``ring_clk`` inner
+``ring_in_data``            16     in   ``ring_clk`` inner
+``ring_out_valid``          1      out  ``ring_clk`` inner
+``ring_out_data``           16     out  ``ring_clk`` inner
+``clk``, ``ring_clk``       2      in   inner, mid-height
+``rst_n``, ``ring_rst_n``   2      in   async               inner
+``slice_id``                2      in   static              inner
+``scan_en``, ``scan_mode``  2      in   static              inner
+``scan_in``                 8      in   ``clk``/ring inner
+``scan_out``                8      out  ``clk``/ring inner
+==========================  =====  ===  ==================  ==================================
 
 ``slice_id`` is tied at the top (``u_slice0`` 0, ``u_slice1`` 1, ``u_slice2``
 2, ``u_slice3`` 3) and gives the ring node its address.
@@ -203,23 +203,23 @@ Port                               Width   Dir    Clock        Edge
 The top ports keep the slice names, with the slice number after the
 interface name. The top ports are listed below.
 
-===================================  ======  =====  ===========  ==========================
-Port                                 Width   Dir    Clock        Edge
-===================================  ======  =====  ===========  ==========================
-``tap0_*`` to ``tap3_*``             4x176   in     ``clk``      west (0, 2), east (1, 3)
-``bus0_in``, ``bus1_in``             2x257   in     ``clk``      north
-``bus0_out``, ``bus1_out``           2x257   out    ``clk``      south
-``ring_in_valid``                    1       in     ``ring_clk`` south, spine
-``ring_in_data``                     16      in     ``ring_clk`` south, spine
-``ring_out_valid``                   1       out    ``ring_clk`` south, spine
-``ring_out_data``                    16      out    ``ring_clk`` south, spine
-``ring_out_ready``                   1       out    ``ring_clk`` south, spine
-``irq``                              4       out    ``clk``      south, spine
-``clk``, ``ring_clk``                2       in                  south, spine
-``rst_n``, ``ring_rst_n``            2       in     async        south, spine
-``scan_en``, ``scan_mode``           2       in     static       south, spine
-``scan_in``, ``scan_out``            8, 8    in/out ``clk``/ring south, spine
-===================================  ======  =====  ===========  ==========================
+==========================  =====  ================================  =========================  ========================
+Port                        Width  Dir                               Clock                      Edge
+==========================  =====  ================================  =========================  ========================
+``tap0_*`` to ``tap3_*``    4x176  in                                ``clk``                    west (0, 2), east (1, 3)
+``bus0_in``, ``bus1_in``    2x257  in                                ``clk``                    north
+``bus0_out``, ``bus1_out``  2x257  out                               ``clk``                    south
+``ring_in_valid``           1      in                                ``ring_clk`` south, spine
+``ring_in_data``            16     in                                ``ring_clk`` south, spine
+``ring_out_valid``          1      out                               ``ring_clk`` south, spine
+``ring_out_data``           16     out                               ``ring_clk`` south, spine
+``ring_out_ready``          1      out                               ``ring_clk`` south, spine
+``irq``                     4      out                               ``clk``                    south, spine
+``clk``, ``ring_clk``       2      in                                south, spine
+``rst_n``, ``ring_rst_n``   2      in                                async                      south, spine
+``scan_en``, ``scan_mode``  2      in                                static                     south, spine
+``scan_in``, ``scan_out``   8, 8   in/out ``clk``/ring south, spine
+==========================  =====  ================================  =========================  ========================
 
 ``bus0`` runs through the west column (``u_slice0`` then ``u_slice2``) and
 ``bus1`` through the east column (``u_slice1`` then ``u_slice3``). Each slice
@@ -241,18 +241,17 @@ transaction tag, which is unique among the outstanding transactions of one
 direction. A field transfers in a cycle in which its channel's ``valid`` and
 ``ready`` are both high. The fields are listed below.
 
-==========  =================================================  ======
-Channel     Fields (port suffix and width)                     Bits
-==========  =================================================  ======
-AR          ``valid`` 1, ``ready`` 1, ``id`` 7, ``addr`` 44,   77
-            ``len`` 8, ``size`` 3, ``burst`` 2, ``lock`` 1,
-            ``qos`` 4, ``snoop`` 4, ``domain`` 2
-AW          as AR, with ``snoop`` 3                            76
-R           ``valid`` 1, ``ready`` 1, ``id`` 7, ``last`` 1,   12
-            ``resp`` 2
-B           ``valid`` 1, ``ready`` 1, ``id`` 7, ``resp`` 2     11
-Total                                                          176
-==========  =================================================  ======
+=======  ============================================================  ====
+Channel  Fields (port suffix and width)                                Bits
+=======  ============================================================  ====
+AR       ``valid`` 1, ``ready`` 1, ``id`` 7, ``addr`` 44, ``len`` 8,   77
+         ``size`` 3, ``burst`` 2, ``lock`` 1, ``qos`` 4, ``snoop`` 4,
+         ``domain`` 2
+AW       as AR, with ``snoop`` 3                                       76
+R        ``valid`` 1, ``ready`` 1, ``id`` 7, ``last`` 1, ``resp`` 2    12
+B        ``valid`` 1, ``ready`` 1, ``id`` 7, ``resp`` 2                11
+Total                                                                  176
+=======  ============================================================  ====
 
 The profiler uses ``valid``, ``ready``, ``id``, ``addr``, ``len``, ``size``
 and ``qos`` of the request channels and ``valid``, ``ready``, ``id`` and
@@ -768,3 +767,575 @@ nodes leaving ring reset in different cycles       root repeats the marker, ``ri
 host access right after a ring reset               held off by ``ring_out_ready``
 DMA bus during ``rst_n`` or ``ring_rst_n``         data keeps flowing, two cycles edge to edge
 =================================================  ==================================================================
+
+9 Port Budgets
+==============
+
+The slice is hardened once and placed four times, so it is closed alone
+against budgets at its pins, and the top is closed later with the slice's
+timing views. Every path that crosses the slice boundary is shared between
+the two levels. The budgets below split each such path so that a slice that
+meets its own budgets and a top that meets the rest also meet timing flat, in
+all four placements.
+
+9.1 Basis
+---------
+
+A ``clk`` path has 1,215 ps between its launch and capture edges once the
+35 ps setup uncertainty is taken from the 1,250 ps period. A ``ring_clk``
+path has 4,965 ps of its 5,000 ps period. Both levels count every port delay
+from the mean clock arrival at their own registers. The top delays the branch
+of its own registers to the slices' insertion delay, so the two references
+coincide except for the clock margin below.
+
+Each boundary path carries a clock margin of 60 ps, which neither level may
+use. It covers a residual mismatch of up to 30 ps between the mean arrivals of
+the two levels, and 5% of variation on each of the two unshared clock
+branches (the top's branch to the launching register and the slice's tree to
+the capturing one, or the reverse), each planned at 300 ps or less. The margin
+must be checked again once the routed slice's insertion delay is known.
+
+Data-path variation is not part of the margin. Each level is timed with a
+derate of 5% early and late on cells and nets, and 10% on the typical-only
+macro views, so every share below is a derated delay. A share includes the
+setup time of the capturing register or the clock-to-output delay of the
+launching one, whichever lies on its side of the boundary. The slice's own
+check also counts the variation of its tree between the reference register
+and the capturing register, so that comes out of the slice's share.
+
+9.2 Top budgets
+---------------
+
+The top port budgets are the specification's limits, in mode ``func``. Every
+input has a minimum delay of 0. The budgets are listed below with the time
+that is left inside the cluster.
+
+=========================  ============  ==========  ===========  ==============
+Ports                      Clock         Input (ps)  Output (ps)  Inside (ps)
+=========================  ============  ==========  ===========  ==============
+``tap*``                   ``clk``       500                      715
+``bus*_in``                ``clk``       690                      525
+``bus*_out``               ``clk``                   625          590
+``irq*``                   ``clk``                   560          655
+``ring_in_*``              ``ring_clk``  2,000                    2,965
+``ring_out_*``             ``ring_clk``              2,000        2,965
+=========================  ============  ==========  ===========  ==============
+
+``ring_out_ready`` is one of the ``ring_out_*`` ports. The ring and interrupt
+ports end at registers of the top, so the top keeps the whole of their inside
+time. The taps and the DMA buses end at slice registers and are shared as
+described in sections 9.3 and 9.4.
+
+9.3 Registered slice ports
+--------------------------
+
+Every slice port except the DMA bus is registered at the pins, so the slice's
+part of each path is a port buffer, a short route to the port register and
+that register's setup time, or the reverse on an output. The slice keeps
+250 ps for it on every registered port, which leaves room for the hold buffers
+that an input with a minimum delay of 0 needs in front of its register. The
+top receives what is left of the window after the slice's share and the clock
+margin. The slice budgets and the top's shares are listed below.
+
+====================================  ============  ===  ======  =====  ======  =====  ========
+Ports                                 Clock         Dir  Window  Slice  Margin  Top    SDC (ps)
+====================================  ============  ===  ======  =====  ======  =====  ========
+``tap_*``                             ``clk``       in   715     250    60      405    965
+``ts_time``, ``ts_window``,           ``clk``       in   1,215   250    60      905    965
+``ts_sample``
+``outlier_ready``,                    ``clk``       in   1,215   250    60      905    965
+``summary_ready``
+``outlier_valid``, ``outlier_data``,  ``clk``       out  1,215   250    60      905    965
+``summary_valid``, ``summary_data``
+``ring_in_*``                         ``ring_clk``  in   4,965   250    60      4,405  4,715
+``ring_out_*``                        ``ring_clk``  out  4,965   250    60      4,405  4,715
+====================================  ============  ===  ======  =====  ======  =====  ========
+
+The SDC column is the input or output delay in the slice's constraints, which
+is the window of a whole cycle less the slice's share (1,215 - 250 = 965 and
+4,965 - 250 = 4,715).
+
+A tap path starts at the top's pin with the specification's 500 ps, which
+leaves a window of 715 ps. The tap pins of the top stand on the die edge
+beside the slice's outer edge, so the top's 405 ps pays for a port buffer and
+a route of a few micrometres, and the rest is margin at the top.
+
+The timestamp and the spine links run between a register of the top and a
+register of the slice, so their window is the whole cycle. The top's 905 ps
+covers the clock-to-output or the setup time of its own register and a
+buffered route from the centre of the spine to the far end of the slice's
+inner edge, about 150 um away on the trial floorplan.
+Because the inner edge faces the spine in every placement, and the east
+copies are mirrored about the vertical axis only, the same distance holds for
+all four slices.
+
+The ring runs from the root through ``u_slice2``, ``u_slice0``, ``u_slice1``
+and ``u_slice3`` back to the root, so most ring paths go from one slice's
+``ring_out_*`` register to the next slice's ``ring_in_*`` register. Such a
+path spends two slice shares and one clock margin, and the top keeps
+4,965 - 2 x 250 - 60 = 4,405 ps for the route between the two inner edges.
+The hops from and to the root spend one slice share and leave the top
+4,655 ps.
+
+The port delays of sections 9.2 to 9.4 are the same in mode ``shift``, where
+the period of 10,000 ps leaves them loose.
+
+9.4 DMA bus
+-----------
+
+Each DMA bus passes through one column, and each slice holds one register
+stage of its bus at mid-height, so a bus bit crosses three windows on its way
+from the north pin of the top to the south pin. The windows are listed below.
+
+======  =================================================  =============
+Window  From, to                                           Length (ps)
+======  =================================================  =============
+A       top's north pin to the north slice's bus register  1,215 - 690 = 525
+B       north slice's register to the south slice's        1,215
+C       south slice's register to the top's south pin      1,215 - 625 = 590
+======  =================================================  =============
+
+The slice's share of ``bus_in`` is the route from its north edge to the
+register and the register's setup time. Its share of ``bus_out`` is the
+clock-to-output and the route from the register to its south edge. The top's
+share is a port buffer and the straight route between the die edge and the
+slice edge in windows A and C, and the route across the channel of at most
+12 um between the two slices in window B. The top is given 75 ps at each die
+edge. Window A then leaves the slice 525 - 75 - 60 = 390 ps on ``bus_in``, and
+window C leaves it 590 - 75 - 60 = 455 ps on ``bus_out``.
+
+One slice design stands in the north and the south of both columns, so the
+same two shares must also fit window B, where the north slice's ``bus_out``
+meets the south slice's ``bus_in``. The shares in each placement are listed
+below.
+
+=============================  ======  ============  ===========  ======  ==========
+Placement                      Window  Slice (ps)    Top (ps)     Margin  Spare (ps)
+=============================  ======  ============  ===========  ======  ==========
+north, ``bus_in``              A       390           75           60      0
+north ``bus_out`` to south     B       455 + 390     channel      60      310
+``bus_in``
+south, ``bus_out``             C       455           75           60      0
+=============================  ======  ============  ===========  ======  ==========
+
+Windows A and C bind, and window B leaves 310 ps for the channel route, which
+is far more than it needs. The west and east columns differ only by the
+mirror about the vertical axis, which keeps north and south, and bit *i* of
+``bus_out`` lies directly below bit *i* of ``bus_in`` in every copy, so the
+same shares hold in all four placements.
+
+The slice's constraints therefore give ``bus_in`` an input delay of
+1,215 - 390 = 825 ps and ``bus_out`` an output delay of 1,215 - 455 = 760 ps.
+
+9.5 Scan ports
+--------------
+
+Scan chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``. In mode
+``shift`` the chains carry the test data at 10,000 ps on both clocks, and in
+mode ``func`` the scan inputs of the flip-flops are still timed at the
+functional periods, because the scan flip-flops' Liberty keeps an
+unconditional check on the scan input. The scan budgets are therefore given
+as shares of the period of the chain's clock, so that they hold in every mode.
+The shares are listed below.
+
+===================================  =====================  ===========================
+Path                                 Share of the period    In ``func`` on ``clk`` (ps)
+===================================  =====================  ===========================
+tester and top scan pin              30%                    375
+inside the slice, at each scan port  30%                    375
+between two slices, or between a     rest, less the margin  405
+slice and a top scan pin
+===================================  =====================  ===========================
+
+The slice's scan ports therefore have a delay of 70% of the period less the
+setup uncertainty (840 ps on ``clk`` and 3,465 ps on ``ring_clk`` in
+``func``, 6,965 ps in ``shift``), and the top's scan ports a delay of 30% of
+the period. The slice's share requires each chain to start and end at
+flip-flops near its scan ports. ``scan_en`` and ``scan_mode`` take the budget
+of a scan input. They are held by case analysis in both sign-off modes
+(0 in ``func``, 1 in ``shift``) and are timed only in the flow's own
+constraints, where they are left free so that the shift paths are repaired for
+hold as well.
+
+9.6 Resets and static inputs
+----------------------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and enter a two-flop
+synchronizer in each domain of each level. They have no input delay and no
+hold check. The specification bounds every such path to 1,250 ps from the
+top's pin, without clock latency. The slice keeps 500 ps of it from its pin to
+its synchronizers, and the top keeps 750 ps for the distribution from the
+south end of the spine to the four slices. The top's bound of 1,250 ps covers
+the whole path when both levels are timed flat.
+
+``slice_id`` is tied at the top and never changes while a clock runs. The
+slice bounds it like an asynchronous input, to 1,250 ps without hold, so that
+no clocked budget is claimed for a constant. It is not a port of the top.
+
+The crossings between ``clk`` and ``ring_clk`` inside either level are
+two-flop synchronizers or Gray-pointer FIFOs. They are bounded to 1,250 ps
+without clock latency in both directions and have no hold check.
+
+9.7 Minimum delays
+------------------
+
+Every input and output delay of both levels has a minimum of 0, counted from
+the level's own mean clock arrival. Each level therefore repairs hold on its
+own side as if the other side contributed no delay. The top is timed with the
+slice's timing views, which carry the slice's hold checks and clock insertion
+delay, so any mismatch between the levels' clock arrivals is repaired on the
+top's side.
+
+9.8 Drive and load
+------------------
+
+Every input of both levels, clock ports included, is driven by
+``BUFx4_ASAP7_75t_L``, a drive of 4 against the limit of 8. The LVT flavour
+is named because the logic is mapped to LVT, so its Liberty is loaded in every
+timing session of either level. Every output of the slice carries 4 fF, the
+input of a top buffer and up to 20 um of route at the platform's signal wire
+estimate of 0.173 fF/um. Every output of the top carries 10 fF for the
+receiving logic beyond the die edge. The constraints for the slice's timing
+views leave out the driving cells, because ``write_timing_model`` would add
+the driver's delay to every arc of the view.
+
+9.9 Constraint files
+--------------------
+
+The constraints are kept in ``constraints/``. Each level has a flow file and
+one file for each sign-off mode, and these set only the mode and the periods
+before they read the level's common body. The files are listed below.
+
+=========================  ===========================================================
+File                       Use
+=========================  ===========================================================
+``trout_slice.sdc``        slice flow, functional periods, ``scan_en`` and ``scan_mode`` free
+``trout_slice_func.sdc``   slice sign-off, mode ``func``
+``trout_slice_shift.sdc``  slice sign-off, mode ``shift``
+``trout_slice_views.sdc``  slice timing views, mode ``func`` without driving cells
+``trout_slice_body.tcl``   slice ports, resets and macro derates
+``trout_top.sdc``          top flow, functional periods, ``scan_en`` and ``scan_mode`` free
+``trout_top_func.sdc``     top sign-off, mode ``func``
+``trout_top_shift.sdc``    top sign-off, mode ``shift``
+``trout_top_body.tcl``     top ports, resets and macro derates
+``trout_clocks.tcl``       clocks, case analysis, derates and crossings of both levels
+=========================  ===========================================================
+
+The flow files must be read again after the clock tree is built, with
+``clock_tree_built`` set to 1, so that every port delay is taken from the
+register nearest the mean clock arrival.
+
+10 Floorplan
+============
+
+10.1 Slice outline
+------------------
+
+The slice outline is a rectangle 1.6 times as tall as wide, at 54%
+utilization (cells, taps and macros over the core) on the routed slice. The
+trial core is derived as listed below. The cell figures are estimates until
+the first full pass, and the macro area is that of the macro abstract.
+
+==========================  ==============  ==================================================
+Quantity                    Value           Basis
+==========================  ==============  ==================================================
+cells at synthesis          3,250 um²       first synthesis estimate of 26,000 cells
+growth to routing           8 to 24%        ASAP7, scan netlist to routed slice
+routed cells, trial         3,770 um²       16% growth, the middle of the range
+macros                      1,685 um²       6 ``fakeregfile_128x64`` of 8.36 um x 33.6 um
+utilization                 54%             requirement
+core area                   10,100 um²      (3,770 + 1,685) / 0.54
+width                       79.5 um         square root of 10,100 / 1.6
+height                      127 um          1.6 x width
+==========================  ==============  ==================================================
+
+The hold buffers that the macro inputs take after clock-tree synthesis, about
+five per input, are part of the growth and alone add about 250 um² (estimate,
+from the typical-only macro timing). Across the growth range the trial core
+gives 51.5% at 8% and 56.6% at 24%. The outline is therefore recomputed before
+it is frozen from the first full pass (design review DR-8). The core area is
+then the routed cell and tap area plus 1,685 um², divided by 0.54, at the same
+aspect. It is snapped to whole placement sites (0.054 um) and rows (0.27 um),
+frozen at RTL freeze, and kept by the late change.
+
+10.2 Slice arrangement
+----------------------
+
+The slice is laid out in data-flow order from the outer edge to the inner
+edge. Tap capture and the request filters take the outer third. The matcher
+column follows, then the binning logic, then the two bank columns with the
+bank logic between them, and the ring node, links and summary logic along the
+inner edge. The read direction is in the north half and the write direction
+in the south half. The macro columns are listed below from the outer edge,
+for the west copy.
+
+===========  ===============  ===============  ============  ==========================================
+Column       North macro      South macro      Orientation   Pins face
+===========  ===============  ===============  ============  ==========================================
+matcher      ``matcher_rd``   ``matcher_wr``   R0            outer side, tap capture and filters
+latency      ``hist_rdlat``   ``hist_wrlat``   MY            inner side, bank logic
+sample       ``hist_bw``      ``hist_occ``     R0            outer side, bank logic
+===========  ===============  ===============  ============  ==========================================
+
+The latency and sample columns face each other, so both increment loops sit
+in the strip between them, at the pins of their macros. Each macro keeps its
+pins on a vertical edge on M4. The north macros are placed against the north
+core edge and the south macros against the south core edge. This leaves a
+band about 59 um tall at mid-height with no macro, which holds the bus stage,
+the logic shared by both directions and the routing between the halves.
+
+A strip along the pin edge of each macro is kept at low placement density for
+its hold buffers. Row segments between and beside the macros are short, and
+the stock tap insertion leaves segments under 14 um without a tap, so a tap is
+placed in each segment.
+
+10.3 Slice pins
+---------------
+
+The slice pins are listed below by edge for the west copy. In the east copies
+(MY) the outer and inner edges change sides.
+
+====================  =============================================  ====  =====
+Edge                  Ports                                          Pins  Layer
+====================  =============================================  ====  =====
+outer, north half     ``tap_ar_*``, ``tap_r_*``                      89    M4
+outer, south half     ``tap_aw_*``, ``tap_b_*``                      87    M4
+north                 ``bus_in``                                     257   M5
+south                 ``bus_out``                                    257   M5
+inner                 timestamp, links, ring, clocks, resets,        224   M4
+                      ``slice_id``, scan
+====================  =============================================  ====  =====
+
+The clock pins sit at mid-height on the inner edge, and the other inner pins
+are grouped in the band on either side of them. ``bus_out[i]`` is directly
+below ``bus_in[i]``. The slice width is chosen so that a pin on an M5 track
+of the west copy is also on an M5 track when the slice is mirrored, so the
+top places both orientations on one track grid.
+
+10.4 Bus over the macros
+------------------------
+
+The bus runs north to south on M5. The macros block only M1 to M4, so the
+bus pins are placed over the macro columns, on M5 tracks clear of the M5
+straps, and away from the filter compares of the outer third, which need M5
+for their routing. Each bus wire runs straight from its north pin to the
+bus stage in the band and from there to its south pin, about half the slice
+height each way. No buffer can stand under the macros, so the wires are
+buffered only in the band and near the edges.
+
+10.5 Layers
+-----------
+
+The layers are listed below.
+
+=========  =============  ===================  ========================
+Level      Signals        Supply pins          Power grid
+=========  =============  ===================  ========================
+slice      M1 to M6       M6                   M1, M5, M6
+top        M1 to M7       M9 (bump pads)       M1, M5 to M9
+=========  =============  ===================  ========================
+
+10.6 Top die
+------------
+
+The top places the four slices in two columns either side of the spine, as
+listed below.
+
+=============  ==============  ============
+Instance       Position        Orientation
+=============  ==============  ============
+``u_slice0``   north-west      R0
+``u_slice2``   south-west      R0
+``u_slice1``   north-east      MY
+``u_slice3``   south-east      MY
+=============  ==============  ============
+
+The die width is two slice widths plus the spine and two narrow edge margins,
+and its height two slice heights plus the channel and two margins. On the
+trial outline the die is about 205 um x 270 um. The two columns are mirror images about the spine's centre
+line, and the two rows are placed symmetric about the channel's centre line,
+so the centre of the spine is the centre of the die.
+
+The spine is about 40 um wide. It holds the two trace buffer macros
+(``fakeram_256x64``, 16.72 um x 42.0 um) one above the other in its north
+half, with their pins facing the spine logic, the merge and ``ts_gen`` at its
+centre, and the ring root, top registers and interrupt outputs at its south
+end. Its width is set by routing rather than cells. The top's logic is
+about 2,030 um² routed (14,000 cells at the slice's area per cell, grown by
+16%) with 1,404 um² of macros, about 32% of the spine, while each slice's
+inner edge brings 224 signals into it (estimate).
+
+The channel between two stacked slices holds no cells and carries only the
+bus wires of its column, straight on M5, and the top's grid. It is kept at
+about 5 um, under the limit of 12 um, because each micron lengthens the bus
+path between the stacked stages. The channel is covered by a placement
+blockage. The tap ports are on the west and east die edges at the height of
+the slice tap pins, the bus ports on the north and south edges in line with
+the slice bus pins, and the ring, interrupt, clock, reset and scan ports on
+the south edge within the spine.
+
+11 Clock Structure
+==================
+
+11.1 Slice trees
+----------------
+
+Each slice builds its own ``clk`` and ``ring_clk`` trees from its clock pins
+at mid-height on the inner edge. The ``clk`` tree reaches the core
+flip-flops, the clock gates and the read and write clock pins of the six
+macros. Its farthest sinks are at the outer corners, about 80 um across and
+64 um up or down from the pin. The ``ring_clk`` tree is small and stays near
+the inner edge, where the ring node and the ring side of the dual-clock FIFOs
+are placed. The insertion delay of each tree at each corner is part of the
+slice timing model.
+
+11.2 Top trunk
+--------------
+
+The top's clock ports are at the spine's south end. A trunk runs up the spine
+to its centre, and from there four branches of equal length, about 20 um
+across and 68 um up or down, reach the four slice clock pins. The branches
+are equal by construction because of the mirror and row symmetry of section
+10.6.
+
+The top's own registers hang from the same centre. Their branch is delayed by
+the slices' internal insertion delay, which is read from the slice timing
+model and not assumed, so that a spine register and a slice register see the
+same clock arrival. The links, the timestamp broadcast and the bus path
+between the two stages of a column then see as skew only the variation
+between equal branches. The trunk is balanced at SS, and hold is checked at
+SS and FF. The ``ring_clk`` trunk is built in the same way to the four slice
+``ring_clk`` pins and the ring root.
+
+11.3 Clock gates
+----------------
+
+Clock gates are RTL instances of one wrapper, mapped to ``ICGx1_ASAP7_75t_R``,
+on register groups with a common enable (class registers, window snapshots,
+queue and buffer storage). Their test enable is ``scan_en``, so the gated
+flip-flops shift in mode ``shift``. The bus stage is a plain register and is
+not gated, because the bus carries no valid bit that the slice could use as
+an enable. A gate is a pin of the clock tree for slew, skew and insertion
+delay.
+
+12 Power
+========
+
+12.1 Grids
+----------
+
+Power is VDD and VSS. The grid of each level is listed below.
+
+=====  =======  ===================================================================
+Level  Layer    Use
+=====  =======  ===================================================================
+slice  M1       rails along the rows
+slice  M5       vertical straps, joined to the macros' M4 supply pins
+slice  M6       horizontal straps, which are the slice supply pins
+top    M1       rails along the rows of the spine
+top    M5, M6   straps over the spine, as in the slice
+top    M7       vertical straps over the slices, joined to the slices' M6 pins
+top    M8, M9   mesh, fed at the bump points
+=====  =======  ===================================================================
+
+12.2 Supply feed
+----------------
+
+The supply reaches the cluster from the SoC's bump array, which places one
+VDD and one VSS bump every 50 um on each rail, each a 16 um pad on M9. The
+top's feed points are placed along the M9 straps under each pad, not at one
+point per bump, so a pad's current enters the mesh through several straps.
+The trial die lies under about 20 to 30 bumps of each rail, depending on its
+position in the bump array (estimate).
+
+12.3 Static IR drop
+-------------------
+
+The slice grid hangs from the top's mesh, so the drops of the two levels add,
+and the 3% limit per rail is shared between them. The budget is listed below,
+at TT, which is the corner for IR drop.
+
+==================================  ======================================
+Item                                Value
+==================================  ======================================
+supply                              0.70 V
+limit per rail                      3.0%, 21 mV
+slice share                         0.5%, 3.5 mV
+top share                           2.5%, 17.5 mV
+``fakeregfile_128x64``              2.5 mW each, 15 mW per slice
+``fakeram_256x64``                  3 mW each, 6 mW at the top
+macros of the cluster               66 mW, about 94 mA per rail
+==================================  ======================================
+
+The split is derived with the figures of design review DR-9. The 24 slice
+macros alone give 1.35 to 1.63 W/mm² over the slices. With one feed point per
+bump, the top measured 2.7% at 1.6 W/mm² on this kit, above the 2.0% that a
+1% slice share would leave it, and a similar slice measured 0.2%. The
+current paths in the slice grid are short, because its M6 pins are fed along
+their length by the top's M7 straps, so 0.5% leaves the slice more than twice its measured drop for
+logic power. Spreading each bump's feed over the straps under its pad lowers
+the top's drop, and the top takes the remaining 2.5%. These figures are
+estimates, because the macro power is a given figure and the macro Liberty is
+typical only. Each level is checked against its share by the sign-off IR run
+(the top with its bump points as power sources), and the project adds the two
+levels' drops per rail.
+
+13 Link Buffer Depth
+====================
+
+``ready`` on a spine link is a register of the receiver and is registered
+again at the sender, and the sender may launch a beat only if ``ready`` was
+high at the previous edge (section 6). The edges around the last decision to
+keep ``ready`` high are listed below, for a receiver that loads ``ready`` 1 at
+edge n-1 and 0 at edge n.
+
+=======  ==============================================  =====================================
+Edge     Receiver                                        Sender
+=======  ==============================================  =====================================
+n-1      loads ``ready`` 1 from the occupancy after      launches beat 2
+         edge n-2, takes beat 1
+n        loads ``ready`` 0, takes beat 2                 registers ``ready`` 1, launches beat 3
+n+1      takes beat 3                                    registers ``ready`` 0, launches beat 4
+n+2      takes beat 4                                    launches nothing
+=======  ==============================================  =====================================
+
+The decision loaded at edge n-1 cannot count the four beats taken at edges
+n-1 to n+2, so the receiver may keep ``ready`` high only while at least 4
+entries are free. The decision to lower ``ready`` misses three of them, and a
+sender launches one beat after ``ready`` falls at its input. A buffer of only
+4 entries would lower ``ready`` as soon as it held one beat, and the link would
+stop and start on every beat. The other 4 entries let up to 4 beats wait for
+the merge with ``ready`` still high, so a link whose beats the merge takes as
+they arrive runs at one beat per cycle, and a short wait for the merge's
+round-robin turn does not lower ``ready``. The receive buffer therefore holds
+8 beats, which is also a power of two for its pointers (design review DR-1).
+
+14 Provisions for the Late Change
+=================================
+
+The late change moves the upper half of each latency histogram to
+power-of-two bins and makes the counters saturate instead of wrapping,
+setting a status bit that the ring reads. It is made as an ECO on the
+signed-off slice, with the outline, the pins and the top unchanged, so the
+frozen slice is built to take it. The provisions are listed below.
+
+===================  ==========================================================================
+Provision            Frozen slice
+===================  ==========================================================================
+status bit           SATURATED[3:0] in STATUS bits 15:12 is reserved and reads 0
+saturation           the increment stage already detects an all-ones counter for ``OVERFLOW``,
+                     so saturating is one select after the incrementer
+power-of-two bins    E3 registers the scaled latency, so a leading-one detector can replace
+                     the clamp in the E3 to E4 stage
+setup slack          at least 100 ps at SS on the E3 to E4 stage and on the increment loop
+latency              a completion is in its counter at E5, one edge inside the limit of six
+spare cells          about 1% of the slice (inverters, NAND, NOR, multiplexers and
+                     flip-flops, inputs tied) near the binning and bank logic
+===================  ==========================================================================
+
+The counter addresses, the bins per class and the register map stay as they
+are. The frozen RTL and scripts are not edited. The change is a patch applied
+to a copy and a script run on the signed-off database, with separate sign-off
+configurations for the slice and the top at the same limits. It passes when it
+meets those limits, when its slice abstract matches the frozen one, and when
+flat timing holds with the new slice in all four placements.

@@ -1,0 +1,42 @@
+{
+  "top": "trout_slice",
+  "files": [
+    "rtl/slice/trout_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/tap_capture.sv",
+    "rtl/slice/req_filter.sv",
+    "rtl/slice/matcher.sv",
+    "rtl/slice/lat_bin.sv",
+    "rtl/slice/class_count.sv",
+    "rtl/slice/hist_bank.sv",
+    "rtl/slice/outlier_q.sv",
+    "rtl/slice/win_summary.sv",
+    "rtl/slice/bus_stage.sv",
+    "rtl/slice/slice_csr.sv",
+    "rtl/slice/trout_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "trout_slice_tb",
+    "files": ["model/trout_model_pkg.sv", "tb/trout_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=hazards", "+test=busy", "+test=resets", "+test=links"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/trout_model_pkg.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/trout_slice.cfg.tcl", "sdc": ["constraints/trout_slice.sdc"]},
+  "goal": {"figure": "bench_completions_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
