@@ -2,7 +2,18 @@
   "top": "trout_slice",
   "files": [
     "rtl/slice/trout_pkg.sv",
-    "rtl/common/*.sv",
+    "rtl/common/ring_pkg.sv",
+    "rtl/common/ring_agent.sv",
+    "rtl/common/ring_bridge.sv",
+    "rtl/common/ring_framer.sv",
+    "rtl/common/ring_node.sv",
+    "rtl/common/ring_root.sv",
+    "rtl/common/trout_clock_gate.sv",
+    "rtl/common/trout_dcfifo.sv",
+    "rtl/common/trout_ram_256x64.sv",
+    "rtl/common/trout_regfile_128x64.sv",
+    "rtl/common/trout_reset_sync.sv",
+    "rtl/common/trout_sync.sv",
     "rtl/slice/tap_capture.sv",
     "rtl/slice/req_filter.sv",
     "rtl/slice/matcher.sv",
@@ -17,26 +28,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "trout_slice_tb",
-    "files": ["model/trout_model_pkg.sv", "tb/trout_slice_tb.sv"],
+    "files": [
+      "model/trout_model_pkg.sv",
+      "tb/trout_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hazards", "+test=busy", "+test=resets", "+test=links"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=busy",
+      "+test=resets",
+      "+test=links"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/trout_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/trout_slice.cfg.tcl", "sdc": ["constraints/trout_slice.sdc"]},
-  "goal": {"figure": "bench_completions_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/trout_slice.cfg.tcl",
+    "sdc": [
+      "constraints/trout_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_completions_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

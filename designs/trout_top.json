@@ -2,7 +2,18 @@
   "top": "trout_top",
   "files": [
     "rtl/slice/trout_pkg.sv",
-    "rtl/common/*.sv",
+    "rtl/common/ring_pkg.sv",
+    "rtl/common/ring_agent.sv",
+    "rtl/common/ring_bridge.sv",
+    "rtl/common/ring_framer.sv",
+    "rtl/common/ring_node.sv",
+    "rtl/common/ring_root.sv",
+    "rtl/common/trout_clock_gate.sv",
+    "rtl/common/trout_dcfifo.sv",
+    "rtl/common/trout_ram_256x64.sv",
+    "rtl/common/trout_regfile_128x64.sv",
+    "rtl/common/trout_reset_sync.sv",
+    "rtl/common/trout_sync.sv",
     "rtl/slice/tap_capture.sv",
     "rtl/slice/req_filter.sv",
     "rtl/slice/matcher.sv",

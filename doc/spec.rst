@@ -297,10 +297,11 @@ registered at the same edge as the request. The ``req_filter`` of its
 direction compares it with every class. A request matches class *c* when all
 of the conditions below hold.
 
-* ``CLASS_QOS[c].enable`` is 1.
-* ``CLASS_BASE[c] <= addr <= CLASS_LIMIT[c]`` (44-bit unsigned compare).
-* ``(id & CLASS_ID[c].mask) == (CLASS_ID[c].match & CLASS_ID[c].mask)``.
-* ``CLASS_QOS[c].min <= qos <= CLASS_QOS[c].max``.
+* QOS.enable of class *c* is 1.
+* BASE <= ``addr`` <= LIMIT, with BASE and LIMIT of class *c* taken from
+  BASE_HI:BASE_LO and LIMIT_HI:LIMIT_LO (44-bit unsigned compare).
+* ``(id & ID_FILTER.mask) == (ID_FILTER.match & ID_FILTER.mask)`` for class *c*.
+* QOS.min <= ``qos`` <= QOS.max for class *c*.
 
 The lowest matching class wins. A request is classified when it matches a
 class and ``CONTROL.enable`` is 1. Every request is written to its matcher at
@@ -336,14 +337,15 @@ Valid bit      Classified    Outcome
 1              1             latency is binned and counted, outstanding count minus 1
 =============  ============  ==========================================================
 
-The latency is the completion's ``ts_time`` minus the start time, modulo
-2^32. The scaled latency is the latency shifted right by
-``CLASS_SHIFT[c]``. The bin is the scaled latency clamped to ``BINS - 1``.
+A classified completion is counted even when ``CONTROL.enable`` has been
+cleared since its request. The latency is the completion's ``ts_time`` minus
+the start time, modulo 2^32. The scaled latency is the latency shifted right by
+SHIFT of class *c*. The bin is the scaled latency clamped to ``BINS - 1``.
 The counter index is ``c * BINS + bin``. The counter of that index in the
 latency histogram of the direction is incremented.
 
 When ``CONTROL.outlier_enable`` is 1 and the latency is greater than
-``CLASS_OUTLIER[c]``, the completion also produces an outlier record
+OUTLIER of class *c*, the completion also produces an outlier record
 (section 6.1).
 
 A request and a completion of the same tag in the same cycle are two
@@ -415,9 +417,10 @@ An increment that takes a counter from 0xFFFFFFFF to 0 sets the bank's
 
 Increments always have priority. A ring read or read-and-clear of a counter
 takes a free slot, a cycle in which no increment enters the bank. Under a
-sustained increment stream the ring access waits. After 4,096 ``clk`` cycles
-without a slot it completes with status ``BUSY``, returns 0 and clears
-nothing. An increment, a read-and-clear and an increment of one counter in
+sustained increment stream the ring access waits. The wait is counted from
+the cycle in which the access reaches the bank. If no slot has come after
+4,096 ``clk`` cycles, the access completes with status ``BUSY``, returns 0
+and clears nothing. An increment, a read-and-clear and an increment of one counter in
 consecutive slots return the count that includes the first increment and leave
 the counter at 1.
 
@@ -505,20 +508,34 @@ Address                          Name              Type  Fields
 ===============================  ================  ====  ==============================================
 
 A value of WINDOW_CYCLES below 256 acts as 256, and a value of SAMPLE_CYCLES
-below 16 acts as 16.
+below 16 acts as 16. A new period takes effect from the next strobe, and the
+first strobe comes one full period after the timebase is enabled. TIMESTAMP
+reads the timebase counter, which is one cycle ahead of the ``ts_time`` seen
+at the slices. WINDOW_COUNT counts the windows whose summaries have been
+added, and wraps. WINDOW_TOTAL holds the last window's sums until the next
+window's sums overwrite it. The class registers of classes at or above
+``NUM_CLASSES`` are unmapped. An access with ``access_op`` 3 is answered
+``ERROR``. While the top's core domain is in reset, the root answers
+accesses to target 4 with ``NOT_READY``.
 
 The interrupt sources are listed below. Each IRQ_STATUS bit is
 write-1-to-clear, and a hardware set in the same cycle wins. ``irq[i]`` is
 the registered AND of IRQ_STATUS[i] and IRQ_ENABLE[i].
 
-====  ==============  ==================================================================
+====  ==============  ============================================================================
 Bit   Name            Set when
-====  ==============  ==================================================================
-0     TRACE           TRACE_COUNT is at least TRACE_LEVEL and TRACE_LEVEL is not 0
+====  ==============  ============================================================================
+0     TRACE           TRACE_COUNT is at least a nonzero TRACE_LEVEL
 1     WINDOW          the last beat of a window's summaries has been added
-2     BANDWIDTH       a class's read plus write bytes reach its nonzero BW_THRESHOLD
-3     TRANSACTIONS    a class's read plus write transactions reach its nonzero TXN_THRESHOLD
-====  ==============  ==================================================================
+2     BANDWIDTH       a class's window read plus write bytes reach its nonzero BW_THRESHOLD
+3     TRANSACTIONS    a class's window read plus write transactions reach its nonzero TXN_THRESHOLD
+====  ==============  ============================================================================
+
+TRACE is set in every cycle in which its condition holds, so clearing it has
+no effect while the condition lasts. BANDWIDTH and TRANSACTIONS are compared
+once per window for each class, when that class's sums are added, using the
+unsaturated sums. WINDOW is set together with the last class's threshold
+results.
 
 6 Spine Links
 =============
@@ -529,7 +546,8 @@ registered outputs of the sender. ``ready`` is a registered output of the
 receiver and is registered again at the sender.
 
 A beat is transferred in every cycle in which ``valid`` is high at the
-receiver's input. The receiver never refuses a beat. The sender may launch a
+receiver's input. The sender holds ``valid`` low, and the receiver holds
+``ready`` low, while its core domain is in reset. The receiver never refuses a beat. The sender may launch a
 beat at a clock edge only if ``ready`` was high at the previous edge.
 Because ``ready`` is a register at both ends, up to three beats can arrive
 after the receiver has decided to lower ``ready``. The top's receive buffer
@@ -555,7 +573,7 @@ Bits     Field        Value
 The ``outlier_q`` holds 8 records. A read and a write outlier can arrive in
 the same cycle. When the queue is full, a new record is dropped and
 ``OUTLIER_LOST`` is set. When one entry is free and two records arrive, the
-read record is kept and the write record is dropped.
+read record is kept, the write record is dropped and ``OUTLIER_LOST`` is set.
 
 6.2 Window summaries
 --------------------
@@ -587,7 +605,12 @@ takes one beat from each of the four links, adds them field by field
 (saturating at 2^32 - 1) and writes the sums to the WINDOW_TOTAL registers of
 that beat's class. The merge counts beats to know the class. Software must
 set ``CONTROL.timebase_enable`` at the top only after every slice reports
-``READY``, so that all four slices see the same window strobes.
+``READY``, so that all four slices see the same window strobes. The merge
+pairs beats by their order only. A slice that skips a window (a summary lost,
+or a slice not ready at a strobe) shifts every later sum until the next core
+reset. At the top the summary links are never held, the ``2 x NUM_CLASSES``
+beats of a window leave within about 30 cycles, and WINDOW_CYCLES is at least
+256, so ``SUMMARY_LOST`` cannot occur there.
 
 6.4 Trace buffer
 ----------------
@@ -598,8 +621,12 @@ numbers in the odd macro, so that successive writes alternate between the
 macros. A ring read of TRACE_DATA_LO reads the oldest record, waiting at most
 one cycle when a write holds the same macro, and holds it. A read of
 TRACE_DATA_HI returns the upper half of the held record and removes it. A
-read of either register while the buffer is empty returns 0 and removes
-nothing.
+read of TRACE_DATA_HI without a preceding TRACE_DATA_LO read fetches the
+oldest record and removes it. Repeated TRACE_DATA_LO reads return the same
+record. A read of either register while the buffer is empty returns 0 and
+removes nothing. TRACE_COUNT does not count a record that the merge holds in
+its write register and has not yet written. The round-robin order is slice 0
+to 3, starting at slice 0 after reset.
 
 6.5 Timebase
 ------------
@@ -649,7 +676,8 @@ Bits     Field        Value
 1:0      status       RESPONSE only, 0 in other headers
 =======  ===========  ================================================================
 
-The response status codes are 0 ``OK``, 1 ``BUSY``, 2 ``NOT_READY`` and 3
+The target field of a RESPONSE carries the target that answered, and that of
+a MARKER is 0. The response status codes are 0 ``OK``, 1 ``BUSY``, 2 ``NOT_READY`` and 3
 ``ERROR``. A READ_CLEAR, a READ or a WRITE answered ``BUSY``, ``NOT_READY``
 or ``ERROR`` has no effect, and its data is 0. A WRITE is answered with data 0.
 
@@ -662,6 +690,12 @@ every other flit on. It hands the access to the core through a dual-clock
 FIFO, receives the core's answer through another, and sends the RESPONSE. The
 root keeps at most one access on the whole ring, so a node's RESPONSE never
 meets a passing flit.
+
+A flit that passes a node and a RESPONSE flit of the node never meet, because
+the root keeps one access on the ring. Should they meet, the passing flit is
+sent. A second access to a node that still has one outstanding is answered
+``BUSY``. A packet whose flits are not in consecutive cycles, which happens
+only around a ring reset, is dropped by the node.
 
 The node keeps a flag for the access that it has taken and not yet answered.
 When the slice's core domain enters reset, the node answers that access at
@@ -697,18 +731,29 @@ RESPONSE on ``ring_out_valid`` and ``ring_out_data``. A flit that arrives
 while ``ring_out_ready`` is low and that is not part of the packet in
 progress is dropped.
 
+``ring_out_ready`` falls in the cycle after the header is on the pins and
+rises in the cycle after the last RESPONSE flit.
+
 Accesses to target 4 are answered by the root from the top registers. Accesses
 to targets 0 to 3 are sent round the ring, and the root returns the RESPONSE
-that comes back. An access to a target above 4 is answered ``ERROR``.
+that comes back. A RESPONSE from another target, and any other flit that
+returns to the root, is dropped. An access to a target above 4, a header
+whose opcode is not READ, WRITE or READ_CLEAR, and a host packet with a gap
+between its flits are answered ``ERROR`` after the root has taken the flits
+that the opcode calls for (two for an opcode other than WRITE). The ERROR
+RESPONSE carries the target of the header.
 
-After a ring reset the root sends a MARKER round the ring and keeps
-``ring_out_ready`` low. Because the nodes leave the ring reset in different
+After a ring reset the root sends a MARKER (header 0x5000) in its first cycle
+out of reset and keeps ``ring_out_ready`` low. Because the nodes leave the ring reset in different
 cycles, a marker can be lost, so the root sends a new marker every 64
 ``ring_clk`` cycles until one returns. The first marker to return raises
 ``ring_out_ready``. A marker that returns later is dropped.
 
 A ring reset discards an access in progress without a response. The host
-sees ``ring_out_ready`` low and starts again when it rises.
+sees ``ring_out_ready`` low and starts again when it rises. A WRITE or
+READ_CLEAR that the core had already performed when the ring reset arrived
+has taken effect, so a host that repeats a READ_CLEAR after a ring reset can
+lose the counts that the first one cleared.
 
 7.6 Core-side access interface
 ------------------------------
