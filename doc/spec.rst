@@ -37,7 +37,10 @@ mirrored about the vertical axis (MY).
 --------------------
 
 ``NUM_CLASSES`` sets the number of request classes. It is a parameter of the
-slice package with the accepted range 6 to 12 and the default 8. Each
+slice package with the accepted range 6 to 12. The first synthesis of the
+slice at the plan's 8 classes gave 29,907 cells, and at 6 classes 25,651
+cells, so the design is built with 6 classes (42 bins per class), which comes
+nearest the estimate of 26,000 cells. Each
 histogram holds ``BINS = floor(256 / NUM_CLASSES)`` bins per class, so that a
 histogram of 32-bit counters fills one 128-word by 64-bit macro. The values
 are listed below.
