@@ -374,7 +374,8 @@ E4     histogram macro latches the read address (bin clamp, class x BINS + bin)
 E5     histogram macro latches the write data (forwarding select, half select, increment)
 =====  ==========================================================================
 
-A completion registered at E0 is in its counter at E5, which meets the limit
+A core reset with transactions outstanding clears the valid bits, so their
+later completions set ``UNMATCHED_RD`` or ``UNMATCHED_WR``. A completion registered at E0 is in its counter at E5, which meets the limit
 of six cycles and leaves one edge for the late change. A request is
 registered at E0, classified at E1 and written to its matcher at E2.
 
@@ -389,7 +390,13 @@ bandwidth increment and one occupancy increment per cycle, class 0 first, to
 BINS - 1)`` and the occupancy bin is ``min(outstanding >> OCC_SHIFT, BINS -
 1)``. Sample increments are made only when ``CONTROL.enable`` is 1. A
 ``ts_sample`` strobe that arrives before the previous sequence has issued its
-last increment is ignored, and its bytes are counted in the next sample.
+last increment is ignored, and its bytes are counted in the next sample. The
+outstanding count of a sample includes the requests and excludes the
+completions registered at or before the strobe edge. The sample byte count
+includes the requests registered at that edge and saturates at 2^32 - 1.
+With ``CONTROL.enable`` at 0 a strobe still takes and clears the byte counts
+but issues no increment. Window and sample strobes that arrive before
+``READY`` are ignored.
 
 4.6 Histogram banks
 -------------------
@@ -573,7 +580,9 @@ Bits     Field        Value
 17:0     latency      latency in cycles, saturated at 2^18 - 1
 =======  ===========  ============================================================
 
-The ``outlier_q`` holds 8 records. A read and a write outlier can arrive in
+Only counted completions (matched and classified) produce outlier records.
+The ``outlier_q`` holds 8 records, not counting its output register, and an
+entry that leaves in a cycle counts as free in that cycle. A read and a write outlier can arrive in
 the same cycle. When the queue is full, a new record is dropped and
 ``OUTLIER_LOST`` is set. When one entry is free and two records arrive, the
 read record is kept, the write record is dropped and ``OUTLIER_LOST`` is set.
@@ -589,7 +598,8 @@ Beat ``2c + 1`` carries the read bytes in bits 31:0 and the write bytes in
 bits 63:32. Counts and bytes saturate at 2^32 - 1. A request registered at the
 same edge as the window strobe is counted in the window that ends.
 
-A slice that is ``READY`` sends a summary for every window strobe, whether
+A window strobe at the edge at which the last beat of the previous summary
+leaves is taken, not lost. A slice that is ``READY`` sends a summary for every window strobe, whether
 counting is enabled or not, so that the four slices stay aligned. A window
 strobe that arrives while the previous summary is still being sent sets
 ``SUMMARY_LOST``. Its counts are not sent, and they are kept and added to the
