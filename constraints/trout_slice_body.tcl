@@ -52,7 +52,10 @@ set_output_delay {*}$core_arrival -min 0   $link_outputs
 
 set ring_arrival [at_mean_arrival ring_clk]
 
-set_input_delay  {*}$ring_arrival -max 4715 [get_ports ring_in_*]
+# The node decodes headers ahead of its input register, so the slice keeps
+# 750 ps of the ring input path.
+
+set_input_delay  {*}$ring_arrival -max 4215 [get_ports ring_in_*]
 set_input_delay  {*}$ring_arrival -min 0    [get_ports ring_in_*]
 set_output_delay {*}$ring_arrival -max 4715 [get_ports ring_out_*]
 set_output_delay {*}$ring_arrival -min 0    [get_ports ring_out_*]

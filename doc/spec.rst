@@ -905,13 +905,17 @@ Ports                                 Clock         Dir  Window  Slice  Margin  
 ``summary_ready``
 ``outlier_valid``, ``outlier_data``,  ``clk``       out  1,215   250    60      905    965
 ``summary_valid``, ``summary_data``
-``ring_in_*``                         ``ring_clk``  in   4,965   250    60      4,405  4,715
-``ring_out_*``                        ``ring_clk``  out  4,965   250    60      4,405  4,715
+``ring_in_*``                         ``ring_clk``  in   4,965   750    60      3,905  4,215
+``ring_out_*``                        ``ring_clk``  out  4,965   250    60      3,905  4,715
 ====================================  ============  ===  ======  =====  ======  =====  ========
 
 The SDC column is the input or output delay in the slice's constraints, which
-is the window of a whole cycle less the slice's share (1,215 - 250 = 965 and
-4,965 - 250 = 4,715).
+is the window of a whole cycle less the slice's share (1,215 - 250 = 965,
+4,965 - 750 = 4,215 and 4,965 - 250 = 4,715). The ring node decodes the
+packet header between ``ring_in_*`` and its register, to keep the delay
+through a node at one cycle, so the slice keeps 750 ps of the ring input
+path. The first placement of the slice missed the 250 ps share there by
+71 ps.
 
 A tap path starts at the top's pin with the specification's 500 ps, which
 leaves a window of 715 ps. The tap pins of the top stand on the die edge
@@ -930,10 +934,9 @@ all four slices.
 The ring runs from the root through ``u_slice2``, ``u_slice0``, ``u_slice1``
 and ``u_slice3`` back to the root, so most ring paths go from one slice's
 ``ring_out_*`` register to the next slice's ``ring_in_*`` register. Such a
-path spends two slice shares and one clock margin, and the top keeps
-4,965 - 2 x 250 - 60 = 4,405 ps for the route between the two inner edges.
-The hops from and to the root spend one slice share and leave the top
-4,655 ps.
+path spends both slice shares and one clock margin, and the top keeps
+4,965 - 250 - 750 - 60 = 3,905 ps for the route between the two inner
+edges.
 
 The port delays of sections 9.2 to 9.4 are the same in mode ``shift``, where
 the period of 10,000 ps leaves them loose.

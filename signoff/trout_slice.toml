@@ -53,7 +53,7 @@ output_ns = [0.0, 0.760]
 
 [[timing.port]]
 name = ["ring_in_*"]
-input_ns = [0.0, 4.715]
+input_ns = [0.0, 4.215]
 
 [[timing.port]]
 name = ["ring_out_*"]
