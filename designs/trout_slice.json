@@ -64,8 +64,13 @@
       "+test=workload",
       "+test=hazards",
       "+test=busy",
-      "+test=resets",
-      "+test=links"
+      "+test=registers",
+      "+test=classes",
+      "+test=links",
+      "+test=resets_core",
+      "+test=resets_ring",
+      "+test=reset_phases",
+      "+test=resets_both"
     ]
   },
   "spec": "doc/spec.rst",
