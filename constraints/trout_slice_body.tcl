@@ -69,10 +69,17 @@ set_output_delay {*}$ring_arrival -min 0    [get_ports ring_out_*]
 set core_scan_delay [expr {0.7 * $clk_period - 35}]
 set ring_scan_delay [expr {0.7 * $ring_clk_period - 35}]
 
-set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_arrival -max $core_scan_delay $core_scan_inputs
 set_input_delay  {*}$core_arrival -min 0                $core_scan_inputs
+
+# scan_en reaches every scan flop and clock gate. It switches only in shift,
+# whose 10 ns period leaves its tree 3 ns, so the flow times it against the
+# functional clock without the port share to size a buffer tree, not a chain.
+set scan_enable_delay [expr {$sdc_mode eq "flow" ? 0 : $core_scan_delay}]
+set_input_delay  {*}$core_arrival -max $scan_enable_delay [get_ports scan_en]
+set_input_delay  {*}$core_arrival -min 0                  [get_ports scan_en]
 set_output_delay {*}$core_arrival -max $core_scan_delay $core_scan_outputs
 set_output_delay {*}$core_arrival -min 0                $core_scan_outputs
 

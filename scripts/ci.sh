@@ -46,6 +46,7 @@ step top_function signoff_step "$log_dir/top_function.out" \
 
 # Flow through global placement of the slice
 step slice_gplace make ci-place
+step place_checks_fail_on_bad_input make test-place-checks
 step floorplan_targets make ci-check-floorplan
 step floorplan_check_fails_on_bad_input make test-check-floorplan
 

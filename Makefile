@@ -1,0 +1,285 @@
+# -----------------------------------------------------------------------------
+# Makefile : Trout-PMU synthesis, floorplan, placement and block views
+# -----------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE ci
+
+BUILD_ROOT    ?= $(CURDIR)/build
+STAGE_TIMEOUT ?= 7200
+YOSYS         ?= yosys
+OPENROAD      ?= openroad
+PYTHON        ?= python3
+
+# Yosys's ABC hangs where TMPDIR is long.
+export TMPDIR := /tmp
+export BUILD_ROOT
+
+SLICE := $(BUILD_ROOT)/trout_slice
+TOP   := $(BUILD_ROOT)/trout_top
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+# RTL of a design file, globs expanded, without the SRAM simulation models.
+rtl_files = $(shell $(PYTHON) -c 'import glob, json; \
+    d = json.load(open("$(1)")); \
+    print(" ".join(sorted({p for f in d["files"] for p in glob.glob(f) if not p.startswith("rtl/macros/")})))')
+
+SLICE_RTL       := $(call rtl_files,designs/trout_slice.json)
+TOP_RTL         := $(call rtl_files,designs/trout_top.json)
+
+SIGNOFF_SDC     := /opt/signoff/sdc.tcl
+SLICE_SDC       := constraints/trout_slice.sdc constraints/trout_slice_body.tcl \
+                   constraints/trout_clocks.tcl $(SIGNOFF_SDC)
+SLICE_VIEWS_SDC := constraints/trout_slice_views.sdc constraints/trout_slice_body.tcl \
+                   constraints/trout_clocks.tcl $(SIGNOFF_SDC)
+TOP_SDC         := constraints/trout_top.sdc constraints/trout_top_body.tcl \
+                   constraints/trout_clocks.tcl $(SIGNOFF_SDC)
+
+SYNTH_SCRIPTS   := flow/synth.tcl flow/platform.tcl flow/trout_clock_gate.v
+STAGE_SCRIPTS   := flow/platform.tcl flow/session.tcl
+SLICE_CFG       := flow/trout_slice.cfg.tcl
+TOP_CFG         := flow/trout_top.cfg.tcl
+
+TOOL_VERSIONS   := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
+
+# =============================================================================
+# Content hashes
+# =============================================================================
+
+# A stage depends on the hash of its inputs, which is rewritten only when the
+# content changes, so a touched but unchanged file rebuilds nothing.
+define content_hash
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(1) level, $(2) stage, $(3) environment, $(4) command
+define run_stage
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@LEVEL_CFG=flow/$(1).cfg.tcl STAGE_DIR=$(BUILD_ROOT)/$(1) $(3) \
+	    timeout $(STAGE_TIMEOUT) /usr/bin/time -f '%e s %M kB' -o $(BUILD_ROOT)/$(1)/logs/$(2).time \
+	    $(4) > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -n 40 $(BUILD_ROOT)/$(1)/logs/$(2).log; echo "[$(1)] $(2) failed"; exit 1; }
+endef
+
+# $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) more environment
+openroad_stage = $(call run_stage,$(1),$(2),INPUT_ODB=$(4) $(5),$(OPENROAD) -no_init -exit $(3))
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+all: place
+
+place:    slice-place abstract top-place
+synth:    slice-synth top-synth
+abstract: $(SLICE)/trout_slice.lef $(SLICE)/trout_slice_ss.lib $(SLICE)/trout_slice_ff.lib
+
+slice-synth:     $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_1_floorplan.odb
+slice-macros:    $(SLICE)/2_2_macros.odb
+slice-pdn:       $(SLICE)/2_3_pdn.odb
+slice-pins:      $(SLICE)/2_4_pins.odb
+slice-gplace:    $(SLICE)/3_1_gplace.odb
+slice-place:     $(SLICE)/3_place.odb
+
+top-synth:       $(TOP)/1_synth.v
+top-floorplan:   $(TOP)/2_1_floorplan.odb
+top-macros:      $(TOP)/2_2_macros.odb
+top-pdn:         $(TOP)/2_3_pdn.odb
+top-pins:        $(TOP)/2_4_pins.odb
+top-gplace:      $(TOP)/3_1_gplace.odb
+top-place:       $(TOP)/3_place.odb
+
+.PHONY: all place synth abstract slice-synth slice-floorplan slice-macros slice-pdn \
+        slice-pins slice-gplace slice-place top-synth top-floorplan top-macros top-pdn \
+        top-pins top-gplace top-place
+
+# =============================================================================
+# Slice
+# =============================================================================
+
+$(SLICE)/hash/1_synth: $(SYNTH_SCRIPTS) $(SLICE_CFG) designs/trout_slice.json $(SLICE_RTL) FORCE
+	$(content_hash)
+$(SLICE)/1_synth.v: $(SLICE)/hash/1_synth
+	$(call run_stage,trout_slice,1_synth,DESIGN_JSON=designs/trout_slice.json,$(YOSYS) -c flow/synth.tcl)
+
+$(SLICE)/hash/2_1_floorplan: flow/floorplan.tcl $(STAGE_SCRIPTS) $(SLICE_CFG) $(SLICE)/1_synth.v FORCE
+	$(content_hash)
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/hash/2_1_floorplan
+	$(call run_stage,trout_slice,2_1_floorplan,NETLIST=$(SLICE)/1_synth.v,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+$(SLICE)/hash/2_2_macros: flow/slice_macros.tcl $(STAGE_SCRIPTS) $(SLICE_CFG) $(SLICE)/2_1_floorplan.odb FORCE
+	$(content_hash)
+$(SLICE)/2_2_macros.odb: $(SLICE)/hash/2_2_macros
+	$(call openroad_stage,trout_slice,2_2_macros,flow/slice_macros.tcl,$(SLICE)/2_1_floorplan.odb)
+
+$(SLICE)/hash/2_3_pdn: flow/slice_pdn.tcl $(STAGE_SCRIPTS) $(SLICE_CFG) $(SLICE)/2_2_macros.odb FORCE
+	$(content_hash)
+$(SLICE)/2_3_pdn.odb: $(SLICE)/hash/2_3_pdn
+	$(call openroad_stage,trout_slice,2_3_pdn,flow/slice_pdn.tcl,$(SLICE)/2_2_macros.odb)
+
+$(SLICE)/hash/2_4_pins: flow/slice_pins.tcl flow/pin_procs.tcl $(STAGE_SCRIPTS) $(SLICE_CFG) $(SLICE)/2_3_pdn.odb FORCE
+	$(content_hash)
+$(SLICE)/2_4_pins.odb: $(SLICE)/hash/2_4_pins
+	$(call openroad_stage,trout_slice,2_4_pins,flow/slice_pins.tcl,$(SLICE)/2_3_pdn.odb)
+
+$(SLICE)/hash/3_1_gplace: flow/gplace.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(SLICE_CFG) \
+                          $(SLICE_SDC) $(SLICE)/2_4_pins.odb FORCE
+	$(content_hash)
+$(SLICE)/3_1_gplace.odb: $(SLICE)/hash/3_1_gplace
+	$(call openroad_stage,trout_slice,3_1_gplace,flow/gplace.tcl,$(SLICE)/2_4_pins.odb)
+
+$(SLICE)/hash/3_place: flow/place.tcl flow/fanout_tree.tcl $(STAGE_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/3_1_gplace.odb FORCE
+	$(content_hash)
+$(SLICE)/3_place.odb: $(SLICE)/hash/3_place
+	$(call openroad_stage,trout_slice,3_place,flow/place.tcl,$(SLICE)/3_1_gplace.odb)
+
+$(SLICE)/hash/4_abstract: flow/abstract.tcl $(STAGE_SCRIPTS) $(SLICE_CFG) $(SLICE_VIEWS_SDC) \
+                          $(SLICE)/3_place.odb FORCE
+	$(content_hash)
+$(SLICE)/trout_slice_ss.lib $(SLICE)/trout_slice.lef &: $(SLICE)/hash/4_abstract
+	$(call openroad_stage,trout_slice,4_abstract_ss,flow/abstract.tcl,$(SLICE)/3_place.odb,VIEW_CORNER=ss)
+$(SLICE)/trout_slice_ff.lib: $(SLICE)/hash/4_abstract
+	$(call openroad_stage,trout_slice,4_abstract_ff,flow/abstract.tcl,$(SLICE)/3_place.odb,VIEW_CORNER=ff)
+
+# =============================================================================
+# Top
+# =============================================================================
+
+SLICE_VIEWS := $(SLICE)/trout_slice.lef $(SLICE)/trout_slice_ss.lib $(SLICE)/trout_slice_ff.lib
+
+$(TOP)/hash/1_synth: $(SYNTH_SCRIPTS) $(TOP_CFG) designs/trout_top.json $(TOP_RTL) FORCE
+	$(content_hash)
+$(TOP)/1_synth.v: $(TOP)/hash/1_synth
+	$(call run_stage,trout_top,1_synth,DESIGN_JSON=designs/trout_top.json,$(YOSYS) -c flow/synth.tcl)
+
+$(TOP)/hash/2_1_floorplan: flow/floorplan.tcl $(STAGE_SCRIPTS) $(TOP_CFG) $(TOP)/1_synth.v $(SLICE_VIEWS) FORCE
+	$(content_hash)
+$(TOP)/2_1_floorplan.odb: $(TOP)/hash/2_1_floorplan
+	$(call run_stage,trout_top,2_1_floorplan,NETLIST=$(TOP)/1_synth.v,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+$(TOP)/hash/2_2_macros: flow/top_macros.tcl $(STAGE_SCRIPTS) $(TOP_CFG) $(TOP)/2_1_floorplan.odb FORCE
+	$(content_hash)
+$(TOP)/2_2_macros.odb: $(TOP)/hash/2_2_macros
+	$(call openroad_stage,trout_top,2_2_macros,flow/top_macros.tcl,$(TOP)/2_1_floorplan.odb)
+
+$(TOP)/hash/2_3_pdn: flow/top_pdn.tcl $(STAGE_SCRIPTS) $(TOP_CFG) $(TOP)/2_2_macros.odb FORCE
+	$(content_hash)
+$(TOP)/2_3_pdn.odb: $(TOP)/hash/2_3_pdn
+	$(call openroad_stage,trout_top,2_3_pdn,flow/top_pdn.tcl,$(TOP)/2_2_macros.odb)
+
+$(TOP)/hash/2_4_pins: flow/top_pins.tcl flow/pin_procs.tcl $(STAGE_SCRIPTS) $(TOP_CFG) $(TOP)/2_3_pdn.odb FORCE
+	$(content_hash)
+$(TOP)/2_4_pins.odb: $(TOP)/hash/2_4_pins
+	$(call openroad_stage,trout_top,2_4_pins,flow/top_pins.tcl,$(TOP)/2_3_pdn.odb)
+
+$(TOP)/hash/3_1_gplace: flow/gplace.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(TOP_CFG) \
+                        $(TOP_SDC) $(TOP)/2_4_pins.odb FORCE
+	$(content_hash)
+$(TOP)/3_1_gplace.odb: $(TOP)/hash/3_1_gplace
+	$(call openroad_stage,trout_top,3_1_gplace,flow/gplace.tcl,$(TOP)/2_4_pins.odb)
+
+$(TOP)/hash/3_place: flow/place.tcl flow/fanout_tree.tcl $(STAGE_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/3_1_gplace.odb FORCE
+	$(content_hash)
+$(TOP)/3_place.odb: $(TOP)/hash/3_place
+	$(call openroad_stage,trout_top,3_place,flow/place.tcl,$(TOP)/3_1_gplace.odb)
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# The landing checks named in the README.
+ci:
+	bash scripts/ci.sh
+
+# CI: the slice through global placement, held to its constraints, macros
+# and supplies, and then to the floorplan and scan targets.
+ci-place: $(SLICE)/3_1_gplace.odb
+	$(call openroad_stage,trout_slice,place_checks_gplace,flow/place_checks.tcl,$(SLICE)/3_1_gplace.odb)
+	@cat $(SLICE)/place_checks_3_1_gplace.txt
+
+ci-check-floorplan: $(SLICE)/3_1_gplace.odb
+	$(call openroad_stage,trout_slice,check_floorplan_gplace,scripts/check_floorplan.tcl,$(SLICE)/3_1_gplace.odb)
+	@cat $(SLICE)/check_floorplan_3_1_gplace.txt
+
+# The same constraint, macro and supply checks on both placed levels.
+check-place: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	$(call openroad_stage,trout_slice,place_checks,flow/place_checks.tcl,$(SLICE)/3_place.odb)
+	@cat $(SLICE)/place_checks_3_place.txt
+	$(call openroad_stage,trout_top,place_checks,flow/place_checks.tcl,$(TOP)/3_place.odb)
+	@cat $(TOP)/place_checks_3_place.txt
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE)/3_place.odb
+	$(call openroad_stage,trout_slice,check_floorplan,scripts/check_floorplan.tcl,$(SLICE)/3_place.odb)
+	@cat $(SLICE)/check_floorplan_3_place.txt
+
+check-floorplan-top: $(TOP)/3_place.odb
+	$(call openroad_stage,trout_top,check_floorplan,scripts/check_floorplan.tcl,$(TOP)/3_place.odb)
+	@cat $(TOP)/check_floorplan_3_place.txt
+
+# The check must reject a placed slice with a rotated macro and a tap pin on
+# the wrong edge. The target passes only when the check fails for them.
+test-check-floorplan: $(SLICE)/3_place.odb
+	@mkdir -p $(SLICE)/bad_floorplan
+	$(call openroad_stage,trout_slice,bad_floorplan,tests/cases/bad_floorplan.tcl,$(SLICE)/3_place.odb)
+	@if LEVEL_CFG=flow/trout_slice.cfg.tcl STAGE_DIR=$(SLICE)/bad_floorplan \
+	    INPUT_ODB=$(SLICE)/bad_floorplan/3_place.odb \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(SLICE)/bad_floorplan/check.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "^FAIL macro orientation" $(SLICE)/bad_floorplan/check_floorplan_3_place.txt
+	@grep -q "^FAIL pin side" $(SLICE)/bad_floorplan/check_floorplan_3_place.txt
+	@echo "check_floorplan rejects the bad floorplan:"
+	@grep FAIL $(SLICE)/bad_floorplan/check_floorplan_3_place.txt
+
+# The CI checks must reject a placed slice with an overlapping, rotated macro,
+# a cell off its supply, an exception on a missing port and an endpoint with
+# no check. The target passes only when all four are reported.
+test-place-checks: $(SLICE)/3_1_gplace.odb
+	$(call openroad_stage,trout_slice,bad_placement,tests/cases/bad_placement.tcl,$(SLICE)/3_1_gplace.odb)
+	@if LEVEL_CFG=flow/trout_slice.cfg.tcl STAGE_DIR=$(SLICE)/bad_placement \
+	    FLOW_SDC=tests/cases/bad_constraints.sdc INPUT_ODB=$(SLICE)/bad_placement/3_1_gplace.odb \
+	    $(OPENROAD) -no_init -exit flow/place_checks.tcl > $(SLICE)/bad_placement/check.log 2>&1; then \
+	    echo "place_checks passed a bad placement"; exit 1; fi
+	@for label in "constraint objects" "unconstrained endpoints" "macros" "supply pins"; do \
+	    grep -q "^FAIL $$label" $(SLICE)/bad_placement/place_checks_3_1_gplace.txt \
+	        || { echo "place_checks missed: $$label"; exit 1; }; done
+	@echo "place_checks rejects the bad placement:"
+	@grep FAIL $(SLICE)/bad_placement/place_checks_3_1_gplace.txt
+
+# Pictures of the placed levels.
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
+
+images: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	$(OPENROAD) -python flow/layout_image.py $(SLICE)/3_place.png 360 $(IMAGE_LEFS) $(SLICE)/3_place.odb
+	$(OPENROAD) -python flow/layout_image.py $(TOP)/3_place.png 560 $(IMAGE_LEFS) \
+	    $(SLICE)/trout_slice.lef $(TOP)/3_place.odb
+
+# Time and peak memory of every stage that has run.
+stage-times:
+	@for file in $(SLICE)/logs/*.time $(TOP)/logs/*.time; do \
+	    if [ -f $$file ]; then printf '%-12s %-22s %s\n' $$(basename $$(dirname $$(dirname $$file))) \
+	        $$(basename $$file .time) "$$(tail -n 1 $$file)"; fi; done
+
+clean-slice:
+	rm -rf $(SLICE)
+clean-top:
+	rm -rf $(TOP)
+clean: clean-slice clean-top
+
+.PHONY: ci-place ci-check-floorplan check-place check-floorplan check-floorplan-slice check-floorplan-top \
+        test-check-floorplan test-place-checks images stage-times \
+        clean clean-slice clean-top

@@ -1,0 +1,114 @@
+# -----------------------------------------------------------------------------
+# place.tcl : port buffers, repair, legal placement and reports
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] session.tcl]
+open_checkpoint $::env(INPUT_ODB)
+read_constraints
+apply_cell_policy repair
+estimate_parasitics -placement
+
+# =============================================================================
+# Port buffers and electrical repair
+# =============================================================================
+
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+source $flow_dir/fanout_tree.tcl
+set tree_master [[ord::get_db] findMaster $fanout_buffer]
+set tree_report {}
+foreach net [high_fanout_nets $fanout_limit] {
+    set name [$net getName]
+    set loads [llength [fanout_loads $net]]
+    lassign [build_fanout_tree $net $tree_master $fanout_group] levels count
+    lappend tree_report [format "%-48s %6d loads %2d levels %4d buffers" $name $loads $levels $count]
+}
+write_report 3_2_fanout_trees.txt [join $tree_report "\n"]
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Setup repair
+# =============================================================================
+
+# SLVT is opened to setup repair only. The share is checked below against
+# the cap, and the stage fails rather than pass a netlist over it.
+if {$repair_setup} {
+    apply_cell_policy setup
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+    apply_cell_policy repair
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+optimize_mirroring
+check_placement -verbose
+
+# Supply pins of the port, tree and repair buffers added in this stage.
+global_connect
+
+# =============================================================================
+# Vt share and utilization
+# =============================================================================
+
+# At the top the slices are left out of both sides: the figure is the level's
+# own cells and SRAMs over the core outside the slices.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+
+set std_cells 0
+set slvt_cells 0
+set cell_area 0.0
+set macro_area 0.0
+set block_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        if {[$master getName] in $macro_names} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set block_area [expr {$block_area + $area}]
+        }
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr std_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+}
+set slvt_pct [expr {100.0 * $slvt_cells / $std_cells}]
+set own_core [expr {$core_area - $block_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $own_core}]
+
+write_report 3_2_area.txt [join [list \
+    [format "core area          %10.1f um2" $core_area] \
+    [format "hardened blocks    %10.1f um2" $block_area] \
+    [format "cell area          %10.1f um2   (taps included)" $cell_area] \
+    [format "SRAM area          %10.1f um2" $macro_area] \
+    [format "utilization        %10.1f %%     (cells and SRAMs over the core outside the blocks)" $utilization] \
+    [format "standard cells     %10d" $std_cells] \
+    [format "SLVT cells         %10d      (%.1f %%, cap %d %%)" $slvt_cells $slvt_pct $slvt_cap_pct]] "\n"]
+
+# =============================================================================
+# Timing reports
+# =============================================================================
+
+write_report 3_2_timing.txt [timing_summary]
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $stage_dir/3_2_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $stage_dir/3_2_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/3_2_electrical.rpt
+report_cell_usage -verbose -file $stage_dir/3_2_cells.rpt
+
+if {$slvt_pct > $slvt_cap_pct} {
+    error [format "SLVT share %.1f %% over the %d %% cap" $slvt_pct $slvt_cap_pct]
+}
+
+write_db  $stage_dir/3_place.odb
+write_def $stage_dir/3_place.def

@@ -1,0 +1,159 @@
+# -----------------------------------------------------------------------------
+# trout_slice.cfg.tcl : slice flow settings by stage
+# -----------------------------------------------------------------------------
+
+set design_top   trout_slice
+set design_json  designs/trout_slice.json
+set flow_sdc     constraints/trout_slice.sdc
+set views_sdc    constraints/trout_slice_views.sdc
+set thread_count 4
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+set clock_period_ps   1250
+
+# ABC sees no wires, no clock-to-output, no uncertainty and no derate, so it
+# maps against 70% of the period: 1250 ps less 35 ps uncertainty, about
+# 120 ps of flop overhead and 5% OCV, less a share for wires.
+set abc_delay_ps      [expr {round(0.7 * $clock_period_ps)}]
+set logic_vts         {LVT}
+set macro_names       {fakeregfile_128x64}
+set blackbox_modules  {}
+
+# Cells kept out of mapping: the sub-x1 sizes crowd the pins, DFFHQx4 has no
+# scan twin, and latches, asynchronous flops and negative-edge flops have no
+# place in this design.
+set synth_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDF* ICG*
+}
+
+# Scan: every flop but a synchronizer's first stage, SE on scan_en.
+set scan_enable_port  scan_en
+set scan_exclude      {*first_stage*}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The core holds 1,468 sites by 471 rows (79.272 um x 127.170 um, 10,081 um2),
+# sized for about 3,770 um2 of routed cells and 1,685 um2 of macros at 54%.
+# The margins keep the die 1.60 times as tall as wide (81.432 x 130.410) and
+# make the die width 0.024 um off the 0.048 um M5 pitch, so that every bus
+# slot has a mirror slot on the same track grid and the centre line is a track.
+set core_sites   1468
+set core_rows    471
+set core_margin  {1.080 1.620}
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# Lower-left corners in die coordinates. North macros end 0.15 um below the
+# core top and south macros start two rows above the core bottom, so that no
+# row is left above or below them. Every y is a multiple of 2.16 um, which
+# keeps the macro pins on the M4 tracks and the macro edges on row edges.
+set macro_columns {
+    matcher  {25.920 R0}
+    latency  {41.040 MY}
+    sample   {61.560 R0}
+}
+set macro_rows {
+    north 95.040
+    south  2.160
+}
+set macro_slots {
+    *u_matcher_rd*  matcher north
+    *u_matcher_wr*  matcher south
+    *u_hist_rdlat*  latency north
+    *u_hist_wrlat*  latency south
+    *u_hist_bw*     sample  north
+    *u_hist_occ*    sample  south
+}
+
+# Hard halo (no rows) on every side, and a band at 40% density along the pin
+# edge that leaves about 90 um2 beside each macro for the hold buffers that
+# its inputs take after the clock tree (about five per input).
+set macro_halo          0.540
+set pin_band_width      4.320
+set pin_band_density    40
+
+# Taps every 25 um in each row, also in the short rows beside the macros.
+set tap_distance        25
+set tap_row_min_width   0.540
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+# Fourteen M5 strap pairs, placed symmetrically about the die centre line so
+# that the free M5 tracks for the bus pins are symmetric too: first pair at
+# 4.380 um from the core edge, 2 x 4.380 + 13 x 5.400 + 0.312 = 79.272 um.
+set rail_width          0.018
+set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 4.380}
+set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set pin_layer_side      M4
+set pin_layer_bus       M5
+set bus_width           257
+set bus_slot_clearance  0.048
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_density       0.72
+set place_padding       0
+set fanout_limit        48
+set fanout_group        16
+set fanout_buffer       BUFx8_ASAP7_75t_L
+set timing_driven       1
+set routability_driven  1
+set repair_setup        1
+set setup_margin_ps     0
+set slvt_cap_pct        25
+set scan_chains_core    7
+set scan_chain_ring     7
+set ring_clock          ring_clk
+set core_clock          clk
+
+# =============================================================================
+# Floorplan checks
+# =============================================================================
+
+# Pin spans are fractions of the edge, from south or from west.
+set utilization_limit_pct 54.0
+set outline_aspect        {1.60 1.0}
+set macro_orientations {
+    *u_matcher_*   R0
+    *u_hist_rdlat* MY
+    *u_hist_wrlat* MY
+    *u_hist_bw*    R0
+    *u_hist_occ*   R0
+}
+set pin_sides {
+    tap_ar_*       west  0.50 1.00
+    tap_r_*        west  0.50 1.00
+    tap_aw_*       west  0.00 0.50
+    tap_b_*        west  0.00 0.50
+    bus_in*        north 0.00 1.00
+    bus_out*       south 0.00 1.00
+    ts_*           east  0.00 1.00
+    outlier_*      east  0.00 1.00
+    summary_*      east  0.00 1.00
+    ring_*         east  0.00 1.00
+    rst_n          east  0.00 1.00
+    slice_id*      east  0.00 1.00
+    scan_*         east  0.00 1.00
+    clk            east  0.48 0.52
+    ring_clk       east  0.48 0.52
+}
+set bus_pairs           {bus_in[*] bus_out[*]}
+set signal_layers       {M1 M2 M3 M4 M5 M6}
+set supply_layers       {M1 M5 M6}
+set supply_pin_layer    M6

@@ -1,0 +1,155 @@
+# -----------------------------------------------------------------------------
+# trout_top.cfg.tcl : top flow settings by stage
+# -----------------------------------------------------------------------------
+
+set design_top   trout_top
+set design_json  designs/trout_top.json
+set flow_sdc     constraints/trout_top.sdc
+set thread_count 4
+
+# The placed slice, as the top sees it: abstract LEF and one Liberty view per
+# corner, each written with its corner alone.
+set slice_dir    $::env(BUILD_ROOT)/trout_slice
+set block_views  [list trout_slice [dict create \
+    lef $slice_dir/trout_slice.lef \
+    ss  $slice_dir/trout_slice_ss.lib \
+    ff  $slice_dir/trout_slice_ff.lib]]
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+set clock_period_ps   1250
+set abc_delay_ps      [expr {round(0.7 * $clock_period_ps)}]
+set logic_vts         {LVT}
+set macro_names       {fakeram_256x64}
+set blackbox_modules  {trout_slice}
+
+set synth_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDF* ICG*
+}
+
+set scan_enable_port  scan_en
+set scan_exclude      {*first_stage*}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The die holds two columns of slices (81.432 um x 130.410 um each) and the
+# spine between them:
+#   x  3.024 margin, 81.432 west column, 39.960 spine, 81.432 east column,
+#      3.024 margin = 208.872 um
+#   y  4.320 margin, 130.410 south slice, 3.510 channel, 130.410 north slice,
+#      3.510 margin = 272.160 um
+# Every slice corner is a multiple of 0.432 um in x and 2.16 um in y, so that
+# the slice pins stay on the top's M4 and M5 tracks, including the MY copies,
+# and the slice edges stay on the site and row grid.
+set core_sites   3828
+set core_rows    1000
+set core_margin  {1.080 1.080}
+
+set slice_slots {
+    u_slice0  3.024   138.240 R0
+    u_slice2  3.024     4.320 R0
+    u_slice1  124.416 138.240 MY
+    u_slice3  124.416   4.320 MY
+}
+
+# Trace buffers stacked at the east side of the spine's north half, pins west
+# towards the spine logic.
+set ram_slots {
+    *u_trace_even*  106.596 226.800 R0
+    *u_trace_odd*   106.596 183.600 R0
+}
+
+set macro_halo          0.540
+set slice_halo          0.540
+set pin_band_width      2.160
+set pin_band_density    40
+set tap_distance        25
+set tap_row_min_width   0.540
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+# Rails and M5/M6 straps where the top has cells, M7 over the whole die down
+# onto the slices' M6 pins, and the M8/M9 mesh with the supply pins on M9.
+set rail_width          0.018
+set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
+set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
+set strap_m7            {width 0.544 spacing 0.128 pitch 10.800 offset 2.700}
+set strap_m8            {width 1.600 spacing 0.400 pitch 21.600 offset 5.400}
+set strap_m9            {width 1.600 spacing 0.400 pitch 21.600 offset 5.400}
+
+# Via arrays at the pitches the kit's spacing rules need (the pdngen default
+# puts V6 cuts 34 nm apart, and M8 to M9 cuts break the GDS check).
+set cut_pitch_m6_m7     {0.078 0.078}
+set cut_pitch_m8_m9     {0.114 0.114}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set pin_layer_side      M4
+set pin_layer_bus       M5
+set pin_layer_spine     M5
+set bus_width           257
+set bus_slot_clearance  0.048
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_density       0.55
+set place_padding       0
+set timing_driven       1
+set routability_driven  1
+set repair_setup        1
+set setup_margin_ps     0
+set slvt_cap_pct        25
+set fanout_limit        48
+set fanout_group        16
+set fanout_buffer       BUFx8_ASAP7_75t_L
+set scan_chains_core    7
+set scan_chain_ring     7
+set ring_clock          ring_clk
+set core_clock          clk
+
+# =============================================================================
+# Floorplan checks
+# =============================================================================
+
+# Pin spans are fractions of the edge, from south or from west: the slices
+# span 0.016-0.495 and 0.508-0.987 of the height, the columns 0.014-0.404 and
+# 0.596-0.986 of the width, and the spine 0.404-0.596.
+set utilization_limit_pct 60.0
+set outline_aspect        {1.35 5.0}
+set channel_limit         12.0
+set macro_orientations {
+    u_slice0       R0
+    u_slice2       R0
+    u_slice1       MY
+    u_slice3       MY
+    *u_trace_*     R0
+}
+set pin_sides {
+    tap0_*         west  0.508 0.987
+    tap2_*         west  0.016 0.495
+    tap1_*         east  0.508 0.987
+    tap3_*         east  0.016 0.495
+    bus0_in*       north 0.014 0.405
+    bus0_out*      south 0.014 0.405
+    bus1_in*       north 0.595 0.986
+    bus1_out*      south 0.595 0.986
+    ring_*         south 0.404 0.596
+    irq*           south 0.404 0.596
+    clk            south 0.404 0.596
+    rst_n          south 0.404 0.596
+    scan_*         south 0.404 0.596
+}
+set bus_pairs           {bus0_in[*] bus0_out[*] bus1_in[*] bus1_out[*]}
+set signal_layers       {M1 M2 M3 M4 M5 M6 M7}
+set supply_layers       {M1 M5 M6 M7 M8 M9}
+set supply_pin_layer    M9
