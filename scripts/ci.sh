@@ -53,6 +53,9 @@ step floorplan_check_fails_on_bad_input make test-check-floorplan
 # Early sign-off of every level
 step slice_early signoff_step "$log_dir/slice_early.out" \
     signoff/trout_slice.toml --early build/trout_slice/3_1_gplace.odb --out build/signoff/ci_slice_early
+# The top's early run judges the slice as a black box: its views come from
+# the slice's own flow, which CI takes only through placement.
+step top_synth make top-synth
 step top_early signoff_step "$log_dir/top_early.out" \
     signoff/trout_top.toml --early build/trout_top/1_synth.v --out build/signoff/ci_top_early
 

@@ -4,6 +4,9 @@
 include = "signoff/trout_top.limits.toml"
 design  = "designs/trout_top.json"
 
+[vars]
+slice_views = "build/trout_slice/views"
+
 [files]
 synth = "build/trout_top/1_synth.v"
 odb   = "build/trout_top/6_final.odb"
@@ -33,11 +36,13 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# The routed slice's views by default; an early run points slice_views at
+# the placed slice's (-D slice_views=build/trout_slice).
 [[macro]]
 name = "trout_slice"
-lef  = "build/trout_slice/views/trout_slice.lef"
+lef  = "$slice_views/trout_slice.lef"
 gds  = "build/trout_slice/6_final.gds"
-lib  = { slow = "build/trout_slice/views/trout_slice_ss.lib", fast = "build/trout_slice/views/trout_slice_ff.lib" }
+lib  = { slow = "$slice_views/trout_slice_ss.lib", fast = "$slice_views/trout_slice_ff.lib" }
 
 # =============================================================================
 # Port budgets

@@ -1,0 +1,28 @@
+.. -----------------------------------------------------------------------------
+.. runs.rst : table of flow runs
+.. -----------------------------------------------------------------------------
+
+============
+Flow Runs
+============
+
+Every run that decided something is listed below, with its record. Slack is
+at placement with ideal clocks (SS setup, FF hold), so hold is not yet
+meaningful. Overflow and DRC count are those of global and detailed routing,
+which no run has reached yet.
+
+====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
+Run   Level and change                   Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area
+====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
+R1    slice, 8 classes                   synthesis    --         --          --         --        --     29,907 cells
+R2    slice, 6 classes                   synthesis    --         --          --         --        --     25,651 cells
+R3    slice, 8 classes                   placement    -71.2      -1,740.5    -8.5       --        --     71.4% of 10,081 um2
+R4    slice, 6 classes                   placement    -0.6       -1.4        -7.6       --        --     63.4% of 10,081 um2
+R5    top, slice views of R4             placement    +130.9     0.0         -5.3       --        --     41.3% outside slices
+R6    slice, scan_en share in the flow   placement    -0.2       -0.2        -8.0       --        --     63.4% of 10,081 um2
+====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
+
+The records are ``sizing.rst`` (R1, R2) and ``placement.rst`` (R3 to R6).
+The excerpts ``place_trout_slice.txt`` and ``place_trout_top.txt`` and the
+pictures ``place_trout_slice.png`` and ``place_trout_top.png`` are from R4 and
+R5.
