@@ -283,3 +283,30 @@ clean: clean-slice clean-top
 .PHONY: ci-place ci-check-floorplan check-place check-floorplan check-floorplan-slice check-floorplan-top \
         test-check-floorplan test-place-checks images stage-times \
         clean clean-slice clean-top
+
+# =============================================================================
+# Own simulations
+# =============================================================================
+
+# Four-state reset simulation of both levels, RTL and synthesized netlist.
+check-reset-x: $(SLICE)/1_synth.v $(TOP)/1_synth.v
+	tclsh scripts/reset_x_sim.tcl
+
+# Scan shift through every chain of the placed levels.
+check-scan-shift: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	tclsh scripts/scan_shift_sim.tcl -level trout_slice
+	tclsh scripts/scan_shift_sim.tcl -level trout_top
+
+# Each check must reject its bad input from tests/cases.
+test-reset-x:
+	@if tclsh scripts/reset_x_sim.tcl -level trout_slice -view rtl \
+	    -patch tests/cases/reset_x_lost_reset.patch > /dev/null; then \
+	    echo "reset_x_sim passed an output without reset"; exit 1; fi
+	@grep -E "control outlier_valid .*after release +[1-9]" $(BUILD_ROOT)/checks/reset_x/reset_x_lost_reset.txt
+
+test-scan-shift: $(SLICE)/3_place.odb
+	@if tclsh scripts/scan_shift_sim.tcl -edit tests/cases/scan_skip_flop.tcl > /dev/null; then \
+	    echo "scan_shift_sim passed a broken chain"; exit 1; fi
+	@grep -E "^3 .* FAIL$$" $(BUILD_ROOT)/checks/scan_shift/scan_skip_flop.txt
+
+.PHONY: check-reset-x check-scan-shift test-reset-x test-scan-shift

@@ -105,6 +105,11 @@ proc stitch_chain {index flops} {
         set previous [output_net $inst]
     }
 
+    # The net that fed the port keeps the port's name unless renamed, and a
+    # netlist written later would then tie it to the port as a second driver.
+    if {$head eq $out_net} {
+        $out_net rename scan_chain${index}_head
+    }
     $out_port disconnect
     $out_port connect $previous
 

@@ -59,6 +59,10 @@ step top_synth make top-synth
 step top_early signoff_step "$log_dir/top_early.out" \
     signoff/trout_top.toml --early build/trout_top/1_synth.v --out build/signoff/ci_top_early
 
+# Four-state reset simulation of both levels, and its bad input
+step reset_x make check-reset-x
+step reset_x_fails_on_bad_input make test-reset-x
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -4,7 +4,7 @@
 
 # Applied to the placed slice before its netlist is written. The tenth flop
 # of chain 3 takes its scan input from the eighth, so the chain is one flop
-# short and its output is no longer inverted.
+# short and its output polarity flips.
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,185 @@
+// -----------------------------------------------------------------------------
+// reset_x_slice_tb.sv : four-state reset check of the slice
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module reset_x_slice_tb;
+
+    localparam int RUN_CYCLES = 800;
+
+    // -------------------------------------------------------------------------
+    // Clocks and resets
+    // -------------------------------------------------------------------------
+
+    logic clk        = 1'b0;
+    logic ring_clk   = 1'b0;
+    logic rst_n      = 1'b0;
+    logic ring_rst_n = 1'b0;
+    logic checking   = 1'b0;
+
+    always #0.625 clk = !clk;
+    always #2.5 ring_clk = !ring_clk;
+
+    // Each reset is released at a falling edge of its own clock after its
+    // minimum low time, 32 clk or 8 ring_clk cycles (40 ns each).
+    initial begin
+        fork
+            begin
+                repeat (32) @(posedge clk);
+                @(negedge clk);
+                rst_n = 1'b1;
+            end
+            begin
+                repeat (8) @(posedge ring_clk);
+                @(negedge ring_clk);
+                ring_rst_n = 1'b1;
+            end
+        join
+        $display("RELEASE_NS %0.3f", $realtime);
+        @(posedge clk);
+        checking = 1'b1;
+        repeat (RUN_CYCLES) @(posedge clk);
+        report();
+        $finish;
+    end
+
+    // -------------------------------------------------------------------------
+    // Design
+    // -------------------------------------------------------------------------
+
+    wire [256:0] bus_out;
+    wire         outlier_valid;
+    wire [63:0]  outlier_data;
+    wire         summary_valid;
+    wire [63:0]  summary_data;
+    wire         ring_out_valid;
+    wire [15:0]  ring_out_data;
+    wire [7:0]   scan_out;
+
+    // Taps idle, links ready, ring quiet, mode func.
+    trout_slice u_dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .slice_id       (2'd0),
+        .tap_ar_valid   (1'b0),
+        .tap_ar_ready   (1'b1),
+        .tap_ar_id      (7'd0),
+        .tap_ar_addr    (44'd0),
+        .tap_ar_len     (8'd0),
+        .tap_ar_size    (3'd0),
+        .tap_ar_burst   (2'd0),
+        .tap_ar_lock    (1'b0),
+        .tap_ar_qos     (4'd0),
+        .tap_ar_snoop   (4'd0),
+        .tap_ar_domain  (2'd0),
+        .tap_aw_valid   (1'b0),
+        .tap_aw_ready   (1'b1),
+        .tap_aw_id      (7'd0),
+        .tap_aw_addr    (44'd0),
+        .tap_aw_len     (8'd0),
+        .tap_aw_size    (3'd0),
+        .tap_aw_burst   (2'd0),
+        .tap_aw_lock    (1'b0),
+        .tap_aw_qos     (4'd0),
+        .tap_aw_snoop   (3'd0),
+        .tap_aw_domain  (2'd0),
+        .tap_r_valid    (1'b0),
+        .tap_r_ready    (1'b1),
+        .tap_r_id       (7'd0),
+        .tap_r_last     (1'b0),
+        .tap_r_resp     (2'd0),
+        .tap_b_valid    (1'b0),
+        .tap_b_ready    (1'b1),
+        .tap_b_id       (7'd0),
+        .tap_b_resp     (2'd0),
+        .bus_in         (257'd0),
+        .bus_out        (bus_out),
+        .ts_time        (32'd0),
+        .ts_window      (1'b0),
+        .ts_sample      (1'b0),
+        .outlier_valid  (outlier_valid),
+        .outlier_ready  (1'b1),
+        .outlier_data   (outlier_data),
+        .summary_valid  (summary_valid),
+        .summary_ready  (1'b1),
+        .summary_data   (summary_data),
+        .ring_in_valid  (1'b0),
+        .ring_in_data   (16'd0),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (1'b0),
+        .scan_mode      (1'b0),
+        .scan_in        (8'd0),
+        .scan_out       (scan_out)
+    );
+
+    // -------------------------------------------------------------------------
+    // Control outputs
+    // -------------------------------------------------------------------------
+
+    // Sampled in the middle of each cycle of their own clock. Samples from the
+    // first clk edge after the release to the end of the run are judged.
+    localparam int CONTROLS = 3;
+    string control_name [CONTROLS] = '{"outlier_valid", "summary_valid", "ring_out_valid"};
+    int    unknown_count [CONTROLS];
+    int    early_count   [CONTROLS];
+    real   first_unknown [CONTROLS];
+
+    task automatic sample(int index, logic value);
+        if (!$isunknown(value)) return;
+        if (!checking) begin
+            early_count[index]++;
+        end else begin
+            if (unknown_count[index] == 0) first_unknown[index] = $realtime;
+            unknown_count[index]++;
+        end
+    endtask
+
+    always @(negedge clk) begin
+        sample(0, outlier_valid);
+        sample(1, summary_valid);
+    end
+
+    always @(negedge ring_clk) begin
+        sample(2, ring_out_valid);
+    end
+
+    // -------------------------------------------------------------------------
+    // Report
+    // -------------------------------------------------------------------------
+
+    function automatic int unknown_bits(logic [256:0] value, int width);
+        int count;
+        count = 0;
+        for (int i = 0; i < width; i++) begin
+            if ($isunknown(value[i])) count++;
+        end
+        return count;
+    endfunction
+
+    task automatic report();
+        int failures;
+        failures = 0;
+        for (int i = 0; i < CONTROLS; i++) begin
+            if (unknown_count[i] > 0) begin
+                failures++;
+                $display("CONTROL %s unknown_in_reset %0d unknown_after %0d first_ns %0.3f FAIL",
+                         control_name[i], early_count[i], unknown_count[i], first_unknown[i]);
+            end else begin
+                $display("CONTROL %s unknown_in_reset %0d unknown_after 0 PASS",
+                         control_name[i], early_count[i]);
+            end
+        end
+        $display("DATA bus_out unknown_bits %0d of 257", unknown_bits(bus_out, 257));
+        $display("DATA outlier_data unknown_bits %0d of 64", unknown_bits(outlier_data, 64));
+        $display("DATA summary_data unknown_bits %0d of 64", unknown_bits(summary_data, 64));
+        $display("DATA ring_out_data unknown_bits %0d of 16", unknown_bits(ring_out_data, 16));
+        $display("DATA scan_out unknown_bits %0d of 8", unknown_bits(scan_out, 8));
+        $display("END_NS %0.3f", $realtime);
+        if (failures == 0) $display("RESET X PASS");
+        else $display("RESET X FAIL %0d control outputs", failures);
+    endtask
+
+endmodule
