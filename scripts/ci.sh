@@ -31,7 +31,7 @@ step() {
 signoff_step() {
     local log=$1
     shift
-    signoff run "$@" > "$log" 2>&1
+    signoff run -j "${CI_CORES:-8}" "$@" > "$log" 2>&1
     local status=$?
     cat "$log"
     grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log" || return 1
