@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# Makefile : Trout-PMU synthesis, floorplan, placement and block views
+# Makefile : Trout-PMU flow of both levels, from RTL to GDS and views
 # -----------------------------------------------------------------------------
 
 SHELL         := /bin/bash
@@ -12,7 +12,14 @@ BUILD_ROOT    ?= $(CURDIR)/build
 STAGE_TIMEOUT ?= 7200
 YOSYS         ?= yosys
 OPENROAD      ?= openroad
+KLAYOUT       ?= klayout
 PYTHON        ?= python3
+SIGNOFF       ?= signoff
+
+# Threads of the clock tree, routing and final stages, and cores of a
+# sign-off run. Placement keeps the thread count of its configuration.
+FLOW_THREADS  ?= 8
+SIGNOFF_JOBS  ?= 8
 
 # Yosys's ABC hangs where TMPDIR is long.
 export TMPDIR := /tmp
@@ -43,6 +50,8 @@ TOP_SDC         := constraints/trout_top.sdc constraints/trout_top_body.tcl \
 
 SYNTH_SCRIPTS   := flow/synth.tcl flow/platform.tcl flow/trout_clock_gate.v
 STAGE_SCRIPTS   := flow/platform.tcl flow/session.tcl
+BACKEND_SCRIPTS := $(STAGE_SCRIPTS) flow/backend.tcl
+BACKEND_ENV     := FLOW_THREADS=$(FLOW_THREADS)
 SLICE_CFG       := flow/trout_slice.cfg.tcl
 TOP_CFG         := flow/trout_top.cfg.tcl
 
@@ -77,10 +86,12 @@ openroad_stage = $(call run_stage,$(1),$(2),INPUT_ODB=$(4) $(5),$(OPENROAD) -no_
 # Targets
 # =============================================================================
 
-all: place
+all: gds views
 
-place:    slice-place abstract top-place
+place:    slice-place top-place
 synth:    slice-synth top-synth
+gds:      slice-gds top-gds
+views:    slice-views top-views
 abstract: $(SLICE)/trout_slice.lef $(SLICE)/trout_slice_ss.lib $(SLICE)/trout_slice_ff.lib
 
 slice-synth:     $(SLICE)/1_synth.v
@@ -90,6 +101,13 @@ slice-pdn:       $(SLICE)/2_3_pdn.odb
 slice-pins:      $(SLICE)/2_4_pins.odb
 slice-gplace:    $(SLICE)/3_1_gplace.odb
 slice-place:     $(SLICE)/3_place.odb
+slice-cts:       $(SLICE)/4_cts.odb
+slice-groute:    $(SLICE)/5_1_grt.odb
+slice-route:     $(SLICE)/5_2_route.odb
+slice-fill:      $(SLICE)/5_3_fill.odb
+slice-final:     $(SLICE)/6_final.odb
+slice-gds:       $(SLICE)/6_final.gds
+slice-views:     $(SLICE_VIEWS) $(SLICE)/views/trout_slice_ff.spef
 
 top-synth:       $(TOP)/1_synth.v
 top-floorplan:   $(TOP)/2_1_floorplan.odb
@@ -98,10 +116,43 @@ top-pdn:         $(TOP)/2_3_pdn.odb
 top-pins:        $(TOP)/2_4_pins.odb
 top-gplace:      $(TOP)/3_1_gplace.odb
 top-place:       $(TOP)/3_place.odb
+top-cts:         $(TOP)/4_cts.odb
+top-groute:      $(TOP)/5_1_grt.odb
+top-route:       $(TOP)/5_2_route.odb
+top-fill:        $(TOP)/5_3_fill.odb
+top-final:       $(TOP)/6_final.odb
+top-gds:         $(TOP)/6_final.gds
+top-views:       $(TOP)/views/trout_top.lef $(TOP)/views/trout_top_ss.lib $(TOP)/views/trout_top_ff.lib
 
-.PHONY: all place synth abstract slice-synth slice-floorplan slice-macros slice-pdn \
-        slice-pins slice-gplace slice-place top-synth top-floorplan top-macros top-pdn \
-        top-pins top-gplace top-place
+.PHONY: all place synth gds views abstract slice-synth slice-floorplan slice-macros slice-pdn \
+        slice-pins slice-gplace slice-place slice-cts slice-groute slice-route slice-fill \
+        slice-final slice-gds slice-views top-synth top-floorplan top-macros top-pdn \
+        top-pins top-gplace top-place top-cts top-groute top-route top-fill top-final \
+        top-gds top-views
+
+# The hand-off views of the routed slice, which the top is built on.
+SLICE_VIEWS := $(SLICE)/views/trout_slice.lef $(SLICE)/views/trout_slice_ss.lib \
+               $(SLICE)/views/trout_slice_ff.lib
+
+# Physical views for streaming, and the kit's cell layouts.
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LEF  := $(KIT_DIR)/lef
+KIT_GDS  := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+            $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# The kit ships no layout of the SRAM macros, so they stay as empty cells,
+# which the signoff decks take as black boxes with their LEF pins.
+GDS_EMPTY := fake(regfile|ram)_.*
+
+# $(1) level, $(2) LEF files, $(3) GDS files of hardened blocks
+define stream_gds
+	$(call run_stage,$(1),6_gds,,$(KLAYOUT) -zz -rd design=$(1) \
+	    -rd def_file=$(BUILD_ROOT)/$(1)/6_final.def -rd lef_files="$(2)" -rd gds_files="$(KIT_GDS)" \
+	    -rd block_gds="$(3)" -rd allow_empty="$(GDS_EMPTY)" -rd out_file=$(BUILD_ROOT)/$(1)/6_final.gds \
+	    -r flow/gds.py)
+endef
 
 # =============================================================================
 # Slice
@@ -151,11 +202,48 @@ $(SLICE)/trout_slice_ss.lib $(SLICE)/trout_slice.lef &: $(SLICE)/hash/4_abstract
 $(SLICE)/trout_slice_ff.lib: $(SLICE)/hash/4_abstract
 	$(call openroad_stage,trout_slice,4_abstract_ff,flow/abstract.tcl,$(SLICE)/3_place.odb,VIEW_CORNER=ff)
 
+$(SLICE)/hash/4_cts: flow/slice_cts.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/3_place.odb FORCE
+	$(content_hash)
+$(SLICE)/4_cts.odb: $(SLICE)/hash/4_cts
+	$(call openroad_stage,trout_slice,4_cts,flow/slice_cts.tcl,$(SLICE)/3_place.odb,$(BACKEND_ENV))
+
+$(SLICE)/hash/5_1_grt: flow/groute.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/4_cts.odb FORCE
+	$(content_hash)
+$(SLICE)/5_1_grt.odb: $(SLICE)/hash/5_1_grt
+	$(call openroad_stage,trout_slice,5_1_grt,flow/groute.tcl,$(SLICE)/4_cts.odb,$(BACKEND_ENV))
+
+$(SLICE)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE)/5_1_grt.odb FORCE
+	$(content_hash)
+$(SLICE)/5_2_route.odb: $(SLICE)/hash/5_2_route
+	$(call openroad_stage,trout_slice,5_2_route,flow/droute.tcl,$(SLICE)/5_1_grt.odb,$(BACKEND_ENV))
+
+$(SLICE)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE)/5_2_route.odb FORCE
+	$(content_hash)
+$(SLICE)/5_3_fill.odb: $(SLICE)/hash/5_3_fill
+	$(call openroad_stage,trout_slice,5_3_fill,flow/fill.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
+
+$(SLICE)/hash/6_final: flow/final.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/5_3_fill.odb FORCE
+	$(content_hash)
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef &: $(SLICE)/hash/6_final
+	$(call openroad_stage,trout_slice,6_final,flow/final.tcl,$(SLICE)/5_3_fill.odb,$(BACKEND_ENV))
+
+$(SLICE)/hash/6_gds: flow/gds.py $(SLICE)/6_final.def $(KIT_GDS) FORCE
+	$(content_hash)
+$(SLICE)/6_final.gds: $(SLICE)/hash/6_gds
+	$(call stream_gds,trout_slice,$(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef,)
+
+# Each corner's view is written in a session of its own.
+$(SLICE)/hash/7_views: flow/views.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_VIEWS_SDC) \
+                       $(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE)/6_final.v FORCE
+	$(content_hash)
+$(SLICE)/views/trout_slice.lef $(SLICE)/views/trout_slice_ss.lib &: $(SLICE)/hash/7_views
+	$(call openroad_stage,trout_slice,7_views_ss,flow/views.tcl,$(SLICE)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ss)
+$(SLICE)/views/trout_slice_ff.lib $(SLICE)/views/trout_slice_ff.spef &: $(SLICE)/hash/7_views
+	$(call openroad_stage,trout_slice,7_views_ff,flow/views.tcl,$(SLICE)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ff)
+
 # =============================================================================
 # Top
 # =============================================================================
-
-SLICE_VIEWS := $(SLICE)/trout_slice.lef $(SLICE)/trout_slice_ss.lib $(SLICE)/trout_slice_ff.lib
 
 $(TOP)/hash/1_synth: $(SYNTH_SCRIPTS) $(TOP_CFG) designs/trout_top.json $(TOP_RTL) FORCE
 	$(content_hash)
@@ -192,6 +280,45 @@ $(TOP)/hash/3_place: flow/place.tcl flow/fanout_tree.tcl $(STAGE_SCRIPTS) $(TOP_
 	$(content_hash)
 $(TOP)/3_place.odb: $(TOP)/hash/3_place
 	$(call openroad_stage,trout_top,3_place,flow/place.tcl,$(TOP)/3_1_gplace.odb)
+
+$(TOP)/hash/4_cts: flow/top_cts.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/3_place.odb FORCE
+	$(content_hash)
+$(TOP)/4_cts.odb: $(TOP)/hash/4_cts
+	$(call openroad_stage,trout_top,4_cts,flow/top_cts.tcl,$(TOP)/3_place.odb,$(BACKEND_ENV))
+
+$(TOP)/hash/5_1_grt: flow/groute.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/4_cts.odb FORCE
+	$(content_hash)
+$(TOP)/5_1_grt.odb: $(TOP)/hash/5_1_grt
+	$(call openroad_stage,trout_top,5_1_grt,flow/groute.tcl,$(TOP)/4_cts.odb,$(BACKEND_ENV))
+
+$(TOP)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_1_grt.odb FORCE
+	$(content_hash)
+$(TOP)/5_2_route.odb: $(TOP)/hash/5_2_route
+	$(call openroad_stage,trout_top,5_2_route,flow/droute.tcl,$(TOP)/5_1_grt.odb,$(BACKEND_ENV))
+
+$(TOP)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_2_route.odb FORCE
+	$(content_hash)
+$(TOP)/5_3_fill.odb: $(TOP)/hash/5_3_fill
+	$(call openroad_stage,trout_top,5_3_fill,flow/fill.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
+
+$(TOP)/hash/6_final: flow/final.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/5_3_fill.odb FORCE
+	$(content_hash)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/hash/6_final
+	$(call openroad_stage,trout_top,6_final,flow/final.tcl,$(TOP)/5_3_fill.odb,$(BACKEND_ENV))
+
+# The slice's own GDS is merged as the layout of its four instances.
+$(TOP)/hash/6_gds: flow/gds.py $(TOP)/6_final.def $(KIT_GDS) $(SLICE)/6_final.gds FORCE
+	$(content_hash)
+$(TOP)/6_final.gds: $(TOP)/hash/6_gds
+	$(call stream_gds,trout_top,$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(SLICE)/views/trout_slice.lef,$(SLICE)/6_final.gds)
+
+$(TOP)/hash/7_views: flow/views.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) \
+                     $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/6_final.v FORCE
+	$(content_hash)
+$(TOP)/views/trout_top.lef $(TOP)/views/trout_top_ss.lib &: $(TOP)/hash/7_views
+	$(call openroad_stage,trout_top,7_views_ss,flow/views.tcl,$(TOP)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ss)
+$(TOP)/views/trout_top_ff.lib: $(TOP)/hash/7_views
+	$(call openroad_stage,trout_top,7_views_ff,flow/views.tcl,$(TOP)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ff)
 
 # =============================================================================
 # Checks
@@ -257,16 +384,18 @@ test-place-checks: $(SLICE)/3_1_gplace.odb
 	@echo "place_checks rejects the bad placement:"
 	@grep FAIL $(SLICE)/bad_placement/place_checks_3_1_gplace.txt
 
-# Pictures of the placed levels.
-KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-              $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-              $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
+# Pictures of the placed and the routed levels.
+IMAGE_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
 
 images: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	$(OPENROAD) -python flow/layout_image.py $(SLICE)/3_place.png 360 $(IMAGE_LEFS) $(SLICE)/3_place.odb
 	$(OPENROAD) -python flow/layout_image.py $(TOP)/3_place.png 560 $(IMAGE_LEFS) \
-	    $(SLICE)/trout_slice.lef $(TOP)/3_place.odb
+	    $(SLICE_VIEWS) $(TOP)/3_place.odb
+
+images-final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	$(OPENROAD) -python flow/layout_image.py $(SLICE)/6_final.png 360 $(IMAGE_LEFS) $(SLICE)/6_final.odb
+	$(OPENROAD) -python flow/layout_image.py $(TOP)/6_final.png 560 $(IMAGE_LEFS) \
+	    $(SLICE)/views/trout_slice.lef $(TOP)/6_final.odb
 
 # Time and peak memory of every stage that has run.
 stage-times:
@@ -281,7 +410,7 @@ clean-top:
 clean: clean-slice clean-top
 
 .PHONY: ci-place ci-check-floorplan check-place check-floorplan check-floorplan-slice check-floorplan-top \
-        test-check-floorplan test-place-checks images stage-times \
+        test-check-floorplan test-place-checks images images-final stage-times \
         clean clean-slice clean-top
 
 # =============================================================================
@@ -310,3 +439,48 @@ test-scan-shift: $(SLICE)/3_place.odb
 	@grep -E "^3 .* FAIL$$" $(BUILD_ROOT)/checks/scan_shift/scan_skip_flop.txt
 
 .PHONY: check-reset-x check-scan-shift test-reset-x test-scan-shift
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The floorplan and scan targets on the routed levels, where the utilization
+# is the routed one that the outline is sized from.
+check-floorplan-final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	$(call openroad_stage,trout_slice,check_floorplan_final,scripts/check_floorplan.tcl,$(SLICE)/6_final.odb)
+	@cat $(SLICE)/check_floorplan_6_final.txt
+	$(call openroad_stage,trout_top,check_floorplan_final,scripts/check_floorplan.tcl,$(TOP)/6_final.odb)
+	@cat $(TOP)/check_floorplan_6_final.txt
+
+# Every level is built to GDS and views first. Each sign-off run and each
+# own check runs to its end, and the target fails if any of them failed.
+signoff: gds views
+	@failed=""; \
+	$(SIGNOFF) run signoff/trout_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_slice \
+	    || failed="$$failed trout_slice"; \
+	$(SIGNOFF) run signoff/trout_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_top \
+	    || failed="$$failed trout_top"; \
+	for check in check-floorplan-final check-reset-x check-scan-shift; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
+
+.PHONY: check-floorplan-final signoff
+
+# Ring and dual-clock FIFO unit benches, with the real synchronizer and with
+# one that resolves late, so that levels leave a reset in different cycles.
+check-units:
+	bash scripts/unit_benches.sh
+
+# The unit benches must reject a root that sends its start-up marker once.
+test-units:
+	@rm -rf $(BUILD_ROOT)/checks/units_bad && mkdir -p $(BUILD_ROOT)/checks/units_bad/rtl
+	@cp -r rtl/common $(BUILD_ROOT)/checks/units_bad/rtl/
+	@patch -s -d $(BUILD_ROOT)/checks/units_bad -p1 < tests/cases/ring_single_marker.patch
+	@if RTL_COMMON=$(BUILD_ROOT)/checks/units_bad/rtl/common UNITS_OUT=$(BUILD_ROOT)/checks/units_bad/out \
+	    bash scripts/unit_benches.sh > $(BUILD_ROOT)/checks/units_bad/units.log 2>&1; then \
+	    echo "unit benches passed a root with a single marker"; exit 1; fi
+	@grep "FAILED" $(BUILD_ROOT)/checks/units_bad/units.log
+
+.PHONY: check-units test-units

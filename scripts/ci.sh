@@ -63,6 +63,10 @@ step top_early signoff_step "$log_dir/top_early.out" \
 step reset_x make check-reset-x
 step reset_x_fails_on_bad_input make test-reset-x
 
+# Ring and FIFO unit benches, and their bad input
+step units make check-units
+step units_fail_on_bad_input make test-units
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
