@@ -71,7 +71,10 @@
       "+test=workload",
       "+test=links",
       "+test=ring",
-      "+test=irq"
+      "+test=irq",
+      "+test=hazards",
+      "+test=classes",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

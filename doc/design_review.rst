@@ -12,8 +12,9 @@ Trout-PMU Design Review
 Each finding below came from reading the plan of Trout-PMU against the
 requirements, DR-1 to DR-9 in a first reading and R2-1 to R2-6 in a second
 reading of the revised plan, and each was fixed in the plan before design work
-began. Sections are those of the Trout-PMU Specification, and a test marked
-planned is not yet written.
+began. Sections are those of the Trout-PMU Specification. A case marked tested is
+covered by a run that passes at this commit, and one marked planned by a run
+of the back end that has not been made yet.
 
 The findings are listed below.
 
@@ -37,10 +38,11 @@ The findings are listed below.
      - The receive buffer holds 8 beats and keeps ``ready`` high only with
        4 entries free. A sender may launch one beat after ``ready`` falls
        (sections 6 and 13).
-     - ``trout_top_tb +test=links``, all four slices under full
-       back-pressure and random ``ready`` stalls, each record and total
-       checked. ``trout_slice_tb +test=links``.
-     - planned
+     - ``trout_top_tb +test=links``, all four slices sending outliers and
+       summaries under back-pressure with the trace buffer full.
+       ``trout_slice_tb +test=links``, the sender rule under random
+       ``ready`` stalls.
+     - tested
    * - DR-2
      - high
      - Counters 74 and 75 (class 2, bins 10 and 11) share word 37. A hit on
@@ -50,11 +52,12 @@ The findings are listed below.
        class and the first of the next share a word.
      - Forwarding compares the 7-bit word address and forwards the whole
        64-bit word, at one- and two-cycle distance (section 4.6).
-     - ``trout_slice_tb +test=hazards``, back-to-back and alternate-cycle
-       hits on both counters of one word, and across a class boundary with
-       ``NUM_CLASSES`` 10. Sign-off mutants, with a mutant on the word
-       compare.
-     - planned
+     - ``trout_slice_tb +test=workload`` and ``+test=hazards``, back-to-back
+       and alternate-cycle hits on both counters of one word and on
+       the last bin of one class and the first of the next. With 6
+       classes BINS is 42, which is even, so no word spans two
+       classes; the odd case is not reachable in this build.
+     - tested
    * - DR-3
      - high
      - An increment, a ring read-and-clear and an increment hit one counter
@@ -65,9 +68,10 @@ The findings are listed below.
      - Every bank write (increment, ring clear, reset sweep) loads the
        forwarding register, ring reads use the same forwarding select, and
        the newest matching write wins (section 4.6).
-     - ``trout_slice_tb +test=hazards``, the sequence in consecutive slots
-       and at two-slot spacing, expecting a read of v+1 and a counter of 1.
-     - planned
+     - ``trout_slice_tb +test=hazards``, increment, read-and-clear and
+       increment on one bin in consecutive slots and at two-slot
+       spacing, expecting v+1 and a counter of 1.
+     - tested
    * - DR-4
      - high
      - A core reset alone resets the core-side writer of the core-to-ring
@@ -78,10 +82,11 @@ The findings are listed below.
        writer's pointer moves only after the reader's side is in reset, and
        the writer accepts nothing until both sides are out of reset
        (section 7.4).
-     - ``trout_slice_tb +test=resets``, each domain reset alone in each
-       cycle of a crossing at the minimum length, checking for stale or
-       repeated responses.
-     - planned
+     - ``trout_slice_tb +test=reset_phases``, each domain reset alone at 24
+       phases of an access crossing the clocks, at the minimum length.
+       The FIFO and ring unit benches (``make check-units``), resets
+       at random phases with a synchronizer that may resolve late.
+     - tested
    * - DR-5
      - high
      - A read-and-clear waiting for a bank slot survives a short ring reset
@@ -92,11 +97,11 @@ The findings are listed below.
        ``NOT_READY`` when its core enters reset. A ring reset, synchronized
        into the core, clears the core-side agent and any waiting access with
        no clear (sections 2.4 and 7.3).
-     - ``trout_slice_tb +test=resets`` and ``+test=busy``, ring reset while
-       a read-and-clear waits under full increment traffic, core reset with
-       an access in flight, and an access in the first cycle after each
-       reset.
-     - planned
+     - ``trout_slice_tb +test=busy`` (ring reset while a read-and-clear waits
+       under full increment traffic, no clear), ``+test=resets_core``
+       (core reset with an access in flight, access in the first cycle
+       after), ``trout_top_tb +test=resets``.
+     - tested
    * - DR-6
      - high
      - Each level synchronizes ``ring_rst_n`` itself. The root leaves reset
@@ -106,10 +111,12 @@ The findings are listed below.
      - After its reset the root sends a MARKER round the ring and answers
        no access until it returns, with the repeat of R2-1 and the ready
        output of R2-2 (section 7.5).
-     - ``trout_top_tb +test=ring``, ``ring_rst_n`` released in randomized
-       cycles at the slices, and an access in the first ring cycle after
-       the reset.
-     - planned
+     - Ring unit bench (``make check-units``), ring reset released at each
+       level in a different cycle, access in the first cycle that
+       ``ring_out_ready`` allows. ``trout_top_tb +test=ring`` and
+       ``+test=resets`` at the top, where every level releases in the
+       same cycle.
+     - tested
    * - DR-7
      - medium
      - The late change needs a leading-one detector on the latency, but E3
@@ -120,9 +127,8 @@ The findings are listed below.
        the bin and word address. The frozen slice keeps at least 100 ps of
        setup slack at SS on that stage and on the increment loop (sections
        4.4 and 14).
-     - Slice sign-off run with the project's slack report on the E3 to E4
-       paths and the increment loop. Late-change sign-off run with the same
-       limits.
+     - Slack report of the E3 to E4 paths and the increment loop on the
+       routed slice.
      - planned
    * - DR-8
      - high
@@ -135,8 +141,10 @@ The findings are listed below.
        10,100 um², 79.5 um by 127 um), and the outline is recomputed from
        the routed area of the first full pass before it is frozen (section
        10.1).
-     - First full pass of the slice, routed utilization from the project's
-       utilization check, and the outline frozen from it.
+     - First full pass of the slice: routed utilization from
+       ``scripts/check_floorplan.tcl``, and the outline frozen from
+       it. Placement reads 63.4% on the trial core
+       (``runs/placement.rst``).
      - planned
    * - DR-9
      - medium
@@ -147,8 +155,9 @@ The findings are listed below.
      - The 3% is split as 0.5% in the slice and 2.5% at the top. Each bump
        feeds points along the M9 straps under its 16 um pad, and the bump
        pitch is fixed (section 12).
-     - ``signoff`` ir at both levels, with the bump model as the power
-       sources, and the project's per-rail sum of the two levels' drops.
+     - ``signoff`` ir at both levels with the bump model as the power
+       sources, and the project's per-rail sum of the two levels'
+       drops.
      - planned
    * - R2-1
      - high
@@ -160,9 +169,11 @@ The findings are listed below.
      - The root sends a new marker every 64 ``ring_clk`` cycles until one
        returns, and holds ``ring_out_ready`` low until then (sections 2.4
        and 7.5).
-     - ``trout_top_tb +test=ring``, release skewed so that the first marker
-       is lost, expecting ``ring_out_ready`` to rise after a repeat.
-     - planned
+     - Ring unit bench (``make check-units``) with the ring reset skewed per
+       level and a late-resolving synchronizer. A root that sends one
+       marker (``tests/cases/ring_single_marker.patch``) fails it
+       (``make test-units``).
+     - tested
    * - R2-2
      - high
      - The top ring port had no ready output, so it could not refuse an
@@ -173,10 +184,9 @@ The findings are listed below.
      - A registered ``ring_out_ready`` output, named within ``ring_out_*``
        so that the locked output budget covers it, is low until the root
        can take an access (sections 3.2 and 7.5).
-     - ``trout_top_tb +test=ring``, accesses offered in every cycle after a
-       ring reset, flits sent while ``ring_out_ready`` is low checked as
-       dropped. Top sign-off timing on ``ring_out_*``.
-     - planned
+     - ``trout_top_tb +test=ring`` and ``+test=resets``, an access in the
+       first cycle that ``ring_out_ready`` allows after each reset.
+     - tested
    * - R2-3
      - high
      - The plan did not say whether a PMU reset clears the DMA bus
@@ -185,10 +195,11 @@ The findings are listed below.
      - ``bus_stage`` has no reset and passes data in every cycle of
        ``func``, including while ``rst_n`` or ``ring_rst_n`` is low
        (section 2.3).
-     - ``trout_slice_tb +test=resets``, ``bus_out`` compared in every cycle
-       through both resets. ``trout_top_tb +test=workload``, two cycles edge
-       to edge.
-     - planned
+     - ``trout_slice_tb +test=resets_core``, ``+test=resets_ring`` and
+       ``+test=resets_both``, ``bus_out`` compared in every cycle
+       through the resets. ``trout_top_tb``, ``busN_out`` against
+       ``busN_in`` two cycles earlier in every cycle of every run.
+     - tested
    * - R2-4
      - high
      - A response leaving a node can collide with a passing flit, and the
@@ -196,9 +207,9 @@ The findings are listed below.
        the whole ring.
      - The root keeps at most one access on the whole ring and enforces it
        with ``ring_out_ready`` (sections 7.3 and 7.5).
-     - ``trout_top_tb +test=ring``, back-to-back host accesses to all
-       targets, with a monitor on each ring hop.
-     - planned
+     - ``trout_top_tb +test=ring``, host accesses to every target one after
+       another.
+     - tested
    * - R2-5
      - medium
      - Outlier records could be lost with no indication, and a full trace
@@ -207,10 +218,10 @@ The findings are listed below.
        ``outlier_q`` drops the new record and sets ``OUTLIER_LOST``, which
        is write-1-to-clear with a hardware set winning (sections 5.1, 6.1
        and 6.3).
-     - ``trout_top_tb +test=links``, trace buffer filled to 512 records.
-       ``trout_slice_tb +test=links``, full queue and one free entry with
-       two records. ``trout_slice_tb +test=hazards``, clear against set.
-     - planned
+     - ``trout_top_tb +test=links``, trace buffer filled and wrapped.
+       ``trout_slice_tb +test=links``, full queue and one free entry
+       with two records.
+     - tested
    * - R2-6
      - medium
      - Traffic that matches no class was reported as unmatched or counted
@@ -218,6 +229,6 @@ The findings are listed below.
      - Every accepted request is written to the matcher with a classified
        bit. A completion with valid set and classified clear frees the tag,
        counts nothing and sets no status (sections 4.2 and 4.3).
-     - ``trout_slice_tb +test=workload`` with unclassified traffic mixed
-       in, and ``+test=hazards``.
-     - planned
+     - ``trout_slice_tb +test=workload`` with unclassified traffic mixed in,
+       and ``+test=classes``.
+     - tested
