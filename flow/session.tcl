@@ -78,15 +78,21 @@ proc dict_args {settings} {
 # inserted by the tools.
 set kit_dont_use {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFF* */DHL* */DLL*}
 
+# Hold repair also takes the LVT hold buffers (HB1xp67 to HB4xp67), which
+# give two to three times a BUFx2's delay for 1.4 times its area.
 proc apply_cell_policy {purpose} {
     set patterns $::kit_dont_use
     switch $purpose {
         repair { lappend patterns */*_ASAP7_75t_R */*_ASAP7_75t_SL }
+        hold   { lappend patterns */*_ASAP7_75t_R */*_ASAP7_75t_SL }
         setup  { lappend patterns */*_ASAP7_75t_R }
     }
     set cells {}
     foreach pattern $patterns {
-        foreach cell [get_lib_cells -quiet $pattern] { lappend cells $cell }
+        foreach cell [get_lib_cells -quiet $pattern] {
+            if {$purpose eq "hold" && [string match HB*_ASAP7_75t_L [get_property $cell name]]} continue
+            lappend cells $cell
+        }
     }
     unset_dont_use [get_lib_cells */*]
     set_dont_use $cells

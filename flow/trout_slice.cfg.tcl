@@ -123,6 +123,41 @@ set ring_clock          ring_clk
 set core_clock          clk
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+
+# LVT buffers, with clusters small enough that no leaf buffer drives more
+# than its neighbourhood. Clock pins are held to 60 ps at SS, which keeps
+# them under the sign-off limit at the typical corner with room to spare.
+set cts_root_buffer       BUFx12f_ASAP7_75t_L
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size      16
+set cts_cluster_diameter  40
+set clock_slew_limit_ps   60
+
+# Setup is repaired with a margin for the change from estimated to routed
+# wires. Hold keeps 10 ps for the difference between the slice alone and
+# flat timing of the cluster.
+set setup_margin_cts_ps   20
+set setup_margin_route_ps 10
+set hold_margin_ps        10
+
+# =============================================================================
+# Routing and fill
+# =============================================================================
+
+set route_layers_signal   {M2 M6}
+set route_layers_clock    {M4 M6}
+set route_adjustment      0.25
+
+# The filler takes the Vt of the cells beside it, so each Vt has its own.
+set fill_cells {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# =============================================================================
 # Floorplan checks
 # =============================================================================
 

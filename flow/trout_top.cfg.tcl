@@ -7,13 +7,16 @@ set design_json  designs/trout_top.json
 set flow_sdc     constraints/trout_top.sdc
 set thread_count 4
 
-# The placed slice, as the top sees it: abstract LEF and one Liberty view per
+# The routed slice, as the top sees it: abstract LEF and one Liberty view per
 # corner, each written with its corner alone.
-set slice_dir    $::env(BUILD_ROOT)/trout_slice
+set slice_dir    $::env(BUILD_ROOT)/trout_slice/views
 set block_views  [list trout_slice [dict create \
     lef $slice_dir/trout_slice.lef \
     ss  $slice_dir/trout_slice_ss.lib \
     ff  $slice_dir/trout_slice_ff.lib]]
+
+# The cluster's own views are written in mode func.
+set views_sdc    constraints/trout_top_func.sdc
 
 # =============================================================================
 # Synthesis
@@ -116,6 +119,42 @@ set scan_chains_core    7
 set scan_chain_ring     7
 set ring_clock          ring_clk
 set core_clock          clk
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The spine's own registers get a tree of the same buffers as the slices.
+# The trunk runs up the spine's centre line to its centre, the slice
+# branches end at the slices' clock pins, and the delay buffers that balance
+# the branches against each other are BUFx4, about 18 ps each at SS.
+set cts_root_buffer       BUFx12f_ASAP7_75t_L
+set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size      16
+set cts_cluster_diameter  40
+set clock_slew_limit_ps   60
+set trunk_buffer          BUFx12f_ASAP7_75t_L
+set trunk_step_um         40
+set balance_buffer        BUFx4_ASAP7_75t_L
+
+set setup_margin_cts_ps   20
+set setup_margin_route_ps 10
+set hold_margin_ps        10
+
+# =============================================================================
+# Routing and fill
+# =============================================================================
+
+set route_layers_signal   {M2 M7}
+set route_layers_clock    {M4 M7}
+set route_adjustment      0.25
+
+# The filler takes the Vt of the cells beside it, so each Vt has its own.
+set fill_cells {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # =============================================================================
 # Floorplan checks

@@ -18,9 +18,12 @@ spine with its trace buffer macros between them.
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement are in place at both levels. Clock trees, routing, GDS
-and the whole sign-off run are the next work. Open items stand in
-`signoff/pending` and in the list below.
+flow through placement are in place at both levels. The back-end stages
+(clock tree, global and detailed routing, fill, GDS and views) are written
+and in development: the slice has been taken through its clock tree and
+global routing, no level has been routed to GDS yet, and the whole sign-off
+run has not been made. Open items stand in `signoff/pending` and in the list
+below.
 
 ## Targets and measured results
 
@@ -38,10 +41,11 @@ The targets are the specification's. Each figure names the run that made it
 | Slice outline | 1.6 tall to wide | 81.432 x 130.410 um die, 1.6015 | R6 |
 | Slice utilization | 54% | 63.4% placed on the trial core (open) | R6 |
 | Channels between slices | at most 12 um | 3.51 um | R5 |
-| Completions per cycle | at least 2.0 | slice 2.000 | `signoff` bench at 2eba55b |
+| Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench at 2eba55b and b5c43f6 |
 | Latency, slice pins to counter | within 6 cycles | 5 edges by construction (E0 to E5); not yet measured by a script | |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | not yet run | |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0% | `signoff` mutants at de28de8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0%, top 90.0% and 80.0% | `signoff` mutants at d2b0e72 and b5c43f6 |
+| Bench run time | all runs under 40 s | slice 2.9 s, top 54 to 68 s (open) | `signoff` bench at d2b0e72 and b5c43f6 |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` at de28de8 |
 | Scan chains | every chain shifts | slice: 8 chains, 845 to 239 flops, pass | `scan_shift_sim` over e76bdfa |
 
@@ -58,7 +62,9 @@ the kit is copied into the repository.
 | Command | Effect |
 |---|---|
 | `make ci` | the landing checks (the test command): function checks and mutants at both levels, the slice flow through placement with its checks, early sign-off of both levels, the reset simulation |
-| `make place` | both levels through placement, into `build/` |
+| `make slice-place` | the slice through placement, into `build/trout_slice` |
+| `make slice-gds`, `make slice-views` | the slice's back end, in development |
+| `make top-place` | the top through placement on the routed slice's views (in development) |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets |
 | `make check-reset-x`, `make check-scan-shift` | the four-state reset and scan shift simulations |
 | `signoff run signoff/trout_slice.toml` | the sign-off of the slice (and likewise the top) |
@@ -91,3 +97,17 @@ when the content of its inputs changes. `build/` is not committed.
   DRC, LVS and flat timing are unmeasured.
 - The six-cycle latency and the flat timing of the cluster have no script
   yet.
+- The top's seven bench runs take 54 to 68 s together, over the 40 s that keeps
+  gate simulation and mutants quick.
+- Mutants that survive the benches (named by `signoff`, each without a test
+  that catches it yet): in the slice, the full flag of the ring request FIFO
+  (one access at a time never fills it), the sweep-done flag of one bank, an
+  access arriving while the previous answer is delivered, and the reset of a
+  matcher bypass register; in the top, a synchronizer stage and a tap QoS bit
+  of one slice, one threshold bit, the BUSY time-out counter and a forwarding
+  select of one bank, and the root's marker timing.
+- The benches cannot see the cycle in which a register write lands, so a
+  W1C clear against a hardware set in that same cycle is not tested at the
+  pins; the status bits that stay set under a continuous set are.
+- Counter wrap at 2^32 and the saturation of window counts are out of reach
+  of short runs and are not tested.
