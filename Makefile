@@ -86,6 +86,10 @@ openroad_stage = $(call run_stage,$(1),$(2),INPUT_ODB=$(4) $(5),$(OPENROAD) -no_
 # Targets
 # =============================================================================
 
+# The hand-off views of the routed slice, which the top is built on.
+SLICE_VIEWS := $(SLICE)/views/trout_slice.lef $(SLICE)/views/trout_slice_ss.lib \
+               $(SLICE)/views/trout_slice_ff.lib $(SLICE)/views/trout_slice_tt.lib
+
 all: gds views
 
 place:    slice-place top-place
@@ -107,7 +111,7 @@ slice-route:     $(SLICE)/5_2_route.odb
 slice-fill:      $(SLICE)/5_3_fill.odb
 slice-final:     $(SLICE)/6_final.odb
 slice-gds:       $(SLICE)/6_final.gds
-slice-views:     $(SLICE_VIEWS) $(SLICE)/views/trout_slice_ff.spef
+slice-views:     $(SLICE_VIEWS)
 
 top-synth:       $(TOP)/1_synth.v
 top-floorplan:   $(TOP)/2_1_floorplan.odb
@@ -122,17 +126,14 @@ top-route:       $(TOP)/5_2_route.odb
 top-fill:        $(TOP)/5_3_fill.odb
 top-final:       $(TOP)/6_final.odb
 top-gds:         $(TOP)/6_final.gds
-top-views:       $(TOP)/views/trout_top.lef $(TOP)/views/trout_top_ss.lib $(TOP)/views/trout_top_ff.lib
+top-views:       $(TOP)/views/trout_top.lef $(TOP)/views/trout_top_ss.lib $(TOP)/views/trout_top_ff.lib \
+                 $(TOP)/views/trout_top_tt.lib
 
 .PHONY: all place synth gds views abstract slice-synth slice-floorplan slice-macros slice-pdn \
         slice-pins slice-gplace slice-place slice-cts slice-groute slice-route slice-fill \
         slice-final slice-gds slice-views top-synth top-floorplan top-macros top-pdn \
         top-pins top-gplace top-place top-cts top-groute top-route top-fill top-final \
         top-gds top-views
-
-# The hand-off views of the routed slice, which the top is built on.
-SLICE_VIEWS := $(SLICE)/views/trout_slice.lef $(SLICE)/views/trout_slice_ss.lib \
-               $(SLICE)/views/trout_slice_ff.lib
 
 # Physical views for streaming, and the kit's cell layouts.
 KIT_DIR  := $(FLOW_HOME)/platforms/asap7
@@ -238,8 +239,10 @@ $(SLICE)/hash/7_views: flow/views.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_VI
 	$(content_hash)
 $(SLICE)/views/trout_slice.lef $(SLICE)/views/trout_slice_ss.lib &: $(SLICE)/hash/7_views
 	$(call openroad_stage,trout_slice,7_views_ss,flow/views.tcl,$(SLICE)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ss)
-$(SLICE)/views/trout_slice_ff.lib $(SLICE)/views/trout_slice_ff.spef &: $(SLICE)/hash/7_views
+$(SLICE)/views/trout_slice_ff.lib: $(SLICE)/hash/7_views
 	$(call openroad_stage,trout_slice,7_views_ff,flow/views.tcl,$(SLICE)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ff)
+$(SLICE)/views/trout_slice_tt.lib: $(SLICE)/hash/7_views
+	$(call openroad_stage,trout_slice,7_views_tt,flow/views.tcl,$(SLICE)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=tt)
 
 # =============================================================================
 # Top
@@ -319,6 +322,8 @@ $(TOP)/views/trout_top.lef $(TOP)/views/trout_top_ss.lib &: $(TOP)/hash/7_views
 	$(call openroad_stage,trout_top,7_views_ss,flow/views.tcl,$(TOP)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ss)
 $(TOP)/views/trout_top_ff.lib: $(TOP)/hash/7_views
 	$(call openroad_stage,trout_top,7_views_ff,flow/views.tcl,$(TOP)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ff)
+$(TOP)/views/trout_top_tt.lib: $(TOP)/hash/7_views
+	$(call openroad_stage,trout_top,7_views_tt,flow/views.tcl,$(TOP)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=tt)
 
 # =============================================================================
 # Checks

@@ -163,15 +163,17 @@ proc hang_on_register_tree {pairs clock_of_net master} {
 # =============================================================================
 
 # Setup first with SLVT open, then hold with LVT buffers and hold buffers,
-# then setup again, each at every loaded corner. The second setup pass keeps
-# every buffer, since removing one undoes a hold repair, and its Vt swaps
-# leave a few hold misses for a last hold pass. Hold keeps a margin for the difference between a level's
+# then setup again, each at every loaded corner. Hold repair keeps the setup
+# margin: a hold buffer sized at FF is 2.7 times slower at SS, and two of
+# them had taken a tap input path 15 ps past its budget. The second setup
+# pass keeps every buffer, since removing one undoes a hold repair, and its
+# Vt swaps leave a few hold misses for a last hold pass. Hold keeps a margin for the difference between a level's
 # own timing and flat timing, and for the typical-only macro views.
 proc repair_after_tree {setup_margin hold_margin} {
     apply_cell_policy setup
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
     apply_cell_policy hold
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     apply_cell_policy setup
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
     apply_cell_policy hold

@@ -42,6 +42,10 @@ for path in gds_files.split():
 # Hardened blocks
 # =============================================================================
 
+allowed = re.compile(allow_empty) if allow_empty else None
+
+# Kit cells and the empty macro abstracts keep their names, and the kit's
+# layouts already read serve them.
 for path in block_gds.split():
     block = pya.Layout()
     block.read(path)
@@ -51,7 +55,7 @@ for path in block_gds.split():
             continue
         if layout.has_cell(cell.name):
             cell.clear()
-        else:
+        elif not (allowed and cell.is_empty() and allowed.fullmatch(cell.name)):
             cell.name = f"{block_top.name}_{cell.name}"
     renamed = os.path.join(os.path.dirname(os.path.abspath(out_file)), f"{block_top.name}_renamed.gds")
     block.write(renamed)
@@ -66,7 +70,6 @@ output.dbu = layout.dbu
 output_top = output.create_cell(design)
 output_top.copy_tree(top)
 
-allowed = re.compile(allow_empty) if allow_empty else None
 for cell in output.each_cell():
     if cell.is_empty() and cell.cell_index() != output_top.cell_index():
         if allowed and allowed.fullmatch(cell.name):

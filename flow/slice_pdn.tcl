@@ -18,13 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # =============================================================================
 
-# M1 rails under every row, vertical M5 straps and horizontal M6 straps. The
-# M6 straps become the block's supply pins, which the top meets from M7.
+# M1 and M2 rails under every row, vertical M5 straps and horizontal M6
+# straps. The M6 straps become the block's supply pins, which the top meets
+# from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_args $strap_m5]
 add_pdn_stripe -grid core -layer M6 {*}[dict_args $strap_m6]
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # =============================================================================

@@ -87,11 +87,14 @@ set tap_row_min_width   0.540
 # Power grid
 # =============================================================================
 
-# Fourteen M5 strap pairs, placed symmetrically about the die centre line so
-# that the free M5 tracks for the bus pins are symmetric too: first pair at
-# 4.380 um from the core edge, 2 x 4.380 + 13 x 5.400 + 0.312 = 79.272 um.
+# Rails on M1 and M2, and thirty M5 strap pairs placed symmetrically about
+# the die centre line, so that the free M5 tracks for the bus pins are
+# symmetric too and the centre line falls between two pairs: first pair at
+# 0.330 um from the core edge, 2 x 0.330 + 29 x 2.700 + 0.312 = 79.272 um.
+# The M1 rail alone is 70 ohm/um, and with M5 pairs every 5.4 um the drop at
+# the row ends beside the macros was 1.8%, against the slice's 0.5%.
 set rail_width          0.018
-set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 4.380}
+set strap_m5            {width 0.120 spacing 0.072 pitch 2.700 offset 0.330}
 set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
 
 # =============================================================================
@@ -190,5 +193,5 @@ set pin_sides {
 }
 set bus_pairs           {bus_in[*] bus_out[*]}
 set signal_layers       {M1 M2 M3 M4 M5 M6}
-set supply_layers       {M1 M5 M6}
+set supply_layers       {M1 M2 M5 M6}
 set supply_pin_layer    M6

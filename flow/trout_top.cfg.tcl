@@ -13,7 +13,8 @@ set slice_dir    $::env(BUILD_ROOT)/trout_slice/views
 set block_views  [list trout_slice [dict create \
     lef $slice_dir/trout_slice.lef \
     ss  $slice_dir/trout_slice_ss.lib \
-    ff  $slice_dir/trout_slice_ff.lib]]
+    ff  $slice_dir/trout_slice_ff.lib \
+    tt  $slice_dir/trout_slice_tt.lib]]
 
 # The cluster's own views are written in mode func.
 set views_sdc    constraints/trout_top_func.sdc

@@ -9,6 +9,9 @@
 source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/backend.tcl
 set corner    $::env(VIEW_CORNER)
+
+# The typical corner serves power analysis above, so only the views load it.
+dict set corner_tag tt TT
 set views_dir $stage_dir/views
 set flow_sdc  $views_sdc
 file mkdir $views_dir
