@@ -108,6 +108,7 @@ slice-place:     $(SLICE)/3_place.odb
 slice-cts:       $(SLICE)/4_cts.odb
 slice-groute:    $(SLICE)/5_1_grt.odb
 slice-route:     $(SLICE)/5_2_route.odb
+slice-eco:       $(SLICE)/5_2_eco.odb
 slice-fill:      $(SLICE)/5_3_fill.odb
 slice-final:     $(SLICE)/6_final.odb
 slice-gds:       $(SLICE)/6_final.gds
@@ -123,6 +124,7 @@ top-place:       $(TOP)/3_place.odb
 top-cts:         $(TOP)/4_cts.odb
 top-groute:      $(TOP)/5_1_grt.odb
 top-route:       $(TOP)/5_2_route.odb
+top-eco:         $(TOP)/5_2_eco.odb
 top-fill:        $(TOP)/5_3_fill.odb
 top-final:       $(TOP)/6_final.odb
 top-gds:         $(TOP)/6_final.gds
@@ -130,9 +132,9 @@ top-views:       $(TOP)/views/trout_top.lef $(TOP)/views/trout_top_ss.lib $(TOP)
                  $(TOP)/views/trout_top_tt.lib
 
 .PHONY: all place synth gds views abstract slice-synth slice-floorplan slice-macros slice-pdn \
-        slice-pins slice-gplace slice-place slice-cts slice-groute slice-route slice-fill \
+        slice-pins slice-gplace slice-place slice-cts slice-groute slice-route slice-eco slice-fill \
         slice-final slice-gds slice-views top-synth top-floorplan top-macros top-pdn \
-        top-pins top-gplace top-place top-cts top-groute top-route top-fill top-final \
+        top-pins top-gplace top-place top-cts top-groute top-route top-eco top-fill top-final \
         top-gds top-views
 
 # Physical views for streaming, and the kit's cell layouts.
@@ -218,10 +220,15 @@ $(SLICE)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE
 $(SLICE)/5_2_route.odb: $(SLICE)/hash/5_2_route
 	$(call openroad_stage,trout_slice,5_2_route,flow/droute.tcl,$(SLICE)/5_1_grt.odb,$(BACKEND_ENV))
 
-$(SLICE)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE)/5_2_route.odb FORCE
+$(SLICE)/hash/5_2_eco: flow/eco.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/5_2_route.odb FORCE
+	$(content_hash)
+$(SLICE)/5_2_eco.odb: $(SLICE)/hash/5_2_eco
+	$(call openroad_stage,trout_slice,5_2_eco,flow/eco.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
+
+$(SLICE)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE)/5_2_eco.odb FORCE
 	$(content_hash)
 $(SLICE)/5_3_fill.odb: $(SLICE)/hash/5_3_fill
-	$(call openroad_stage,trout_slice,5_3_fill,flow/fill.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
+	$(call openroad_stage,trout_slice,5_3_fill,flow/fill.tcl,$(SLICE)/5_2_eco.odb,$(BACKEND_ENV))
 
 $(SLICE)/hash/6_final: flow/final.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/5_3_fill.odb FORCE
 	$(content_hash)
@@ -299,10 +306,15 @@ $(TOP)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_1_
 $(TOP)/5_2_route.odb: $(TOP)/hash/5_2_route
 	$(call openroad_stage,trout_top,5_2_route,flow/droute.tcl,$(TOP)/5_1_grt.odb,$(BACKEND_ENV))
 
-$(TOP)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_2_route.odb FORCE
+$(TOP)/hash/5_2_eco: flow/eco.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/5_2_route.odb FORCE
+	$(content_hash)
+$(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
+	$(call openroad_stage,trout_top,5_2_eco,flow/eco.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
+
+$(TOP)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_2_eco.odb FORCE
 	$(content_hash)
 $(TOP)/5_3_fill.odb: $(TOP)/hash/5_3_fill
-	$(call openroad_stage,trout_top,5_3_fill,flow/fill.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
+	$(call openroad_stage,trout_top,5_3_fill,flow/fill.tcl,$(TOP)/5_2_eco.odb,$(BACKEND_ENV))
 
 $(TOP)/hash/6_final: flow/final.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/5_3_fill.odb FORCE
 	$(content_hash)
@@ -324,6 +336,30 @@ $(TOP)/views/trout_top_ff.lib: $(TOP)/hash/7_views
 	$(call openroad_stage,trout_top,7_views_ff,flow/views.tcl,$(TOP)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=ff)
 $(TOP)/views/trout_top_tt.lib: $(TOP)/hash/7_views
 	$(call openroad_stage,trout_top,7_views_tt,flow/views.tcl,$(TOP)/6_final.odb,$(BACKEND_ENV) VIEW_CORNER=tt)
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of a
+# routed level, gathered in one folder for integration.
+HANDOFF := $(BUILD_ROOT)/handoff
+
+$(HANDOFF)/trout_slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
+	@rm -rf $@ && mkdir -p $@
+	cp $(SLICE)/6_final.gds $@/trout_slice.gds
+	cp $(SLICE)/views/trout_slice.{lef,v,sdc} $(SLICE)/views/trout_slice_{ss,ff,tt}.{lib,spef} $@/
+
+$(HANDOFF)/trout_top: $(TOP)/6_final.gds top-views
+	@rm -rf $@ && mkdir -p $@
+	cp $(TOP)/6_final.gds $@/trout_top.gds
+	cp $(TOP)/views/trout_top.{lef,v,sdc} $(TOP)/views/trout_top_{ss,ff,tt}.{lib,spef} $@/
+
+slice-handoff: $(HANDOFF)/trout_slice
+top-handoff:   $(HANDOFF)/trout_top
+handoff:       slice-handoff top-handoff
+
+.PHONY: slice-handoff top-handoff handoff
 
 # =============================================================================
 # Checks

@@ -87,11 +87,31 @@ foreach inst [$block getInsts] {
         set core_area [expr {$core_area - $area}]
         continue
     }
+    if {[$master isFiller]} continue
     set used [expr {$used + $area}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
 result [expr {$utilization <= $utilization_limit_pct}] "utilization" \
     [format "%.1f %% of %.0f um2 (limit %.1f %%)" $utilization $core_area $utilization_limit_pct]
+
+# The outline that holds the same cells and macros at the target
+# utilization and aspect, with the level's core margins, on the site grid.
+if {!$level_is_top} {
+    lassign $core_margin margin_x margin_y
+    set target_core [expr {$used / (0.01 * $utilization_limit_pct)}]
+    set aspect_target [lindex $outline_aspect 0]
+    set die_w [expr {sqrt(($target_core + 0.0) / $aspect_target)}]
+    for {set step 0} {$step < 200} {incr step} {
+        set core_w [expr {$site_width * ceil(($die_w - 2 * $margin_x) / $site_width)}]
+        set core_h [expr {$row_height * ceil($target_core / $core_w / $row_height)}]
+        set die_h [expr {$core_h + 2 * $margin_y}]
+        if {$die_h / ($core_w + 2 * $margin_x) <= $aspect_target} break
+        set die_w [expr {$die_w + $site_width}]
+    }
+    lappend lines [format "INFO %-22s core %.3f x %.3f um, die %.3f x %.3f um, %.1f %% for %.0f um2" \
+        "outline at target" $core_w $core_h [expr {$core_w + 2 * $margin_x}] $die_h \
+        [expr {100.0 * $used / ($core_w * $core_h)}] $used]
+}
 
 lassign $outline_aspect target tolerance
 set aspect [expr {$die_height / $die_width}]
@@ -285,7 +305,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} { set net [[$inst findITerm A] getNet]; continue }
+        # Repair puts plain and hold buffers on the chain's scan inputs.
+        if {[string match BUF* $master] || [string match HB* $master]} { set net [[$inst findITerm A] getNet]; continue }
         if {![string match SDFH* $master]} { set end "[$inst getName]/[[$driver getMTerm] getName]"; break }
         if {[dict exists $seen $inst]} { lappend chain_faults "chain $k meets a flop twice"; break }
         dict set seen $inst $k
