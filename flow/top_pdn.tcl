@@ -18,18 +18,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # =============================================================================
 
-# Rails and M5/M6 straps serve the top's own cells. The slices block M1 to M6,
+# M1 and M2 rails and M5/M6 straps serve the top's own cells. The slices block M1 to M6,
 # so those straps stop at them, while M7 runs across the whole die and meets
 # the slices' M6 pins. M8 and M9 carry the mesh, and M9 holds the supply
 # pins under the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_args $strap_m5]
 add_pdn_stripe -grid core -layer M6 {*}[dict_args $strap_m6]
 add_pdn_stripe -grid core -layer M7 {*}[dict_args $strap_m7]
 add_pdn_stripe -grid core -layer M8 {*}[dict_args $strap_m8]
 add_pdn_stripe -grid core -layer M9 {*}[dict_args $strap_m9]
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}

@@ -78,8 +78,10 @@ set tap_row_min_width   0.540
 # Power grid
 # =============================================================================
 
-# Rails and M5/M6 straps where the top has cells, M7 over the whole die down
-# onto the slices' M6 pins, and the M8/M9 mesh with the supply pins on M9.
+# Rails on M1 and M2 and M5/M6 straps where the top has cells, M7 over the
+# whole die down onto the slices' M6 pins, and the M8/M9 mesh with the
+# supply pins on M9. The M2 rail halves the rail resistance, which in the
+# slice was most of the drop at the row ends.
 set rail_width          0.018
 set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
 set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
@@ -191,5 +193,5 @@ set pin_sides {
 }
 set bus_pairs           {bus0_in[*] bus0_out[*] bus1_in[*] bus1_out[*]}
 set signal_layers       {M1 M2 M3 M4 M5 M6 M7}
-set supply_layers       {M1 M5 M6 M7 M8 M9}
+set supply_layers       {M1 M2 M5 M6 M7 M8 M9}
 set supply_pin_layer    M9
