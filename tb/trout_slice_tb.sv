@@ -1154,6 +1154,99 @@ class trout_slice_env;
     end
   endtask
 
+  // A read-and-clear waits behind the full stream while a WRITE to CONTROL
+  // follows it. The WRITE must be answered BUSY before the read-and-clear
+  // and change nothing. The read-and-clear then ends BUSY on its time-out.
+  task automatic second_access_busy(int index);
+    bit [15:0]      flits [$];
+    realtime        first_sent;
+    realtime        second_sent;
+    ring_response_t answer;
+    if (response_queue.size() != 0) fail("stray response before a second access");
+    packet_flits_for(ACCESS_READ_CLEAR, int'(vif.slice_id), counter_address(BANK_RDLAT, index), 0, flits);
+    ring_send(flits);
+    first_sent = last_send_time;
+    repeat (40) @(posedge vif.ring_clk);
+    packet_flits_for(ACCESS_WRITE, int'(vif.slice_id), SLICE_CONTROL, 32'h3, flits);
+    ring_send(flits);
+    second_sent = last_send_time;
+
+    while (response_queue.size() == 0 && $realtime - second_sent < 200.0) @(posedge vif.ring_clk);
+    if (response_queue.size() == 0) fail("no answer to a second access while the first was outstanding");
+    answer = response_queue.pop_front();
+    if (answer.header[1:0] != STATUS_BUSY || answer.data != 0)
+      fail($sformatf("second access while the first was outstanding answered %s %08h, expected BUSY",
+                     status_name(answer.header[1:0]), answer.data));
+
+    while (response_queue.size() == 0 && $realtime - first_sent < 9000.0) @(posedge vif.ring_clk);
+    if (response_queue.size() == 0) fail("no answer to the first access after a second one was refused");
+    answer = response_queue.pop_front();
+    if (answer.header[1:0] != STATUS_BUSY || answer.data != 0)
+      fail($sformatf("read-and-clear under a full stream answered %s %08h after a second access",
+                     status_name(answer.header[1:0]), answer.data));
+    if (answer.arrival - first_sent < real'(BUSY_CYCLES) * clk_period_ns)
+      fail($sformatf("read-and-clear answered after %0.1f cycles, before its time-out",
+                     (answer.arrival - first_sent) / clk_period_ns));
+    checks++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: second_access
+  // ---------------------------------------------------------------------------
+  // A READ of ID and then a WRITE of BW_SHIFT, the WRITE sent at every ring
+  // cycle from the end of the READ to past its answer. The WRITE is answered
+  // BUSY while the READ is outstanding, else OK, and each answer is a whole
+  // RESPONSE. A BUSY WRITE leaves BW_SHIFT unchanged.
+
+  task automatic test_second_access();
+    bit [15:0]      first [$];
+    bit [15:0]      second [$];
+    ring_response_t answer;
+    response_t      now;
+    int             busy_count = 0;
+    packet_flits_for(ACCESS_READ, int'(vif.slice_id), SLICE_ID, 0, first);
+    for (int offset = 0; offset < 12; offset++) begin
+      bit [31:0] written = 32'(offset + 1);
+      bit        read_seen = 1'b0;
+      bit        write_seen = 1'b0;
+      bit        write_busy = 1'b0;
+      realtime   start;
+      packet_flits_for(ACCESS_WRITE, int'(vif.slice_id), SLICE_BW_SHIFT, written, second);
+      @(negedge vif.ring_clk);
+      foreach (first[i]) ring_transmit.push_back(first[i]);
+      start = $realtime;
+      while (ring_transmit.size() != 0) @(negedge vif.ring_clk);
+      repeat (offset) @(negedge vif.ring_clk);
+      foreach (second[i]) ring_transmit.push_back(second[i]);
+      while (response_queue.size() < 2 && $realtime - start < 2000.0) @(posedge vif.ring_clk);
+      if (response_queue.size() != 2)
+        fail($sformatf("offset %0d: %0d answers to two accesses", offset, response_queue.size()));
+      while (response_queue.size() != 0) begin
+        answer = response_queue.pop_front();
+        if (answer.header[1:0] == STATUS_OK && answer.data == model.id_value() && !read_seen) begin
+          read_seen = 1'b1;
+        end else if (answer.header[1:0] == STATUS_BUSY && answer.data == 0 && !write_seen) begin
+          write_seen = 1'b1;
+          write_busy = 1'b1;
+        end else if (answer.header[1:0] == STATUS_OK && answer.data == 0 && !write_seen) begin
+          write_seen = 1'b1;
+        end else begin
+          fail($sformatf("offset %0d: answer %s %08h", offset, status_name(answer.header[1:0]), answer.data));
+        end
+      end
+      if (!read_seen || !write_seen) fail($sformatf("offset %0d: an access was not answered", offset));
+      if (!write_busy) void'(model.write(SLICE_BW_SHIFT, written));
+      busy_count += write_busy;
+      csr_peek(SLICE_BW_SHIFT, now);
+      if (now.status != STATUS_OK || now.data != model.register_value(SLICE_BW_SHIFT))
+        fail($sformatf("offset %0d: BW_SHIFT is %0d after a %s WRITE of %0d", offset, now.data,
+                       write_busy ? "BUSY" : "OK", written));
+      checks++;
+    end
+    if (busy_count == 0 || busy_count == 12)
+      fail($sformatf("%0d of 12 second accesses were answered BUSY, so the sweep missed the answer", busy_count));
+  endtask
+
   task automatic test_busy();
     response_t actual;
     bit        got;
@@ -1191,6 +1284,10 @@ class trout_slice_env;
 
     ring_access(ACCESS_READ, counter_address(BANK_RDLAT, index), 0, actual, got, waited, 9000.0);
     if (!got || actual.status != STATUS_BUSY) fail("read under a full stream was not answered BUSY");
+
+    // a second access while the first waits for its slot
+    second_access_busy(index);
+    csr_read(SLICE_CONTROL);
 
     // a ring reset removes a waiting access without a clear
     fork
@@ -2102,6 +2199,7 @@ class trout_slice_env;
       "workload":     test_workload();
       "hazards":      test_hazards();
       "busy":         test_busy();
+      "second_access": test_second_access();
       "registers":    test_registers();
       "classes":      test_classes();
       "links":        test_links();

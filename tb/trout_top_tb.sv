@@ -149,7 +149,7 @@ module trout_top_tb;
   int         trace_read_from [4];
   bit         trace_lossy;
   bit [63:0]  expected_records [4][$];
-  bit [31:0]  oldest_low;
+  int unsigned sample_cleared [4][2][MAX_CLASSES][256];
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -355,7 +355,6 @@ module trout_top_tb;
   longint      ring_release_ring;
   longint      ring_first_ready_ring;
   bit          ring_ready_pending;
-  int          access_count;
   int          busy_seen;
   longint      access_ring_cycles [2];
   int          access_kinds [2];
@@ -370,7 +369,6 @@ module trout_top_tb;
     ring_fall_ring     = -100;
     ring_release_ring  = -100;
     ring_ready_pending = 1'b0;
-    access_count       = 0;
     busy_seen          = 0;
     access_ring_cycles = '{0, 0};
     access_kinds       = '{0, 0};
@@ -443,6 +441,8 @@ module trout_top_tb;
   bit [31:0] host_wdata;
   bit [1:0]  host_status;
   bit [31:0] host_rdata;
+  bit [15:0] host_header;
+  int        host_gap_at;
   bit        host_discarded;
   bit        host_request;
   bit        host_done;
@@ -450,6 +450,7 @@ module trout_top_tb;
   initial begin
     host_request = 1'b0;
     host_done    = 1'b0;
+    host_gap_at  = -1;
     forever begin
       wait (host_request);
       serve_access();
@@ -495,8 +496,11 @@ module trout_top_tb;
     access_open         = 1'b1;
     access_header_ring  = ring_cycle;
     access_header_cycle = cycle;
-    access_count++;
     foreach (flits[i]) begin
+      if (i == host_gap_at) begin
+        ring_in_valid = 1'b0;
+        @(negedge ring_clk);
+      end
       ring_in_valid = 1'b1;
       ring_in_data  = flits[i];
       @(negedge ring_clk);
@@ -526,6 +530,7 @@ module trout_top_tb;
       return;
     end
     header      = response_flits[0];
+    host_header = header;
     host_rdata  = {response_flits[2], response_flits[1]};
     host_status = header[1:0];
     response_flits.delete();
@@ -681,7 +686,6 @@ module trout_top_tb;
         else if (status != STATUS_OK) fail($sformatf("STATUS of slice %0d answered %s", s, status_name(status)));
         if (value[31:1] != 0 && !value[0]) fail($sformatf("slice %0d STATUS is %h during its reset sweep", s, value));
         polls++;
-        if (value[0]) note($sformatf("slice %0d READY seen at cycle %0d, %0d after rst_n rose", s, cycle, cycle - core_release_cycle));
         if (polls > 200) begin
           fail($sformatf("slice %0d never reported READY", s));
           return;
@@ -774,6 +778,7 @@ module trout_top_tb;
     samples.origin      = origin;
     window_tracking     = 1'b1;
     last_window_count   = int'(count);
+    foreach (sample_cleared[s, kind, c, b]) sample_cleared[s][kind][c][b] = 0;
   endtask
 
   task automatic timebase_stop();
@@ -975,11 +980,11 @@ module trout_top_tb;
       for (int kind = 0; kind < 2; kind++)
         for (int c = 0; c < classes; c++)
           for (int b = 0; b < bin_count; b++) begin
-            values[s][kind][c][b] = 0;
+            values[s][kind][c][b] = sample_cleared[s][kind][c][b];
             if (wanted[s][kind][c][b]) begin
               bit [31:0] value;
               raw_read_clear(s, 16'(256 * (BANK_BW + kind) + c * bin_count + b), value);
-              values[s][kind][c][b] = value;
+              values[s][kind][c][b] += value;
               reads++;
             end
           end
@@ -1249,11 +1254,10 @@ module trout_top_tb;
 
     // Bursts that stall every link but fit the queue and the receive
     // buffer: 10 records per slice in 5 cycles against a merge that takes
-    // one record per cycle. Nothing may be lost. TRACE_DATA_LO is read all
-    // the while, so that some reads meet a write to the macro of the oldest
-    // record, which must not change.
+    // one record per cycle. Nothing may be lost. Records are read back while
+    // the bursts are written, so that some fetches meet a write to the same
+    // macro.
     trace_lossy = 1'b0;
-    oldest_low  = 32'd0;
     for (int round = 0; round < 6; round++) begin
       for (int s = 0; s < 4; s++) begin
         schedule_clear(s);
@@ -1264,19 +1268,11 @@ module trout_top_tb;
       end
       fork
         wait_directed_done();
-        repeat (3) begin
-          raw_read(TARGET_TOP, TOP_TRACE_DATA_LO, value);
-          if (value != 0 && oldest_low != 0 && value != oldest_low)
-            fail($sformatf("TRACE_DATA_LO changed from %h to %h while no record was removed", oldest_low, value));
-          if (value != 0) oldest_low = value;
-        end
+        repeat (2) service_trace(1);
       join
-      wait_cycles(120);
+      wait_cycles(60);
     end
     for (int s = 0; s < 4; s++) slice_read(s, SLICE_STATUS);
-    raw_read(TARGET_TOP, TOP_TRACE_DATA_LO, value);
-    if (oldest_low != 0 && value != oldest_low)
-      fail($sformatf("TRACE_DATA_LO is %h, and read %h while the bursts were written", value, oldest_low));
     drain_trace(1'b1);
 
     // refill past entry 512 at a rate the merge keeps up with
@@ -1291,15 +1287,15 @@ module trout_top_tb;
     end
     @(negedge clk);
     for (int s = 0; s < 4; s++) stream_on[s] = 1'b1;
-    stop = cycle + 700;
+    stop = cycle + 800;
     while (cycle < stop) begin
       if (irq[IRQ_WINDOW]) service_window();
-      else wait_cycles(8);
+      else service_trace(2);
     end
     stream_drain();
     wait_cycles(100);
     raw_read(TARGET_TOP, TOP_TRACE_COUNT, value);
-    if (value < 60) fail($sformatf("refill left only %0d records", value));
+    if (value < 40) fail($sformatf("refill left only %0d records", value));
     drain_trace(1'b1);
     for (int s = 0; s < 4; s++) slice_read(s, SLICE_STATUS);
     wait_next_window();
@@ -1340,6 +1336,7 @@ module trout_top_tb;
       expect_status(OPCODE_READ_CLEAR, t, 16'h0000, STATUS_ERROR, "target above 4");
     end
     expect_access(OPCODE_READ, TARGET_TOP, TOP_CONTROL);
+    malformed_packets();
 
     // register maps
     for (int s = 0; s < 4; s++) check_slice_map(s);
@@ -1349,7 +1346,7 @@ module trout_top_tb;
     stray_packet_check();
 
     // ring reset alone in the middle of an access
-    for (int offset = 0; offset < 28; offset += 3) ring_reset_mid_access(offset);
+    for (int offset = 0; offset < 28; offset += 2) ring_reset_mid_access(offset + offset / 8);
 
     // core reset alone with an access waiting in a bank
     core_reset_in_flight();
@@ -1357,6 +1354,34 @@ module trout_top_tb;
     // both resets at their minimum length from a random state
     for (int round = 0; round < 3; round++) both_resets_random();
     if (busy_seen == 0) fail("no counter access was answered BUSY during a reset sweep");
+  endtask
+
+  // Headers whose opcode is not an access, each followed by one flit, and
+  // accesses with an idle cycle between two of their flits. The root answers
+  // each ERROR with the target of the header, and no register changes.
+  task automatic malformed_packets();
+    int opcodes [$] = '{0, int'(OPCODE_RESPONSE), int'(OPCODE_MARKER), 6, 9, 15};
+    int gaps    [$] = '{1, 2, 3, 1, 3};
+    int targets [$] = '{TARGET_TOP, TARGET_TOP, TARGET_TOP, 1, 2};
+    int kinds   [$] = '{int'(OPCODE_READ), int'(OPCODE_WRITE), int'(OPCODE_WRITE), int'(OPCODE_READ_CLEAR),
+                        int'(OPCODE_WRITE)};
+    foreach (opcodes[i]) begin
+      expect_status(opcodes[i], i % 5, TOP_TRACE_LEVEL, STATUS_ERROR, "header that is not an access");
+      if (host_header[11:9] != 3'(i % 5))
+        fail($sformatf("ERROR answer to opcode %0d carries target %0d, expected %0d", opcodes[i], host_header[11:9], i % 5));
+    end
+    foreach (gaps[i]) begin
+      bit [15:0] address = (targets[i] == TARGET_TOP) ? TOP_TRACE_LEVEL : SLICE_CONTROL;
+      host_gap_at = gaps[i];
+      expect_status(kinds[i], targets[i], address, STATUS_ERROR, "packet with a gap");
+      host_gap_at = -1;
+      if (host_header[11:9] != 3'(targets[i]))
+        fail($sformatf("ERROR answer to a packet with a gap carries target %0d, expected %0d", host_header[11:9],
+                       targets[i]));
+    end
+    expect_access(OPCODE_READ, TARGET_TOP, TOP_TRACE_LEVEL);
+    slice_read(1, SLICE_CONTROL);
+    slice_read(2, SLICE_CONTROL);
   endtask
 
   task automatic check_slice_map(int s);
@@ -1440,6 +1465,10 @@ module trout_top_tb;
       expect_access(OPCODE_READ, TARGET_TOP, TOP_THRESHOLD + 16'(2 * c));
       expect_access(OPCODE_READ, TARGET_TOP, TOP_THRESHOLD + 16'(2 * c + 1));
     end
+    for (int index = 0; index < 2 * classes; index++) begin
+      top_write(TOP_THRESHOLD + 16'(index), 32'hFFFF_FFFF);
+      expect_access(OPCODE_READ, TARGET_TOP, TOP_THRESHOLD + 16'(index));
+    end
     set_irq_enable(4'h0);
     expect_access(OPCODE_READ, TARGET_TOP, TOP_IRQ_ENABLE);
     top_write(TOP_TRACE_LEVEL, 32'd0);
@@ -1497,9 +1526,21 @@ module trout_top_tb;
     join
     if (!discarded && (status != STATUS_OK || value != written))
       fail($sformatf("access cut by a ring reset answered %s %h", status_name(status), value));
-    // first access that ring_out_ready allows
+    // A READ of a top register while the root waits for its marker, which
+    // must not be answered. Otherwise the first access that ring_out_ready
+    // allows.
+    if (offset % 2 == 1) begin
+      repeat (5) @(negedge ring_clk);
+      if (ring_out_ready) fail("ring_out_ready is high five cycles after a ring reset");
+      ring_in_valid = 1'b1;
+      ring_in_data  = {4'(OPCODE_READ), 3'(TARGET_TOP), 9'd0};
+      @(negedge ring_clk);
+      ring_in_data  = TOP_TRACE_LEVEL;
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+    end
     ring_access(OPCODE_READ, s, address, 32'd0, status, value, discarded);
-    if (access_header_ring != ring_first_ready_ring)
+    if (offset % 2 == 0 && access_header_ring != ring_first_ready_ring)
       fail("the access after a ring reset did not go out in the first cycle of ring_out_ready");
     if (discarded || status != STATUS_OK || value != written)
       fail($sformatf("slice %0d register %h read %s %h after a ring reset, expected OK %h", s, address,
@@ -1794,7 +1835,43 @@ module trout_top_tb;
     raw_write(TARGET_TOP, TOP_IRQ_STATUS, 32'hF);
     raw_read(TARGET_TOP, TOP_IRQ_STATUS, value);
     if (value != 0) fail($sformatf("IRQ_STATUS is %h after clearing every source", value));
+    saturated_totals();
     check_latency_counters(1);
+  endtask
+
+  // Every slice requests a 32 KiB read and a 32 KiB write of one class in
+  // every cycle of a 33,500-cycle window, so the byte totals of the four
+  // slices pass 2^32 and WINDOW_TOTAL saturates. A BW_THRESHOLD of
+  // 2^32 - 1 is then reached.
+  task automatic saturated_totals();
+    int        c = classes - 2;
+    bit [31:0] value;
+    for (int s = 0; s < 4; s++) begin
+      slice_write(s, SLICE_CONTROL, 32'h1);
+      class_write(s, c, CLASS_SHIFT, 32'd31);
+      traffic[s].clear();
+      traffic[s].add_region(44'(c) << 40, (44'd1 << 40) - 1);
+      traffic[s].len_min       = 255;
+      traffic[s].write_len_max = 255;
+      traffic[s].size_min      = 7;
+      traffic[s].size_max      = 7;
+      traffic[s].latency_max   = 20;
+    end
+    top_write(TOP_THRESHOLD + 16'(2 * c), 32'hFFFF_FFFF);
+    set_irq_enable(4'h6);
+    @(negedge clk);
+    for (int s = 0; s < 4; s++) stream_on[s] = 1'b1;
+    timebase_start(33_500, 1024, cycle - 200);
+    wait_next_window();
+    for (int f = 2; f < 4; f++) begin
+      raw_read(TARGET_TOP, TOP_WINDOW_TOTAL + 16'(4 * c + f), value);
+      if (value != 32'hFFFF_FFFF) fail($sformatf("WINDOW_TOTAL field %0d of class %0d is %h, expected saturation", f, c, value));
+    end
+    stream_drain();
+    timebase_stop();
+    top_write(TOP_THRESHOLD + 16'(2 * c), 32'd0);
+    set_irq_enable(4'h0);
+    raw_write(TARGET_TOP, TOP_IRQ_STATUS, 32'hF);
   endtask
 
   // count directed reads of class 0 on slice s, latency 3 each, all outliers
@@ -1947,7 +2024,7 @@ module trout_top_tb;
       "workload": watchdog_ns = 250_000.0;
       "links":    watchdog_ns = 350_000.0;
       "ring":     watchdog_ns = 250_000.0;
-      "irq":      watchdog_ns = 150_000.0;
+      "irq":      watchdog_ns = 220_000.0;
       "hazards":  watchdog_ns = 100_000.0;
       "classes":  watchdog_ns = 200_000.0;
       "resets":   watchdog_ns = 250_000.0;
@@ -2190,7 +2267,7 @@ module trout_top_tb;
     bit        enable;
   } filter_t;
 
-  filter_t filters [MAX_CLASSES];
+  filter_t filters [4][MAX_CLASSES];
 
   function automatic bit [43:0] anchor();
     case ($urandom_range(3))
@@ -2215,7 +2292,7 @@ module trout_top_tb;
       f.qos_min = $urandom_range(8);
       f.qos_max = ($urandom_range(9) == 0) ? $urandom_range(f.qos_min) : $urandom_range(15, f.qos_min);
       f.enable  = ($urandom_range(6) != 0);
-      filters[c] = f;
+      filters[s][c] = f;
       class_write(s, c, CLASS_BASE_LO, f.base[31:0]);
       class_write(s, c, CLASS_BASE_HI, {20'($urandom), f.base[43:32]});
       class_write(s, c, CLASS_LIMIT_LO, f.limit[31:0]);
@@ -2228,10 +2305,10 @@ module trout_top_tb;
 
   // Requests aimed at the edges of a class: either side of base and limit,
   // the ID with one masked bit flipped, QoS either side of its range.
-  task automatic filter_traffic(int s, int count);
+  function automatic void filter_traffic(int s, int count);
     schedule_clear(s);
     for (int i = 0; i < count; i++) begin
-      filter_t   f = filters[$urandom_range(classes - 1)];
+      filter_t   f = filters[s][$urandom_range(classes - 1)];
       bit [43:0] addr;
       bit [6:0]  id;
       int        qos;
@@ -2257,36 +2334,48 @@ module trout_top_tb;
       void'(schedule(s, i % 2, int'(id), i / 2, $urandom_range(30, 2), addr, $urandom_range(255), $urandom_range(7),
                      qos & 15, $urandom_range(2)));
     end
-    wait_directed_done();
-    wait_cycles(20);
+  endfunction
+
+  // classes 0 and 1 back to the plain address split of the hazards test
+  task automatic plain_classes(int s, int shift0, int shift1, bit [31:0] outlier);
+    for (int c = 0; c < 2; c++) begin
+      class_write(s, c, CLASS_BASE_LO, 32'd0);
+      class_write(s, c, CLASS_BASE_HI, 32'(c << 8));
+      class_write(s, c, CLASS_LIMIT_LO, 32'hFFFF_FFFF);
+      class_write(s, c, CLASS_LIMIT_HI, 32'((c << 8) | 8'hFF));
+      class_write(s, c, CLASS_ID, 32'd0);
+      class_write(s, c, CLASS_QOS, 32'h1F0);
+      class_write(s, c, CLASS_SHIFT, 32'((c == 0) ? shift0 : shift1));
+      class_write(s, c, CLASS_OUTLIER, outlier);
+    end
   endtask
 
   task automatic test_classes();
+    longint stop;
     boot();
 
-    // random filters on slice 1
+    // random filters, two slices at a time
     for (int round = 0; round < 2; round++) begin
-      random_filters(1);
-      slice_write(1, SLICE_CONTROL, 32'h1);
-      filter_traffic(1, 500);
+      for (int s = round; s < 4; s += 2) begin
+        random_filters(s);
+        slice_write(s, SLICE_CONTROL, 32'h1);
+        filter_traffic(s, 400);
+      end
+      wait_directed_done();
+      wait_cycles(20);
       check_latency_counters(2);
     end
     slice_write(1, SLICE_CONTROL, 32'h0);
     filter_traffic(1, 60);
+    wait_directed_done();
+    wait_cycles(20);
     check_latency_counters(2);
 
     // bin shift, clamp and outlier threshold on slice 3
     slice_write(3, SLICE_CONTROL, 32'h3);
-    class_write(3, 0, CLASS_LIMIT_LO, 32'hFFFF_FFFF);
-    class_write(3, 0, CLASS_LIMIT_HI, 32'h0FF);
-    class_write(3, 0, CLASS_QOS, 32'h1F0);
+    plain_classes(3, 0, 0, 32'hFFFF_FFFF);
     class_write(3, 0, CLASS_SHIFT, 32'd3);
     class_write(3, 0, CLASS_OUTLIER, 32'd40);
-    class_write(3, 1, CLASS_BASE_HI, 32'h100);
-    class_write(3, 1, CLASS_LIMIT_LO, 32'hFFFF_FFFF);
-    class_write(3, 1, CLASS_LIMIT_HI, 32'h1FF);
-    class_write(3, 1, CLASS_QOS, 32'h1F0);
-    class_write(3, 1, CLASS_OUTLIER, 32'hFFFF_FFFF);
     schedule_clear(3);
     foreach (shift_latencies[i]) void'(schedule(3, i % 2, 20 + i, 4 * i, shift_latencies[i], CLASS0_ADDR));
     foreach (clamp_latencies[i]) void'(schedule(3, i % 2, 60 + i, 4 * i + 1, clamp_latencies[i], CLASS1_ADDR));
@@ -2300,25 +2389,22 @@ module trout_top_tb;
     drain_trace(1'b1);
     check_latency_counters(2);
 
-    // samples at the 16-cycle floor of SAMPLE_CYCLES on slices 0 and 2
-    slice_write(3, SLICE_CONTROL, 32'h0);
-    for (int s = 0; s < 4; s += 2) begin
+    // Samples at the 16-cycle floor of SAMPLE_CYCLES on every slice. The
+    // last class's bin 0 is read and cleared while the sequences run, so
+    // that the read often takes the slot right after that class's increment.
+    // A random wait before each read moves it through every cycle of the
+    // sample period.
+    for (int s = 0; s < 4; s++) begin
       slice_write(s, SLICE_CONTROL, 32'h1);
-      slice_write(s, SLICE_BW_SHIFT, 32'(4 + s));
-      slice_write(s, SLICE_OCC_SHIFT, 32'(s / 2));
-      class_write(s, 0, CLASS_LIMIT_LO, 32'hFFFF_FFFF);
-      class_write(s, 0, CLASS_LIMIT_HI, 32'h0FF);
-      class_write(s, 0, CLASS_QOS, 32'h1F0);
-      class_write(s, 1, CLASS_BASE_HI, 32'h100);
-      class_write(s, 1, CLASS_LIMIT_LO, 32'hFFFF_FFFF);
-      class_write(s, 1, CLASS_LIMIT_HI, 32'h1FF);
-      class_write(s, 1, CLASS_QOS, 32'h1F0);
+      slice_write(s, SLICE_BW_SHIFT, 32'(5 + s % 2));
+      slice_write(s, SLICE_OCC_SHIFT, 32'(1 + s % 2));
+      plain_classes(s, s % 2, 1 + s % 2, 32'd0);
       traffic[s].clear();
       traffic[s].add_region(CLASS0_ADDR, 44'hFFFF);
       traffic[s].add_region(CLASS1_ADDR, 44'hFFFF);
-      traffic[s].request_percent = 30 + 20 * s;
+      traffic[s].request_percent = 20 + 15 * s;
       traffic[s].force_complete  = 1'b0;
-      traffic[s].latency_max     = 60;
+      traffic[s].latency_max     = 9;
       traffic[s].write_len_max   = 3;
       traffic[s].size_max        = 4;
       traffic[s].stall_percent   = 5;
@@ -2326,9 +2412,17 @@ module trout_top_tb;
     set_irq_enable(4'h2);
     timebase_start(4096, 5, -1_000_000);
     @(negedge clk);
-    stream_on[0] = 1'b1;
-    stream_on[2] = 1'b1;
-    wait_cycles(2600);
+    for (int s = 0; s < 4; s++) stream_on[s] = 1'b1;
+    stop = cycle + 2600;
+    while (cycle < stop) begin
+      for (int s = 0; s < 4; s++)
+        for (int kind = 0; kind < 2; kind++) begin
+          bit [31:0] value;
+          wait_cycles($urandom_range(15));
+          raw_read_clear(s, 16'(256 * (BANK_BW + kind) + (classes - 1) * bin_count), value);
+          sample_cleared[s][kind][classes - 1][0] += value;
+        end
+    end
     stream_drain();
     wait_next_window();
     timebase_stop();
@@ -2347,7 +2441,6 @@ module trout_top_tb;
 
   task automatic test_resets();
     boot();
-    note($sformatf("boot done at cycle %0d", cycle));
     for (int s = 0; s < 4; s++) begin
       slice_write(s, SLICE_CONTROL, 32'h3);
       class_write(s, 0, CLASS_LIMIT_LO, 32'hFFFF_FFFF);
@@ -2375,14 +2468,12 @@ module trout_top_tb;
       reset_during_access(1'b0, offset % 5, offset);
       if (offset % 6 == 5) service_trace(64);
     end
-    note($sformatf("ring resets done at cycle %0d", cycle));
     stream_drain();
     timebase_stop();
     if (windows_checked < 1) fail("no window was checked across the ring resets");
     drain_trace(1'b1);
     check_latency_counters(1);
 
-    note($sformatf("ring phase checked at cycle %0d", cycle));
     // core domain alone, in mid-traffic
     for (int offset = 0; offset < 26; offset++) begin
       for (int s = 0; s < 4; s++) begin
@@ -2396,7 +2487,6 @@ module trout_top_tb;
       for (int s = 0; s < 4; s++) stream_on[s] = 1'b1;
       reset_during_access(1'b1, offset % 5, 4 * offset);
     end
-    note($sformatf("core resets done at cycle %0d", cycle));
     short_traffic_check();
   endtask
 

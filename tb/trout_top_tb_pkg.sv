@@ -175,6 +175,8 @@ package trout_top_tb_pkg;
     int        burst_percent      = 0;
     int        write_len_max      = 15;
     int        size_max           = 6;
+    int        len_min            = 0;
+    int        size_min           = 0;
     bit        requests_on        = 1'b1;
     bit        force_complete     = 1'b1;
     int        force_pool         = 16;
@@ -210,6 +212,8 @@ package trout_top_tb_pkg;
       burst_percent      = 0;
       write_len_max      = 15;
       size_max           = 6;
+      len_min            = 0;
+      size_min           = 0;
       requests_on        = 1'b1;
       force_complete     = 1'b1;
       force_pool         = 16;
@@ -331,14 +335,19 @@ package trout_top_tb_pkg;
       busy[dir][tag]   = 1'b1;
       issued[dir][tag] = now;
       due[dir][tag]    = now + latency;
-      if (dir == 0) begin
+      // With len_min set, a read is completed by its last beat alone, since
+      // beats without last have no effect.
+      if (len_min > 0) begin
+        len = $urandom_range(write_len_max, len_min);
+        if (dir == 0) beats_left[tag] = 0;
+      end else if (dir == 0) begin
         len = ($urandom_range(99) < burst_percent) ? $urandom_range(5, 1) : 0;
         beats_left[tag] = len;
       end else begin
         len = $urandom_range(write_len_max);
       end
       requests[dir]++;
-      return request_beat(tag, pick_address(), len, $urandom_range(size_max), $urandom_range(qos_high, qos_low));
+      return request_beat(tag, pick_address(), len, $urandom_range(size_max, size_min), $urandom_range(qos_high, qos_low));
     endfunction
 
     function tap_beat_t step(longint now);
@@ -458,6 +467,11 @@ package trout_top_tb_pkg;
       observed = 0;
     endfunction
 
+    // a window total as the merge gives it, saturated at 2^32 - 1
+    function bit [31:0] saturated(longint value);
+      return (value > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(value);
+    endfunction
+
     function longint boundary(longint phase, int window);
       return (window <= 0) ? origin : phase + longint'(window - 1) * period;
     endfunction
@@ -469,7 +483,7 @@ package trout_top_tb_pkg;
       longint upto  = boundary(phase, window);
       for (int c = 0; c < classes; c++)
         for (int f = 0; f < 4; f++)
-          if (read[c] && 32'(log.window_field(c, f, lower, upto)) != totals[c][f]) count++;
+          if (read[c] && saturated(log.window_field(c, f, lower, upto)) != totals[c][f]) count++;
       return count;
     endfunction
 
@@ -506,9 +520,9 @@ package trout_top_tb_pkg;
                             window_count, upto, best);
         for (int c = 0; c < classes; c++)
           for (int f = 0; f < 4; f++)
-            if (read[c] && 32'(log.window_field(c, f, lower, upto)) != totals[c][f])
+            if (read[c] && saturated(log.window_field(c, f, lower, upto)) != totals[c][f])
               message = {message, $sformatf(" class %0d field %0d read %0d expected %0d;", c, f, totals[c][f],
-                                            log.window_field(c, f, lower, upto))};
+                                            saturated(log.window_field(c, f, lower, upto)))};
         message = {message, ")"};
         return 1'b0;
       end
