@@ -525,3 +525,9 @@ test-units:
 	@grep "FAILED" $(BUILD_ROOT)/checks/units_bad/units.log
 
 .PHONY: check-units test-units
+
+# The benches must catch each bug planted by a patch in tests/cases.
+test-bench-cases:
+	bash scripts/bench_cases.sh
+
+.PHONY: test-bench-cases
