@@ -9,7 +9,7 @@ SHELL         := /bin/bash
 .PHONY: FORCE ci
 
 BUILD_ROOT    ?= $(CURDIR)/build
-STAGE_TIMEOUT ?= 7200
+STAGE_TIMEOUT ?= 14400
 YOSYS         ?= yosys
 OPENROAD      ?= openroad
 KLAYOUT       ?= klayout
@@ -531,3 +531,6 @@ test-bench-cases:
 	bash scripts/bench_cases.sh
 
 .PHONY: test-bench-cases
+
+# Latency, IR sum and routed scan shift checks
+include flow/checks_d.mk

@@ -37,23 +37,36 @@ proc run_logged {log timeout args} {
 # =============================================================================
 
 set level         trout_slice
+set stage         place
 set netlist       ""
 set slice_netlist ""
+set chains        ""
+set slice_chains  ""
 set edit          ""
 set name          ""
 foreach {option value} $argv {
     switch -- $option {
         -level         { set level $value }
+        -stage         { set stage $value }
         -netlist       { set netlist [file normalize $value] }
         -slice_netlist { set slice_netlist [file normalize $value] }
+        -chains        { set chains [file normalize $value] }
+        -slice_chains  { set slice_chains [file normalize $value] }
         -edit          { set edit [file normalize $value] }
         -name          { set name $value }
         default        { fail "unknown option $option" }
     }
 }
 if {$level ni {trout_slice trout_top}} { fail "unknown level $level" }
-if {$edit ne "" && $netlist ne ""} { fail "-edit needs the database, not a netlist" }
-if {$name eq ""} { set name [expr {$edit eq "" ? $level : [file rootname [file tail $edit]]}] }
+if {$stage ni {place final}} { fail "unknown stage $stage" }
+if {$edit ne "" && ($netlist ne "" || $stage ne "place")} { fail "-edit needs the placed database, not a netlist" }
+if {$name eq ""} {
+    if {$edit ne ""} {
+        set name [file rootname [file tail $edit]]
+    } else {
+        set name [expr {$stage eq "place" ? $level : "${level}_$stage"}]
+    }
+}
 
 set run_dir $check_dir/scan_shift/$name
 file delete -force $run_dir
@@ -93,11 +106,19 @@ proc placed_netlist {level {edit ""}} {
     return $out
 }
 
-if {$netlist eq ""} { set netlist [placed_netlist $level $edit] }
+# The routed stage writes its netlist itself. At the top, every slice copy
+# takes the slice's netlist of the same stage, so the chains run flat
+# through both levels.
+proc stage_netlist {level {edit ""}} {
+    if {$::stage eq "place"} { return [placed_netlist $level $edit] }
+    return $::build_root/$level/6_final.v
+}
+
+if {$netlist eq ""} { set netlist [stage_netlist $level $edit] }
 require_file $netlist
 set sources [list $netlist]
 if {$level eq "trout_top"} {
-    if {$slice_netlist eq ""} { set slice_netlist [placed_netlist trout_slice] }
+    if {$slice_netlist eq ""} { set slice_netlist [stage_netlist trout_slice] }
     require_file $slice_netlist
     lappend sources $slice_netlist
 }
@@ -106,10 +127,11 @@ if {$level eq "trout_top"} {
 # Expected chain lengths
 # =============================================================================
 
-# Each level lists the flops that it stitched itself. At the top, chain k
-# runs through chain k of the four slices first.
-proc chain_lengths {level} {
-    set path $::build_root/$level/3_1_scan_chains.txt
+# Each level lists the flops that it stitched itself in global placement,
+# and the later stages keep the chains. At the top, chain k runs through
+# chain k of the four slices first.
+proc chain_lengths {level path} {
+    if {$path eq ""} { set path $::build_root/$level/3_1_scan_chains.txt }
     require_file $path
     set handle [open $path]
     set lines [split [string trim [read $handle]] "\n"]
@@ -131,10 +153,10 @@ proc chain_lengths {level} {
     return $lengths
 }
 
-set slice_lengths [chain_lengths trout_slice]
+set slice_lengths [chain_lengths trout_slice [expr {$level eq "trout_slice" ? $chains : $slice_chains}]]
 set expected $slice_lengths
 if {$level eq "trout_top"} {
-    set top_lengths [chain_lengths trout_top]
+    set top_lengths [chain_lengths trout_top $chains]
     for {set k 0} {$k < $chain_count} {incr k} {
         dict set expected $k [expr {4 * [dict get $expected $k] + [dict get $top_lengths $k]}]
     }
@@ -206,6 +228,12 @@ if {$verdict eq ""} { fail "no verdict in $run_dir/sim.log" }
 
 set report [list "Scan shift simulation of $name" "netlist $netlist"]
 if {$slice_netlist ne ""} { lappend report "slice netlist $slice_netlist" }
+set lists [list $level $chains]
+if {$level eq "trout_top"} { lappend lists trout_slice $slice_chains }
+foreach {owner path} $lists {
+    if {$path eq ""} { set path $build_root/$owner/3_1_scan_chains.txt }
+    lappend report "$owner chain list $path"
+}
 foreach {owner total} $flop_totals { lappend report "$owner scan flops $total, as many as its chain list holds" }
 lappend report [format "%-6s %8s %8s %9s %s" chain length expected inverted result]
 set failed 0
