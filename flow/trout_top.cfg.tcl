@@ -81,13 +81,15 @@ set tap_row_min_width   0.540
 # Rails on M1 and M2 and M5/M6 straps where the top has cells, M7 over the
 # whole die down onto the slices' M6 pins, and the M8/M9 mesh with the
 # supply pins on M9. The M2 rail halves the rail resistance, which in the
-# slice was most of the drop at the row ends.
+# slice was most of the drop at the row ends. M9 pairs every 10.8 um put
+# both rails under every 16 um bump pad of the SoC's array, wherever the
+# pad falls; at 21.6 um a third of the VSS pads covered no VSS strap.
 set rail_width          0.018
 set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
 set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
 set strap_m7            {width 0.544 spacing 0.128 pitch 10.800 offset 2.700}
 set strap_m8            {width 1.600 spacing 0.400 pitch 21.600 offset 5.400}
-set strap_m9            {width 1.600 spacing 0.400 pitch 21.600 offset 5.400}
+set strap_m9            {width 1.600 spacing 0.400 pitch 10.800 offset 5.400}
 
 # Via arrays at the pitches the kit's spacing rules need (the pdngen default
 # puts V6 cuts 34 nm apart, and M8 to M9 cuts break the GDS check).
