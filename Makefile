@@ -494,14 +494,18 @@ check-floorplan-final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	@cat $(TOP)/check_floorplan_6_final.txt
 
 # Every level is built to GDS and views first. Each sign-off run and each
-# own check runs to its end, and the target fails if any of them failed.
+# own check runs to its end, and the target fails if any of them failed. The
+# IR sum reads the two sign-off reports, so it runs after them.
+SIGNOFF_CHECKS := check-floorplan-final check-reset-x check-scan-shift-final check-latency-final \
+                  flat-timing check-ir-sum
+
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run signoff/trout_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_slice \
 	    || failed="$$failed trout_slice"; \
 	$(SIGNOFF) run signoff/trout_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_top \
 	    || failed="$$failed trout_top"; \
-	for check in check-floorplan-final check-reset-x check-scan-shift; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -534,3 +538,6 @@ test-bench-cases:
 
 # Latency, IR sum and routed scan shift checks
 include flow/checks_d.mk
+
+# Flat timing of the cluster across both levels
+include flow/checks.mk

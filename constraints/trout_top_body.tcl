@@ -29,7 +29,17 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival clk]
+
+# A flat session of the whole cluster names the top's own register nearest
+# the mean, since at_mean_arrival would count the slices' registers as well.
+proc port_arrival {clock} {
+    if {[info exists ::flat_reference($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]]
+    }
+    return [at_mean_arrival $clock]
+}
+
+set core_arrival [port_arrival clk]
 
 # taps
 set_input_delay  {*}$core_arrival -max 500 [get_ports tap*]
@@ -49,7 +59,7 @@ set_output_delay {*}$core_arrival -min 0   [get_ports irq*]
 # ring_clk ports
 # -----------------------------------------------------------------------------
 
-set ring_arrival [at_mean_arrival ring_clk]
+set ring_arrival [port_arrival ring_clk]
 
 set_input_delay  {*}$ring_arrival -max 2000 [get_ports ring_in_*]
 set_input_delay  {*}$ring_arrival -min 0    [get_ports ring_in_*]

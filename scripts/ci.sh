@@ -38,11 +38,11 @@ signoff_step() {
     return $status
 }
 
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 step slice_function signoff_step "$log_dir/slice_function.out" \
-    signoff/trout_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+    signoff/trout_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
 step top_function signoff_step "$log_dir/top_function.out" \
-    signoff/trout_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+    signoff/trout_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # Flow through global placement of the slice
 step slice_gplace make ci-place
@@ -62,6 +62,12 @@ step top_early signoff_step "$log_dir/top_early.out" \
 # Four-state reset simulation of both levels, and its bad input
 step reset_x make check-reset-x
 step reset_x_fails_on_bad_input make test-reset-x
+
+# Latency from the slice pins to the counter, and the bad inputs of the
+# latency and IR sum checks
+step latency make check-latency
+step latency_fails_on_bad_input make test-latency
+step ir_sum_fails_on_bad_input make test-ir-sum
 
 # Ring and FIFO unit benches, and their bad input
 step units make check-units
