@@ -4,10 +4,14 @@
 include = "signoff/trout_slice.limits.toml"
 design  = "designs/trout_slice.json"
 
+# A run on another build names its folder, for example -D slice_build=build/r7e2.
+[vars]
+slice_build = "build/trout_slice"
+
 [files]
 synth = "build/trout_slice/1_synth.v"
-odb   = "build/trout_slice/6_final.odb"
-gds   = "build/trout_slice/6_final.gds"
+odb   = "$slice_build/6_final.odb"
+gds   = "$slice_build/6_final.gds"
 
 # =============================================================================
 # Modes

@@ -4,13 +4,18 @@
 include = "signoff/trout_top.limits.toml"
 design  = "designs/trout_top.json"
 
+# A run on another build names its folders, for example
+# -D top_build=build/alt/trout_top -D slice_build=build/r7e2
+# -D slice_views=build/r7e2/views.
 [vars]
+top_build   = "build/trout_top"
+slice_build = "build/trout_slice"
 slice_views = "build/trout_slice/views"
 
 [files]
-synth = "build/trout_top/1_synth.v"
-odb   = "build/trout_top/6_final.odb"
-gds   = "build/trout_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
 
 # =============================================================================
 # Modes
@@ -41,7 +46,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "trout_slice"
 lef  = "$slice_views/trout_slice.lef"
-gds  = "build/trout_slice/6_final.gds"
+gds  = "$slice_build/6_final.gds"
 lib.slow    = "$slice_views/trout_slice_ss.lib"
 lib.typical = "$slice_views/trout_slice_tt.lib"
 lib.fast    = "$slice_views/trout_slice_ff.lib"
