@@ -23,26 +23,13 @@ extract_routed 5_2_eco_before
 write_report 5_2_eco_before.txt [timing_summary]
 
 # =============================================================================
-# Setup by threshold voltage
-# =============================================================================
-
-# The LVT and SLVT layouts of a cell differ only in their implant, so a swap
-# keeps every pin and wire in place and needs no routing. The incremental
-# global route is opened first, because a swap marks its nets for it.
-set setup_margin_eco_ps 5
-set_routing_layers -signal [join $route_layers_signal -] -clock [join $route_layers_clock -]
-global_route -start_incremental
-apply_cell_policy setup
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_eco_ps -skip_pin_swap \
-    -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_last_gasp
-apply_cell_policy repair
-
-# =============================================================================
-# Hold by buffers
+# Slew, load and hold by buffers
 # =============================================================================
 
 # Buffers need new wires. Each net whose pins changed loses its wires and is
-# routed again from an incremental global route.
+# routed again from the incremental global route. With the routed
+# parasitics read, repair_design finds the drivers of the routed slew misses
+# (it warns that it has no estimate of its own).
 proc net_pins {} {
     set pins {}
     foreach net [$::block getNets] {
@@ -54,12 +41,19 @@ proc net_pins {} {
     return $pins
 }
 
-# Hold keeps a margin for the level's difference from flat timing.
+# Hold keeps a margin for the level's difference from flat timing. The
+# incremental global route is opened first, because every resized or added
+# cell marks its nets for it.
 set hold_margin_eco_ps 5
+set_routing_layers -signal [join $route_layers_signal -] -clock [join $route_layers_clock -]
+global_route -start_incremental
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_worst [worst_slack -min]
 set changed_nets {}
-if {$hold_worst < 0} {
+if {$electrical > 0 || $hold_worst < 0} {
     set pins_before [net_pins]
+    apply_cell_policy repair
+    repair_design
     apply_cell_policy hold
     repair_timing -hold -hold_margin $hold_margin_eco_ps -setup_margin 0
     apply_cell_policy repair
@@ -74,6 +68,27 @@ if {$hold_worst < 0} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
+
+# =============================================================================
+# Setup by threshold voltage
+# =============================================================================
+
+# The LVT and SLVT layouts of a cell differ only in their implant, so a swap
+# keeps every pin and wire in place and needs no routing. It runs after the
+# buffers, since the resizer could not build the parasitics of swapped nets
+# from the incremental global route (RSZ-0074). The margin covers sign-off's
+# own extraction, which read a tap input path of the first routed slice 6 ps
+# slower than this stage.
+set setup_margin_eco_ps 15
+apply_cell_policy setup
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_eco_ps -skip_pin_swap \
+    -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_last_gasp
+apply_cell_policy repair
+
+# =============================================================================
+# Routing of the changed nets
+# =============================================================================
+
 global_route -end_incremental
 if {[llength $changed_nets]} {
     detailed_route -output_drc $stage_dir/5_2_eco_drc.rpt -verbose 1
@@ -93,6 +108,8 @@ if {[file exists $stage_dir/5_2_eco_drc.rpt]} {
 }
 write_report 5_2_eco.txt [join [list \
     [timing_summary] \
+    [format "slew and load misses %4d before, %d after" $electrical \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]] \
     [format "rerouted nets      %6d" [llength $changed_nets]] \
     [format "router violations  %6d" $markers]] "\n"]
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $stage_dir/5_2_eco_setup_ss.rpt
