@@ -70,7 +70,8 @@
       "+test=resets_core",
       "+test=resets_ring",
       "+test=reset_phases",
-      "+test=resets_both"
+      "+test=resets_both",
+      "+test=second_access"
     ]
   },
   "spec": "doc/spec.rst",

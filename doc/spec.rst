@@ -706,14 +706,25 @@ meets a passing flit.
 
 A flit that passes a node and a RESPONSE flit of the node never meet, because
 the root keeps one access on the ring. Should they meet, the passing flit is
-sent. A second access to a node that still has one outstanding is answered
-``BUSY``. A packet whose flits are not in consecutive cycles, which happens
-only around a ring reset, is dropped by the node.
+sent. A packet whose flits are not in consecutive cycles, which happens only
+around a ring reset, is dropped by the node.
+
+A second access to a node that still has one outstanding is answered ``BUSY``.
+The node sends one RESPONSE at a time and starts the next only after the last
+flit of the one before, so the ``BUSY`` RESPONSE and the RESPONSE of the
+outstanding access are both sent whole. They leave in the order in which the
+node has them ready, which depends on when the core answers, so either may
+come first. The ``BUSY`` RESPONSE is ready in the second ring cycle after the
+last flit of the second access was registered, and goes first when the other
+is ready in that same cycle. The node holds one refused access while it sends
+another RESPONSE. Because a RESPONSE takes three ring cycles and a READ two, a
+run of READ or READ_CLEAR packets sent back to back to a node that refuses
+them loses RESPONSEs. The root never sends such a run.
 
 The node keeps a flag for the access that it has taken and not yet answered.
-When the slice's core domain enters reset, the node answers that access at
-once with ``NOT_READY``, and answers every later access the same way until the
-core has left reset. A response from the core that arrives after a
+When the slice's core domain enters reset, the node answers that access with
+``NOT_READY`` as soon as its sender is free (within three ring cycles), and
+answers every later access the same way until the core has left reset. A response from the core that arrives after a
 ``NOT_READY`` answer is discarded.
 
 7.4 Dual-clock FIFOs

@@ -11,6 +11,7 @@ module ring_bridge
     input  logic [1:0]  request_op,
     input  logic [15:0] request_address,
     input  logic [31:0] request_wdata,
+    input  logic        answer_ready,
     output logic        answer_valid,
     output logic [1:0]  answer_status,
     output logic [31:0] answer_rdata,
@@ -41,6 +42,9 @@ module ring_bridge
     logic        core_in_reset;
     logic        outstanding;
     logic        refuse;
+    logic        refusal;
+    logic [1:0]  refusal_status;
+    logic        send_refusal;
     logic        abandon;
     logic        deliver;
 
@@ -105,15 +109,13 @@ module ring_bridge
     // Outstanding access
     // -------------------------------------------------------------------------
 
-    // A request is refused at once while another access is outstanding or the
+    // A request is refused while another access is outstanding or the
     // request FIFO takes nothing, which covers the whole core reset and its
     // handshake. An outstanding access is answered NOT_READY when the core
     // enters reset. The same synchronized core reset holds the read side of
     // the response FIFO in reset, so a late answer from the core is discarded
     // there and never meets a later access.
-    assign refuse  = outstanding || request_full;
-    assign abandon = outstanding && core_in_reset && !request_valid;
-    assign deliver = outstanding && !response_empty && !request_valid;
+    assign refuse = outstanding || request_full;
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin
@@ -129,8 +131,32 @@ module ring_bridge
     // Answer
     // -------------------------------------------------------------------------
 
-    assign answer_valid  = (request_valid && refuse) || abandon || deliver;
-    assign answer_status = deliver ? response_head[33:32] : ((request_valid && outstanding) ? STATUS_BUSY : STATUS_NOT_READY);
+    // A refusal waits here while the sender finishes the previous RESPONSE,
+    // and goes ahead of a core answer that becomes ready in the same cycle.
+    // A new answer is taken only when the sender can send it whole, to avoid
+    // one RESPONSE cutting another.
+    always_ff @(posedge ring_clk) begin
+        if (ring_reset) begin
+            refusal <= 1'b0;
+        end else if (request_valid && refuse) begin
+            refusal <= 1'b1;
+        end else if (send_refusal) begin
+            refusal <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        if (request_valid && refuse) begin
+            refusal_status <= outstanding ? STATUS_BUSY : STATUS_NOT_READY;
+        end
+    end
+
+    assign send_refusal = answer_ready && refusal;
+    assign abandon      = answer_ready && !refusal && outstanding && core_in_reset;
+    assign deliver      = answer_ready && !refusal && outstanding && !response_empty;
+
+    assign answer_valid  = send_refusal || abandon || deliver;
+    assign answer_status = deliver ? response_head[33:32] : (send_refusal ? refusal_status : STATUS_NOT_READY);
     assign answer_rdata  = deliver ? response_head[31:0] : 32'd0;
 
 endmodule

@@ -41,6 +41,7 @@ module ring_node
     logic [31:0] request_wdata;
     logic        request_valid;
 
+    logic        answer_ready;
     logic        answer_valid;
     logic [1:0]  answer_status;
     logic [31:0] answer_rdata;
@@ -125,6 +126,7 @@ module ring_node
         .request_op      (request_op),
         .request_address (request_address),
         .request_wdata   (request_wdata),
+        .answer_ready    (answer_ready),
         .answer_valid    (answer_valid),
         .answer_status   (answer_status),
         .answer_rdata    (answer_rdata),
@@ -143,6 +145,9 @@ module ring_node
     // -------------------------------------------------------------------------
     // Response sender
     // -------------------------------------------------------------------------
+
+    // The next RESPONSE may load as the last flit of this one leaves.
+    assign answer_ready = (send_count < 2'd2);
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset) begin

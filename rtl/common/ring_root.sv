@@ -321,6 +321,7 @@ module ring_root
         .request_op      (access_op_of(request_opcode[1:0])),
         .request_address (request_address),
         .request_wdata   (request_wdata),
+        .answer_ready    (1'b1),
         .answer_valid    (answer_valid),
         .answer_status   (answer_status),
         .answer_rdata    (answer_rdata),
