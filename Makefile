@@ -496,8 +496,14 @@ check-floorplan-final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 # Every level is built to GDS and views first. Each sign-off run and each
 # own check runs to its end, and the target fails if any of them failed. The
 # IR sum reads the two sign-off reports, so it runs after them.
-SIGNOFF_CHECKS := check-floorplan-final check-reset-x check-scan-shift-final check-latency-final \
-                  flat-timing check-ir-sum
+SIGNOFF_CHECKS := check-eco check-floorplan-final check-reset-x check-scan-shift-final \
+                  check-latency-final flat-timing check-ir-sum
+
+# The ECO stage reports the threshold-voltage swaps that setup still needs
+# on each routed level but cannot apply yet; any such swap is a miss.
+check-eco: $(SLICE)/5_2_eco.odb $(TOP)/5_2_eco.odb
+	@for level in $(SLICE) $(TOP); do cat $$level/5_2_eco.txt; done
+	@! grep -q . $(SLICE)/5_2_eco_swaps.txt $(TOP)/5_2_eco_swaps.txt
 
 signoff: gds views
 	@failed=""; \
@@ -511,7 +517,7 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 
-.PHONY: check-floorplan-final signoff
+.PHONY: check-eco check-floorplan-final signoff
 
 # Ring and dual-clock FIFO unit benches, with the real synchronizer and with
 # one that resolves late, so that levels leave a reset in different cycles.

@@ -21,26 +21,28 @@ sections 10 to 12 of the Trout-PMU Specification.
 2 Deliverable Views
 ===================
 
-``make views`` writes the hand-off views of both levels to
-``build/views/trout_slice/`` and ``build/views/trout_top/``, and those of the
-late change to ``build/views/trout_slice_eco/`` and
-``build/views/trout_top_eco/``. The views of one level are listed below, where
-``LEVEL`` is ``trout_slice`` or ``trout_top``.
+``make handoff`` builds both levels and gathers their hand-off views in
+``build/handoff/trout_slice/`` and ``build/handoff/trout_top/``. The views of
+one level are listed below, where ``LEVEL`` is ``trout_slice`` or
+``trout_top``.
 
 ===========  =============================  ==================================================
 View         File                           Content
 ===========  =============================  ==================================================
-GDS          ``LEVEL.gds``                  layout, with the kit cells and macros merged
+GDS          ``LEVEL.gds``                  layout, with the kit cells merged; the SRAM
+                                            macros stay empty cells, since the kit has no
+                                            layout of them
 LEF          ``LEVEL.lef``                  abstract with pins and obstructions
-Liberty      ``LEVEL_SS.lib``,              timing model at each corner, TT for power
-             ``LEVEL_FF.lib``,
-             ``LEVEL_TT.lib``
+Liberty      ``LEVEL_ss.lib``,              timing model at each corner, TT for power
+             ``LEVEL_ff.lib``,
+             ``LEVEL_tt.lib``
 netlist      ``LEVEL.v``                    routed netlist, slices as instances at the top
-SPEF         ``LEVEL_SS.spef``,             extracted parasitics at each corner
-             ``LEVEL_FF.spef``,
-             ``LEVEL_TT.spef``
-SDC          ``LEVEL_func.sdc``,            constraints of each mode
-             ``LEVEL_shift.sdc``
+SPEF         ``LEVEL_ss.spef``,             extracted parasitics; the kit has one set of
+             ``LEVEL_ff.spef``,             extraction rules, so the three files are equal
+             ``LEVEL_tt.spef``
+SDC          ``LEVEL.sdc``                  constraints of mode ``func`` as the timer read
+                                            them; both modes' sources are in
+                                            ``constraints/``
 ===========  =============================  ==================================================
 
 Each Liberty view is written in a session with one corner loaded, from

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : last timing repair on the routed database
+# eco.tcl : routed timing and the swaps that would repair it
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] session.tcl]
@@ -23,97 +23,61 @@ extract_routed 5_2_eco_before
 write_report 5_2_eco_before.txt [timing_summary]
 
 # =============================================================================
-# Slew, load and hold by buffers
-# =============================================================================
-
-# Buffers need new wires. Each net whose pins changed loses its wires and is
-# routed again from the incremental global route. With the routed
-# parasitics read, repair_design finds the drivers of the routed slew misses
-# (it warns that it has no estimate of its own).
-proc net_pins {} {
-    set pins {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set terms {}
-        foreach iterm [$net getITerms] { lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
-
-# Hold keeps a margin for the level's difference from flat timing. The
-# incremental global route is opened first, because every resized or added
-# cell marks its nets for it.
-set hold_margin_eco_ps 5
-set_routing_layers -signal [join $route_layers_signal -] -clock [join $route_layers_clock -]
-global_route -start_incremental
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set hold_worst [worst_slack -min]
-set changed_nets {}
-if {$electrical > 0 || $hold_worst < 0} {
-    set pins_before [net_pins]
-    apply_cell_policy repair
-    repair_design
-    apply_cell_policy hold
-    repair_timing -hold -hold_margin $hold_margin_eco_ps -setup_margin 0
-    apply_cell_policy repair
-    detailed_placement
-    dict for {name terms} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
-            lappend changed_nets $name
-        }
-    }
-    foreach name $changed_nets {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-
-# =============================================================================
 # Setup by threshold voltage
 # =============================================================================
 
-# The LVT and SLVT layouts of a cell differ only in their implant, so a swap
-# keeps every pin and wire in place and needs no routing. It runs after the
-# buffers, since the resizer could not build the parasitics of swapped nets
-# from the incremental global route (RSZ-0074). The margin covers sign-off's
-# own extraction, which read a tap input path of the first routed slice 6 ps
-# slower than this stage.
+# A swap to the SLVT layout of the same cell keeps every pin in place, but
+# in this OpenROAD it still drops the detailed wires of the cell's nets (70
+# nets for 36 such swaps on the first routed slice), and routing them again
+# in the same session left the router with about 490,000 markers. The swaps
+# are therefore found, with the hold buffers' own SLVT layouts opened, and
+# reported with the timing they would give; the routed database goes on
+# unchanged. The margin covers sign-off's own extraction, which read a tap
+# input path of the first routed slice 6 ps slower than this stage.
+proc masters {} {
+    set found {}
+    foreach inst [$::block getInsts] { dict set found [$inst getName] [[$inst getMaster] getName] }
+    return $found
+}
+
+proc cell_base {master} { return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}] }
+
 set setup_margin_eco_ps 15
+set masters_before [masters]
+set_routing_layers -signal [join $route_layers_signal -] -clock [join $route_layers_clock -]
+global_route
 apply_cell_policy setup
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_eco_ps -skip_pin_swap \
-    -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_last_gasp
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_SL]
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $setup_margin_eco_ps \
+    -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_last_gasp
 apply_cell_policy repair
 
-# =============================================================================
-# Routing of the changed nets
-# =============================================================================
-
-global_route -end_incremental
-if {[llength $changed_nets]} {
-    detailed_route -output_drc $stage_dir/5_2_eco_drc.rpt -verbose 1
-    global_connect
-    extract_routed 5_2_eco_after
+set swaps {}
+set moved {}
+dict for {name master} [masters] {
+    set before [dict get $masters_before $name]
+    if {$master eq $before} continue
+    lappend swaps [format "%-60s %-24s %s" $name $before $master]
+    if {[cell_base $master] ne [cell_base $before]} { lappend moved $name }
 }
+set handle [open $stage_dir/5_2_eco_swaps.txt w]
+puts $handle [join $swaps "\n"]
+close $handle
+
+# Buffers for routed slew, load or hold misses need new wires, so they are
+# counted here and left to the next placement and routing.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold_worst [worst_slack -min]
 
 # =============================================================================
-# Checks and checkpoint
+# Reports and checkpoint
 # =============================================================================
 
-set markers 0
-if {[file exists $stage_dir/5_2_eco_drc.rpt]} {
-    set handle [open $stage_dir/5_2_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
 write_report 5_2_eco.txt [join [list \
+    "timing with the swaps, which are not applied:" \
     [timing_summary] \
-    [format "slew and load misses %4d before, %d after" $electrical \
-        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]] \
-    [format "rerouted nets      %6d" [llength $changed_nets]] \
-    [format "router violations  %6d" $markers]] "\n"]
+    [format "swaps              %6d   (%d to another cell)" [llength $swaps] [llength $moved]] \
+    [format "slew and load misses %4d" $electrical] \
+    [format "hold worst         %8.1f ps" $hold_worst]] "\n"]
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $stage_dir/5_2_eco_setup_ss.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $stage_dir/5_2_eco_hold_ff.rpt
-if {$markers} { error "$markers router violations after the ECO" }
-
-write_db $stage_dir/5_2_eco.odb
+file copy -force $::env(INPUT_ODB) $stage_dir/5_2_eco.odb

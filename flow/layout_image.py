@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# layout_image.py : small PNG of a placed database
+# layout_image.py : small PNG of a placed or routed database
 # -----------------------------------------------------------------------------
 
 # Run as: openroad -python flow/layout_image.py OUT.png WIDTH LEF... ODB
@@ -34,12 +34,12 @@ def paint(box, color, alpha=1.0):
     image[y0:y1, x0:x1] = (1 - alpha) * image[y0:y1, x0:x1] + alpha * numpy.array(color)
 
 
-# Standard cells by density, macros and blocks on top
+# Standard cells by density, filler left out, macros and blocks on top
 density = numpy.zeros((height, width))
 for inst in block.getInsts():
     master = inst.getMaster()
     box = inst.getBBox()
-    if master.isBlock():
+    if master.isBlock() or master.isFiller():
         continue
     x = int((box.xMin() + box.xMax()) / 2 * scale)
     y = int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale)

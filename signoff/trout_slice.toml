@@ -4,7 +4,8 @@
 include = "signoff/trout_slice.limits.toml"
 design  = "designs/trout_slice.json"
 
-# A run on another build names its folder, for example -D slice_build=build/r7e2.
+# A run on another build names its folder, for example
+# -D slice_build=build/alt/trout_slice.
 [vars]
 slice_build = "build/trout_slice"
 

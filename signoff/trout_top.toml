@@ -5,12 +5,14 @@ include = "signoff/trout_top.limits.toml"
 design  = "designs/trout_top.json"
 
 # A run on another build names its folders, for example
-# -D top_build=build/alt/trout_top -D slice_build=build/r7e2
-# -D slice_views=build/r7e2/views.
+# -D top_build=build/alt/trout_top -D slice_build=build/alt/trout_slice
+# -D slice_views=build/alt/trout_slice/views
+# -D slice_report=build/signoff/alt_slice/report.json.
 [vars]
-top_build   = "build/trout_top"
-slice_build = "build/trout_slice"
-slice_views = "build/trout_slice/views"
+top_build    = "build/trout_top"
+slice_build  = "build/trout_slice"
+slice_views  = "build/trout_slice/views"
+slice_report = "build/signoff/trout_slice/report.json"
 
 [files]
 synth = "$top_build/1_synth.v"
@@ -47,6 +49,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "trout_slice"
 lef  = "$slice_views/trout_slice.lef"
 gds  = "$slice_build/6_final.gds"
+report = "$slice_report"
 lib.slow    = "$slice_views/trout_slice_ss.lib"
 lib.typical = "$slice_views/trout_slice_tt.lib"
 lib.fast    = "$slice_views/trout_slice_ff.lib"
