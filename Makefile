@@ -496,8 +496,16 @@ check-floorplan-final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 # Every level is built to GDS and views first. Each sign-off run and each
 # own check runs to its end, and the target fails if any of them failed. The
 # IR sum reads the two sign-off reports, so it runs after them.
-SIGNOFF_CHECKS := check-eco check-floorplan-final check-reset-x check-scan-shift-final \
-                  check-latency-final flat-timing check-ir-sum
+SIGNOFF_CHECKS := check-eco check-floorplan-final check-late-change check-reset-x \
+                  check-scan-shift-final check-latency-final flat-timing check-ir-sum
+
+# Setup slack at SS on the E3 to E4 stage and on the increment loop of the
+# routed slice, which the late change needs (at least 100 ps each).
+check-late-change: $(SLICE)/6_final.odb $(SLICE)/6_final.spef
+	@mkdir -p $(BUILD_ROOT)/checks/late_change
+	$(call run_stage,trout_slice,late_change_slack,STAGE_DIR=$(BUILD_ROOT)/checks/late_change \
+	    INPUT_ODB=$(SLICE)/6_final.odb INPUT_SPEF=$(SLICE)/6_final.spef,$(OPENROAD) -no_init -exit scripts/late_change_slack.tcl)
+	@cat $(BUILD_ROOT)/checks/late_change/late_change_slack.txt
 
 # The ECO stage reports the threshold-voltage swaps that setup still needs
 # on each routed level but cannot apply yet; any such swap is a miss.
@@ -517,7 +525,7 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 
-.PHONY: check-eco check-floorplan-final signoff
+.PHONY: check-eco check-late-change check-floorplan-final signoff
 
 # Ring and dual-clock FIFO unit benches, with the real synchronizer and with
 # one that resolves late, so that levels leave a reset in different cycles.

@@ -13,8 +13,9 @@ Each finding below came from reading the plan of Trout-PMU against the
 requirements, DR-1 to DR-9 in a first reading and R2-1 to R2-6 in a second
 reading of the revised plan, and each was fixed in the plan before design work
 began. Sections are those of the Trout-PMU Specification. A case marked tested is
-covered by a run that passes at this commit, and one marked planned by a run
-of the back end that has not been made yet.
+covered by a run that passes at this commit, one marked run, open by a run
+that has been made and still misses, and one marked planned by a run that
+has not been made yet.
 
 The findings are listed below.
 
@@ -128,8 +129,9 @@ The findings are listed below.
        setup slack at SS on that stage and on the increment loop (sections
        4.4 and 14).
      - Slack report of the E3 to E4 paths and the increment loop on the
-       routed slice.
-     - planned
+       routed slice (``make check-late-change``). On R7 the E3 to E4 stage
+       keeps 558 ps and the increment loop 25.7 ps.
+     - run, open
    * - DR-8
      - high
      - An outline sized from the first placed area at 54% (3,281 um² of
@@ -143,9 +145,10 @@ The findings are listed below.
        10.1).
      - First full pass of the slice: routed utilization from
        ``scripts/check_floorplan.tcl``, and the outline frozen from
-       it. Placement reads 63.4% on the trial core
-       (``runs/placement.rst``).
-     - planned
+       it. The routed slice R7 reads 67.5% on the trial core, and the
+       same cells and macros need a 90.990 um by 145.260 um die at 54%
+       (``runs/first_pass.rst``).
+     - run, open
    * - DR-9
      - medium
      - The 24 slice macros alone give 1.35 to 1.63 W/mm². With one feed point
@@ -157,8 +160,10 @@ The findings are listed below.
        pitch is fixed (section 12).
      - ``signoff`` ir at both levels with the bump model as the power
        sources, and the project's per-rail sum of the two levels'
-       drops.
-     - planned
+       drops (``make check-ir-sum``). The routed slice R7 dropped 1.79%
+       with M1 rails alone; the grid now has M2 rails and M5 pairs every
+       2.7 um.
+     - run, open
    * - R2-1
      - high
      - ``ring_rst_n`` rises close to a ``ring_clk`` edge. The root's

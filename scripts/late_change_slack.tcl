@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# late_change_slack.tcl : slack kept for the late change
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] .. flow session.tcl]
+source $flow_dir/backend.tcl
+open_checkpoint $::env(INPUT_ODB)
+read_tree_constraints
+foreach corner {ss ff} { read_spef -corner $corner $::env(INPUT_SPEF) }
+
+# The specification keeps this much setup slack at SS on both path groups.
+set limit_ps 100
+if {[info exists ::env(SLACK_LIMIT_PS)]} { set limit_ps $::env(SLACK_LIMIT_PS) }
+
+proc worst {label from to} {
+    if {![llength $from] || ![llength $to]} { error "$label: no start or end pins found" }
+    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 \
+        -sort_by_slack -scenes ss]
+    if {![llength $paths]} { error "$label: no timed path" }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set end [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    report_checks -from $from -to $to -path_delay max -scenes ss -digits 1 \
+        > $::stage_dir/late_change_[string map {" " _} $label].rpt
+    return [list $slack $start $end]
+}
+
+# =============================================================================
+# E3 to E4: scaled latency and class to the histogram read address
+# =============================================================================
+
+set e3 [get_pins -quiet -of_objects [get_cells -quiet {u_lat_bin_*.scaled*_reg}] -filter "name==CLK"]
+set e4 [get_pins -quiet {u_hist_rdlat.u_regfile.u_macro/raddr_in* u_hist_wrlat.u_regfile.u_macro/raddr_in*}]
+lassign [worst "E3 to E4" $e3 $e4] e3_slack e3_start e3_end
+
+# =============================================================================
+# Increment loop: macro read data back to its write data
+# =============================================================================
+
+set macro_clocks [get_pins -quiet {u_hist_*.u_regfile.u_macro/rclk}]
+set macro_writes [get_pins -quiet {u_hist_*.u_regfile.u_macro/wdata_in* u_hist_*.u_regfile.u_macro/wmask_in*}]
+lassign [worst "increment loop" $macro_clocks $macro_writes] loop_slack loop_start loop_end
+
+# =============================================================================
+# Report
+# =============================================================================
+
+set lines {}
+set failures 0
+foreach {label slack start end} [list "E3 to E4" $e3_slack $e3_start $e3_end \
+                                      "increment loop" $loop_slack $loop_start $loop_end] {
+    set verdict [expr {$slack >= $limit_ps ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    lappend lines [format "%-4s %-15s %7.1f ps (at least %d)  %s to %s" $verdict $label $slack $limit_ps $start $end]
+}
+write_report late_change_slack.txt [join $lines "\n"]
+if {$failures} { error "$failures path groups keep less than $limit_ps ps for the late change" }
