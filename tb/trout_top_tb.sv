@@ -164,6 +164,10 @@ module trout_top_tb;
     ring_rst_n  = 1'b0;
     cycle       = 0;
     ring_cycle  = 0;
+
+    // Both resets are asserted from time 0, so their synchronized copies
+    // reach the outputs a few cycles later, as after any other fall.
+    core_fall_cycle = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_errors=%d", verdict.max_errors)) verdict.max_errors = 1;
@@ -366,7 +370,7 @@ module trout_top_tb;
     ring_busy          = 1'b0;
     ring_ready_due     = -1;
     ring_reset_count   = 0;
-    ring_fall_ring     = -100;
+    ring_fall_ring     = 0;
     ring_release_ring  = -100;
     ring_ready_pending = 1'b0;
     busy_seen          = 0;
