@@ -60,7 +60,9 @@ proc level_drops {level path} {
     }
     if {![dict exists $report checks ir items]} { fail "$level: $path has no ir check" }
     set status [dict get $report checks ir status]
-    if {$status ni {pass fail}} { fail "$level: the ir check ended with status $status in $path" }
+    # A level's miss that stands in its pending list ends open, with its
+    # figure measured all the same.
+    if {$status ni {pass fail open}} { fail "$level: the ir check ended with status $status in $path" }
 
     set drops [dict create]
     foreach item [dict get $report checks ir items] {
