@@ -22,8 +22,9 @@ below (``6_timing.txt``).
     ff   setup  worst     122.0 ps   total         0.0 ps
     ff   hold   worst       1.7 ps   total         0.0 ps
 
-The whole sign-off run of R7 failed four checks, listed below with the
-command's own lines.
+The whole sign-off run of R7, made at f433ea1 with ``--record``
+(``runs/signoff_trout_slice.txt``, ``runs/signoff.csv``), passed 24 checks
+and left the four below open, each in ``signoff/pending``.
 
 ===========  ================================================================
 Check        Result
@@ -52,10 +53,11 @@ of the 250 ps that the port budget leaves; hold repair now keeps the setup
 margin. The slew misses came from global-route repair without margin, which
 now keeps 10%. Section 2 records the ECO tried on this database.
 
-The other checks passed, among them bench, coverage (100% of lines),
-mutants (28 of 30 and 18 of 20), gatesim, equivalence, the RTL proof,
-structure, crossings, routing, LVS, clocks and constraints. The slice's
-power on the workload was 51.2 mW at TT.
+The checks that passed include bench, coverage (100% of lines), mutants,
+gatesim, equivalence, the RTL proof, structure, crossings, routing, LVS,
+clocks and constraints. The slice's power on the workload was 51.2 mW at TT.
+That run judged the RTL before the fix of the ring node, which is the RTL of
+R7.
 
 2 Routed-database ECO (R7E)
 ===========================
@@ -91,8 +93,6 @@ Slew and hold misses are counted there and left to the next placement and
 routing. A routed-database ECO that keeps the wires of unchanged nets, for
 example from a DEF with the swapped masters written in, is open.
 
-@@R7_SIGNOFF@@
-
 3 Slice on the committed grid (R8)
 ==================================
 
@@ -105,3 +105,94 @@ fourth. The stage reached its two-hour time-out with the 90 markers left, and no
 database was written. The time-out is now four hours. A second start was
 stopped by hand in its second pass, to give the cores to the top's route,
 so the committed grid has no routed slice yet.
+
+4 Top on the first routed slice (R9)
+====================================
+
+R9 built the top from its synthesized netlist on R7's views (abstract, SS,
+FF and TT Liberty), with M2 rails under its own rows and its M9 pairs still
+every 21.6 um. The trunk of each clock runs from the spine's centre, and the
+top's own branch was balanced to the slices' insertion delay read from the
+views.
+
+::
+
+    clk        1 balance buffers, slices 407.6 ps, spine 403.4 ps at SS (gap 4.2 ps)
+    ring_clk   3 balance buffers, slices 292.0 ps, spine 295.2 ps at SS (gap -3.3 ps)
+
+Global routing had no overflow on any layer (M3 the fullest at 35.8%), and
+the flow's repaired timing there was +11.2 ps of setup at SS and +10.0 ps of
+hold at FF. The top's own cells fill 47.7% of the core outside the slices
+and the channels between stacked slices are 3.510 um
+(``scripts/check_floorplan.tcl``). Detailed routing went from 7,760 markers
+after the first pass to 799, 326, 16 and 3, and to none in its stubborn-tile
+passes, in about three hours on six threads beside other runs. The ECO
+stage found no setup swap to make, and it ran as a report beside fill,
+since it passes the routed database on unchanged. The flow's timing of the
+final database is listed below (``6_timing.txt``).
+
+::
+
+    ss   setup  worst      27.5 ps   total         0.0 ps
+    ss   hold   worst      12.0 ps   total         0.0 ps
+    ff   setup  worst     394.6 ps   total         0.0 ps
+    ff   hold   worst      -6.4 ps   total      -139.3 ps
+
+Hold at FF, met by 10.0 ps at global route, missed by up to 6.4 ps on the
+routed wires, and the ECO stage cannot add hold buffers yet. The top's own
+clock reached its registers with 146.4 ps of skew at SS, and 3 of 6,692
+clock pins came out over 60 ps of slew (worst 61.0 ps).
+
+The top's sign-off was made in two runs on R9, from the sources of
+f433ea1 (``runs/signoff_trout_top.txt``), so that the checks that need only
+the sources ran while the top was still being routed. Together they ran
+every check. Twenty-one passed, among them bench, coverage, mutants,
+equivalence, crossings, routing, LVS, power (218.4 mW at TT), clocks and
+constraints. The misses are listed below.
+
+===========  ================================================================
+Check        Result
+===========  ================================================================
+ir           VDD 4.68%, VSS 6.57% against the top's 2.5%
+slack        hold/func/FF -0.5 ps, ``scan_in[0]`` to ``u_slice2/scan_in[0]``
+electrical   4 pins over the 320 ps slew limit at SS, worst 387 ps on a
+             scan input of a link buffer register
+drc          8 of V1.M1.EN.1 and 42 of V1.S.3, in 118 of 588 windows
+rtl          ``ring_out_ready`` differs, through three unnamed registers
+gatesim      every run failed: ``ring_out_valid is high while the ring
+             domain is in reset`` at time 0
+levels       the slice's own run is not a pass
+goals        no completions figure in the second run, which ran no bench
+===========  ================================================================
+
+The VSS drop is worst where the VSS pads at x = 83.48 um fed no strap: with
+M9 pairs every 21.6 um such a pad covered no VSS strap. The M9 pitch is now
+10.8 um, so that both rails lie under every pad. The V1 markers are those
+of the slice (V1.S.3 inside the slices' R7 layout) and of the clock gates'
+pins. Synthesis had extracted and recoded the state machines of the ring
+root and the top's register block, which the RTL comparison cannot match.
+The gate simulation failed because the bench judged ``ring_out_valid``
+from the first ring cycle after time 0, before the synchronous reset had
+reached the register, which random starting values expose. The bench now
+counts both resets as falling at time 0, and ``--only gatesim`` on R9 then
+passed all 14 runs. The completions goal read 2.0 in the first run.
+
+The per-rail sum over both levels (``make check-ir-sum``) is 6.47% on VDD
+and 8.20% on VSS, against 3%.
+
+5 Flat timing (R9 with R7)
+==========================
+
+``make flat-timing`` read the routed top of R9 and the routed slice of R7
+in all four places, each copy with its SPEF under its instance path
+(``runs/flat_timing_r9.txt``). In ``func`` setup met at SS by 20.8 ps, inside
+a slice, and hold missed at FF by up to 12.1 ps on 454 endpoints, on paths
+from the top into the slices such as ``u_slice3/read_addr[18]_reg/D``. The
+slices' clock now reaches their registers 35 ps after the top's own, against
+the 30 ps that the clock margin allows. The top's branch had been balanced
+to within 4.2 ps at its clock-tree stage, where clock wires are estimated,
+and the top's own mean arrival fell from 403.5 ps to 372.0 ps at SS once
+the wires were extracted, while the slices' views kept their arrivals.
+``shift`` is not timed flat: OpenSTA cuts the rising edge through every clock
+gate whose ``SE`` is held at 1, so 15,411 endpoints stay unconstrained and
+the check fails.

@@ -21,14 +21,15 @@ R3    slice, 8 classes                   placement    -71.2      -1,740.5    -8.
 R4    slice, 6 classes                   placement    -0.6       -1.4        -7.6       --        --     63.4% of 10,081 um2
 R5    top, slice views of R4             placement    +130.9     0.0         -5.3       --        --     41.3% outside slices
 R6    slice, scan_en share in the flow   placement    -0.2       -0.2        -8.0       --        --     63.4% of 10,081 um2
-R7    slice, M1 rails, M5 every 5.4 um   GDS, views   -9.5       -12.9       +1.7       0         0      67.5% of 10,081 um2
-R7E   R7 with the routed-database ECO    GDS, views   RESULT_R7E
+R7    slice, M1 rails, M5 every 5.4 um   GDS, views   -9.5       -12.9       +1.7       --        0      67.5% of 10,081 um2
+R7E   R7 with 34 swaps by the ECO        GDS, views   +15.7      0.0         +1.7       --        68 *   67.5% of 10,081 um2
 R8    slice, M2 rails, M5 every 2.7 um   detailed     --         --          --         0         90     not finished
-R9    top on R7's views                  RESULT_R9
+R9    top on R7's views                  GDS          +27.5      0.0         -6.4       0         0      47.7% outside slices
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
-The records are ``sizing.rst`` (R1, R2), ``placement.rst`` (R3 to R6) and
-``first_pass.rst`` (R7 to R9).
+In R7E's DRC column, 68 is the number of nets that the swaps left without
+wires, which sign-off found open. The records are ``sizing.rst`` (R1, R2),
+``placement.rst`` (R3 to R6) and ``first_pass.rst`` (R7 to R9).
 The excerpts ``place_trout_slice.txt`` and ``place_trout_top.txt`` and the
 pictures ``place_trout_slice.png`` and ``place_trout_top.png`` are from R4 and
 R5.
