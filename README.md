@@ -23,7 +23,8 @@ first full pass: clock trees, global and detailed routing, fill, GDS, views
 and a whole run of `signoff`. The slice of that pass (R7) passes 24 checks
 and leaves IR drop, DRC, setup slack and slew open. The top (R9), built on
 R7's views, passes 21 checks and leaves IR drop, DRC, hold (0.5 ps), slew,
-the RTL comparison (recoded state machines) and levels open.
+the RTL comparison (recoded state machines) and levels open; its gate
+simulation failed on a fault of the bench, which is fixed and then passed.
 Every miss stands in `signoff/pending` with its figure and cause, and the
 list below names the rest.
 
@@ -71,7 +72,7 @@ The targets are the specification's. Each figure names the run that made it
 | Slice utilization | 54% | 67.5% routed on the trial core (open) | R7 |
 | Channels between slices | at most 12 um | 3.51 um | R9 |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench at 610cfeb |
-| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency` at 82ce2da |
+| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency` (in CI since 82ce2da) |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 1.79%, top 4.68% VDD and 6.57% VSS (open); sum 6.5% and 8.2% (`make check-ir-sum`) | `signoff` ir on R7 and R9 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage at 610cfeb |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 (610cfeb), top 28 of 30 and 17 of 20 (f433ea1) | `signoff` mutants |
