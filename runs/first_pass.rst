@@ -196,3 +196,13 @@ the wires were extracted, while the slices' views kept their arrivals.
 ``shift`` is not timed flat: OpenSTA cuts the rising edge through every clock
 gate whose ``SE`` is held at 1, so 15,411 endpoints stay unconstrained and
 the check fails.
+
+6 Scan shift
+============
+
+The scan shift simulation pushed a pattern through every chain of the
+routed netlists: the slice of R7 alone (8 chains, 845 to 239 flops), and the
+top of R9 flat with R7's netlist in all four slice places
+(``runs/scan_shift_r9.txt``), where each of the top's chains runs through
+the four slices' chains of its number in ring order and then through the
+top's own flops. All chains passed.

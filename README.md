@@ -78,7 +78,7 @@ The targets are the specification's. Each figure names the run that made it
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 (610cfeb), top 28 of 30 and 17 of 20 (f433ea1) | `signoff` mutants |
 | Bench run time | all runs under 40 s | slice 3.3 s, top 24 s of simulation | `signoff` bench at 29bffe6 |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` at de28de8 |
-| Scan chains | every chain shifts | slice routed: 8 chains pass; top placed, flat: 8 chains of 4,273 to 1,284 flops pass | `scan_shift_sim` on R7 and on the placed top |
+| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,284 flops pass | `scan_shift_sim` on R7 and on R9 (`runs/scan_shift_r9.txt`) |
 | Power, slice workload | none stated | 51.2 mW at TT | `signoff` power on R7 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
@@ -165,8 +165,6 @@ when the content of its inputs changes. `build/` is not committed.
   the clock through every clock gate whose `SE` is held at 1, which leaves
   15,411 endpoints untimed. Those paths are timed in `func`, and each
   level's `signoff` run times `shift` itself.
-- The routed top has not had the flat scan shift simulation (the placed top
-  passes, flat, in about 45 minutes of Icarus).
 - The top's own logic is 17,773 cells against the estimate of 14,000, mostly
   the eight link buffers.
 - Mutants that survive the benches: in the slice, the full flag of the ring
