@@ -51,10 +51,12 @@ hierarchy -check -top $design_top
 # =============================================================================
 
 # Adders and comparators take a Kogge-Stone carry network instead of the
-# default ripple, which ABC does not restructure on its own.
-synth -top $design_top -flatten -noabc -run :fine
+# default ripple, which ABC does not restructure on its own. State machines
+# keep their RTL encoding (-nofsm): sign-off matches every register of the
+# netlist to the RTL's, and recoded state registers have no RTL twin.
+synth -top $design_top -flatten -noabc -nofsm -run :fine
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -top $design_top -flatten -noabc -run fine:
+synth -top $design_top -flatten -noabc -nofsm -run fine:
 opt_clean -purge
 
 # Register names follow their output nets, so that the equivalence check and
