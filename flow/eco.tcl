@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : routed timing and the swaps that would repair it
+# eco.tcl : routed timing and the threshold-voltage swaps that repair it
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] session.tcl]
@@ -26,14 +26,14 @@ write_report 5_2_eco_before.txt [timing_summary]
 # Setup by threshold voltage
 # =============================================================================
 
-# A swap to the SLVT layout of the same cell keeps every pin in place, but
-# in this OpenROAD it still drops the detailed wires of the cell's nets (70
-# nets for 36 such swaps on the first routed slice), and routing them again
-# in the same session left the router with about 490,000 markers. The swaps
-# are therefore found, with the hold buffers' own SLVT layouts opened, and
-# reported with the timing they would give; the routed database goes on
-# unchanged. The margin covers sign-off's own extraction, which read a tap
-# input path of the first routed slice 6 ps slower than this stage.
+# A swap to the SLVT layout of the same cell keeps every pin in place. Made
+# by the resizer in a session with global routing, it drops the detailed
+# wires of the cell's nets (70 nets for 36 such swaps on the first routed
+# slice). The swaps are therefore found here, with the hold buffers' own
+# SLVT layouts opened, and written to 5_2_eco_swaps.txt; eco_apply.tcl then
+# makes them on the routed database by swapping the masters alone, which
+# keeps every wire. The margin covers sign-off's own extraction, which read
+# a tap input path of the first routed slice 6 ps slower than this stage.
 proc masters {} {
     set found {}
     foreach inst [$::block getInsts] { dict set found [$inst getName] [[$inst getMaster] getName] }
@@ -57,11 +57,11 @@ set moved {}
 dict for {name master} [masters] {
     set before [dict get $masters_before $name]
     if {$master eq $before} continue
-    lappend swaps [format "%-60s %-24s %s" $name $before $master]
+    lappend swaps [list $name $before $master]
     if {[cell_base $master] ne [cell_base $before]} { lappend moved $name }
 }
 set handle [open $stage_dir/5_2_eco_swaps.txt w]
-puts $handle [join $swaps "\n"]
+foreach swap $swaps { puts $handle [join $swap "  "] }
 close $handle
 
 # Buffers for routed slew, load or hold misses need new wires, so they are
@@ -74,10 +74,9 @@ set hold_worst [worst_slack -min]
 # =============================================================================
 
 write_report 5_2_eco.txt [join [list \
-    "timing with the swaps, which are not applied:" \
+    "timing with the swaps, before they are applied by eco_apply.tcl:" \
     [timing_summary] \
     [format "swaps              %6d   (%d to another cell)" [llength $swaps] [llength $moved]] \
     [format "slew and load misses %4d" $electrical] \
     [format "hold worst         %8.1f ps" $hold_worst]] "\n"]
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $stage_dir/5_2_eco_setup_ss.rpt
-file copy -force $::env(INPUT_ODB) $stage_dir/5_2_eco.odb
