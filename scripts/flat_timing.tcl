@@ -124,6 +124,22 @@ proc read_constraints {} {
         }
     }
     read_sdc [need_file $::sdc_file]
+
+    # Shift mode holds scan_en at 1. Propagated into a clock gate's SE pin,
+    # that constant makes the timer cut the gate's rising CLK to GCLK arc,
+    # which would leave every gated register untimed. The constant is
+    # therefore set on the scan flops' SE pins instead, and the clock gates
+    # see scan_en as data: their CLK to GCLK delay is the same whatever SE
+    # holds, and the path from scan_en to SE is timed as a gating check.
+    if {$::mode eq "shift"} {
+        set scan_en [get_ports scan_en]
+        unset_case_analysis $scan_en
+        set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+        if {![llength $flops]} { error "no scan flop in the netlists" }
+        set se_pins [get_pins -of_objects $flops -filter "direction == input && name == SE"]
+        set_case_analysis 1 $se_pins
+        lappend ::results scan_flops_se [llength $se_pins]
+    }
     set_propagated_clock [all_clocks]
     foreach clock {clk ring_clk} {
         lappend ::results period_$clock [format %.1f [get_property [get_clocks $clock] period]]
