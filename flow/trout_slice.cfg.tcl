@@ -37,13 +37,14 @@ set scan_exclude      {*first_stage*}
 # Floorplan
 # =============================================================================
 
-# The core holds 1,468 sites by 471 rows (79.272 um x 127.170 um, 10,081 um2),
-# sized for about 3,770 um2 of routed cells and 1,685 um2 of macros at 54%.
-# The margins keep the die 1.60 times as tall as wide (81.432 x 130.410) and
-# make the die width 0.024 um off the 0.048 um M5 pitch, so that every bus
-# slot has a mirror slot on the same track grid and the centre line is a track.
-set core_sites   1468
-set core_rows    471
+# The core holds 1,644 sites by 527 rows (88.776 um x 142.290 um,
+# 12,632 um2): the routed cells, taps and SRAMs of the first full pass
+# (6,809.3 um2) at 53.9%. The margins keep the die 1.60 times as tall as
+# wide (90.936 x 145.530) and make the die width 0.024 um off the 0.048 um
+# M5 pitch (1,644 sites = 4 modulo 8), so that every bus slot has a mirror
+# slot on the same track grid and the centre line is a track.
+set core_sites   1644
+set core_rows    527
 set core_margin  {1.080 1.620}
 
 # =============================================================================
@@ -52,16 +53,18 @@ set core_margin  {1.080 1.620}
 
 # Lower-left corners in die coordinates. North macros end 0.15 um below the
 # core top and south macros start two rows above the core bottom, so that no
-# row is left above or below them. Every y is a multiple of 2.16 um, which
-# keeps the macro pins on the M4 tracks and the macro edges on row edges.
+# row is left above or below them (527 rows = 119 + 8 x 51). Every y is a
+# multiple of 2.16 um, which keeps the macro pins on the M4 tracks and the
+# macro edges on row edges. The columns keep their place about the die's
+# centre line (4.752 um = 88 sites = 99 M5 tracks right of the first outline).
 set macro_columns {
-    matcher  {25.920 R0}
-    latency  {41.040 MY}
-    sample   {61.560 R0}
+    matcher  {30.672 R0}
+    latency  {45.792 MY}
+    sample   {66.312 R0}
 }
 set macro_rows {
-    north 95.040
-    south  2.160
+    north 110.160
+    south   2.160
 }
 set macro_slots {
     *u_matcher_rd*  matcher north
@@ -87,14 +90,15 @@ set tap_row_min_width   0.540
 # Power grid
 # =============================================================================
 
-# Rails on M1 and M2, and thirty M5 strap pairs placed symmetrically about
-# the die centre line, so that the free M5 tracks for the bus pins are
-# symmetric too and the centre line falls between two pairs: first pair at
-# 0.330 um from the core edge, 2 x 0.330 + 29 x 2.700 + 0.312 = 79.272 um.
-# The M1 rail alone is 70 ohm/um, and with M5 pairs every 5.4 um the drop at
-# the row ends beside the macros was 1.8%, against the slice's 0.5%.
+# Rails on M1 and M2, and 32 M5 strap pairs placed symmetrically about the
+# die centre line, so that the free M5 tracks for the bus pins are symmetric
+# too and the centre line falls between two pairs: first pair at 2.382 um
+# from the core edge, 2 x 2.382 + 31 x 2.700 + 0.312 = 88.776 um.
+# The M1 rail alone is 70 ohm/um, and with M1 rails and M5 pairs every
+# 5.4 um the drop at the row ends beside the macros was 1.8% (run R7),
+# against the slice's 0.5%.
 set rail_width          0.018
-set strap_m5            {width 0.120 spacing 0.072 pitch 2.700 offset 0.330}
+set strap_m5            {width 0.120 spacing 0.072 pitch 2.700 offset 2.382}
 set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
 
 # =============================================================================

@@ -40,31 +40,31 @@ set scan_exclude      {*first_stage*}
 # Floorplan
 # =============================================================================
 
-# The die holds two columns of slices (81.432 um x 130.410 um each) and the
+# The die holds two columns of slices (90.936 um x 145.530 um each) and the
 # spine between them:
-#   x  3.024 margin, 81.432 west column, 39.960 spine, 81.432 east column,
-#      3.024 margin = 208.872 um
-#   y  4.320 margin, 130.410 south slice, 3.510 channel, 130.410 north slice,
-#      3.510 margin = 272.160 um
+#   x  3.024 margin, 90.936 west column, 39.960 spine, 90.936 east column,
+#      3.024 margin = 227.880 um
+#   y  4.320 margin, 145.530 south slice, 3.510 channel, 145.530 north slice,
+#      3.510 margin = 302.400 um
 # Every slice corner is a multiple of 0.432 um in x and 2.16 um in y, so that
 # the slice pins stay on the top's M4 and M5 tracks, including the MY copies,
 # and the slice edges stay on the site and row grid.
-set core_sites   3828
-set core_rows    1000
+set core_sites   4180
+set core_rows    1112
 set core_margin  {1.080 1.080}
 
 set slice_slots {
-    u_slice0  3.024   138.240 R0
+    u_slice0  3.024   153.360 R0
     u_slice2  3.024     4.320 R0
-    u_slice1  124.416 138.240 MY
-    u_slice3  124.416   4.320 MY
+    u_slice1  133.920 153.360 MY
+    u_slice3  133.920   4.320 MY
 }
 
 # Trace buffers stacked at the east side of the spine's north half, pins west
 # towards the spine logic.
 set ram_slots {
-    *u_trace_even*  106.596 226.800 R0
-    *u_trace_odd*   106.596 183.600 R0
+    *u_trace_even*  116.100 241.920 R0
+    *u_trace_odd*   116.100 198.720 R0
 }
 
 set macro_halo          0.540
@@ -142,9 +142,14 @@ set trunk_buffer          BUFx12f_ASAP7_75t_L
 set trunk_step_um         40
 set balance_buffer        BUFx4_ASAP7_75t_L
 
+# Hold is repaired with 25 ps of margin: flat timing of the first routed top
+# with the slices' netlists and parasitics (R9 with R7) read hold into the
+# slices 12.6 ps worse than the top's own timing on the slice views did
+# (-12.1 ps against +0.5 ps), since the slices' clock arrived 35 ps after
+# the top's own there.
 set setup_margin_cts_ps   20
 set setup_margin_route_ps 10
-set hold_margin_ps        10
+set hold_margin_ps        25
 
 # =============================================================================
 # Routing and fill
@@ -166,8 +171,8 @@ set fill_cells {
 # =============================================================================
 
 # Pin spans are fractions of the edge, from south or from west: the slices
-# span 0.016-0.495 and 0.508-0.987 of the height, the columns 0.014-0.404 and
-# 0.596-0.986 of the width, and the spine 0.404-0.596.
+# span 0.014-0.496 and 0.507-0.989 of the height, the columns 0.013-0.413 and
+# 0.587-0.987 of the width, and the spine 0.412-0.588.
 set utilization_limit_pct 60.0
 set outline_aspect        {1.35 5.0}
 set channel_limit         12.0
@@ -179,19 +184,19 @@ set macro_orientations {
     *u_trace_*     R0
 }
 set pin_sides {
-    tap0_*         west  0.508 0.987
-    tap2_*         west  0.016 0.495
-    tap1_*         east  0.508 0.987
-    tap3_*         east  0.016 0.495
-    bus0_in*       north 0.014 0.405
-    bus0_out*      south 0.014 0.405
-    bus1_in*       north 0.595 0.986
-    bus1_out*      south 0.595 0.986
-    ring_*         south 0.404 0.596
-    irq*           south 0.404 0.596
-    clk            south 0.404 0.596
-    rst_n          south 0.404 0.596
-    scan_*         south 0.404 0.596
+    tap0_*         west  0.507 0.989
+    tap2_*         west  0.014 0.496
+    tap1_*         east  0.507 0.989
+    tap3_*         east  0.014 0.496
+    bus0_in*       north 0.013 0.413
+    bus0_out*      south 0.013 0.413
+    bus1_in*       north 0.587 0.987
+    bus1_out*      south 0.587 0.987
+    ring_*         south 0.412 0.588
+    irq*           south 0.412 0.588
+    clk            south 0.412 0.588
+    rst_n          south 0.412 0.588
+    scan_*         south 0.412 0.588
 }
 set bus_pairs           {bus0_in[*] bus0_out[*] bus1_in[*] bus1_out[*]}
 set signal_layers       {M1 M2 M3 M4 M5 M6 M7}
