@@ -220,10 +220,11 @@ $(SLICE)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE
 $(SLICE)/5_2_route.odb: $(SLICE)/hash/5_2_route
 	$(call openroad_stage,trout_slice,5_2_route,flow/droute.tcl,$(SLICE)/5_1_grt.odb,$(BACKEND_ENV))
 
-$(SLICE)/hash/5_2_eco: flow/eco.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/5_2_route.odb FORCE
+$(SLICE)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/5_2_route.odb FORCE
 	$(content_hash)
 $(SLICE)/5_2_eco.odb: $(SLICE)/hash/5_2_eco
 	$(call openroad_stage,trout_slice,5_2_eco,flow/eco.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
+	$(call openroad_stage,trout_slice,5_2_eco_apply,flow/eco_apply.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
 
 $(SLICE)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE)/5_2_eco.odb FORCE
 	$(content_hash)
@@ -306,10 +307,11 @@ $(TOP)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_1_
 $(TOP)/5_2_route.odb: $(TOP)/hash/5_2_route
 	$(call openroad_stage,trout_top,5_2_route,flow/droute.tcl,$(TOP)/5_1_grt.odb,$(BACKEND_ENV))
 
-$(TOP)/hash/5_2_eco: flow/eco.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/5_2_route.odb FORCE
+$(TOP)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/5_2_route.odb FORCE
 	$(content_hash)
 $(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
 	$(call openroad_stage,trout_top,5_2_eco,flow/eco.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
+	$(call openroad_stage,trout_top,5_2_eco_apply,flow/eco_apply.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
 
 $(TOP)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_2_eco.odb FORCE
 	$(content_hash)
@@ -507,25 +509,59 @@ check-late-change: $(SLICE)/6_final.odb $(SLICE)/6_final.spef
 	    INPUT_ODB=$(SLICE)/6_final.odb INPUT_SPEF=$(SLICE)/6_final.spef,$(OPENROAD) -no_init -exit scripts/late_change_slack.tcl)
 	@cat $(BUILD_ROOT)/checks/late_change/late_change_slack.txt
 
-# The ECO stage reports the threshold-voltage swaps that setup still needs
-# on each routed level but cannot apply yet; any such swap is a miss.
+# The ECO stage makes the threshold-voltage swaps that setup needs on each
+# routed level; the check fails where the routed setup slack after them is
+# still negative at a corner, or a report line is missing.
 check-eco: $(SLICE)/5_2_eco.odb $(TOP)/5_2_eco.odb
-	@for level in $(SLICE) $(TOP); do cat $$level/5_2_eco.txt; done
-	@! grep -q . $(SLICE)/5_2_eco_swaps.txt $(TOP)/5_2_eco_swaps.txt
+	@for level in $(SLICE) $(TOP); do cat $$level/5_2_eco.txt $$level/5_2_eco_applied.txt; \
+	    awk '$$2 == "setup" && $$3 == "worst" { n++; if ($$4 < 0) bad++ } \
+	        END { if (n < 1 || bad) { print "check-eco: setup after the swaps misses or is not reported"; exit 1 } }' \
+	        $$level/5_2_eco_applied.txt; done
+
+# The top's IR feed points under the bump pads, written into its sign-off
+# configuration from its power grid (bump-sources), and checked against the
+# grid before the top's sign-off run (check-bump-sources), which fails where
+# the committed points no longer match.
+bump-sources: $(TOP)/2_3_pdn.odb
+	TOML_FILE=signoff/trout_top.toml INPUT_ODB=$< $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
+
+BUMP_TOML ?= signoff/trout_top.toml
+
+check-bump-sources: $(TOP)/2_3_pdn.odb
+	@mkdir -p $(BUILD_ROOT)/checks/bump_sources
+	@cp $(BUMP_TOML) $(BUILD_ROOT)/checks/bump_sources/trout_top.toml
+	@TOML_FILE=$(BUILD_ROOT)/checks/bump_sources/trout_top.toml INPUT_ODB=$< \
+	    $(OPENROAD) -no_init -exit scripts/bump_sources.tcl > $(BUILD_ROOT)/checks/bump_sources/run.log 2>&1 \
+	    || { cat $(BUILD_ROOT)/checks/bump_sources/run.log; exit 1; }
+	@grep -E "^(VDD|VSS):" $(BUILD_ROOT)/checks/bump_sources/run.log
+	@diff $(BUMP_TOML) $(BUILD_ROOT)/checks/bump_sources/trout_top.toml \
+	    || { echo "check-bump-sources: the committed feed points do not match the grid (make bump-sources)"; exit 1; }
+
+# The check must reject a configuration with one feed point moved by 1 um.
+test-bump-sources: $(TOP)/2_3_pdn.odb
+	@mkdir -p $(BUILD_ROOT)/checks/bump_sources_bad
+	@sed -E '0,/\["M9", [0-9.]+, [0-9.]+\]/s//["M9", 1.00, 1.00]/' signoff/trout_top.toml \
+	    > $(BUILD_ROOT)/checks/bump_sources_bad/trout_top.toml
+	@if $(MAKE) --no-print-directory check-bump-sources \
+	    BUMP_TOML=$(BUILD_ROOT)/checks/bump_sources_bad/trout_top.toml > $(BUILD_ROOT)/checks/bump_sources_bad/check.log 2>&1; then \
+	    echo "check-bump-sources passed a moved feed point"; exit 1; fi
+	@grep "do not match" $(BUILD_ROOT)/checks/bump_sources_bad/check.log
 
 signoff: gds views
 	@failed=""; \
 	$(SIGNOFF) run signoff/trout_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_slice \
 	    || failed="$$failed trout_slice"; \
-	$(SIGNOFF) run signoff/trout_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_top \
-	    || failed="$$failed trout_top"; \
+	if $(MAKE) --no-print-directory check-bump-sources; then \
+	    $(SIGNOFF) run signoff/trout_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_top \
+	        || failed="$$failed trout_top"; \
+	else failed="$$failed check-bump-sources trout_top"; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 
-.PHONY: check-eco check-late-change check-floorplan-final signoff
+.PHONY: check-eco check-late-change check-floorplan-final bump-sources check-bump-sources test-bump-sources signoff
 
 # Ring and dual-clock FIFO unit benches, with the real synchronizer and with
 # one that resolves late, so that levels leave a reset in different cycles.

@@ -172,49 +172,12 @@ reason = "each word is written at the edge that moves the Gray write pointer, an
 # =============================================================================
 
 # The SoC's bump array puts one VDD and one VSS bump every 50 um on each rail,
-# in a checkerboard, each a 16 um pad on M9. VDD pads are centred on the
-# columns at x = 8.48 + 50 i and VSS pads 25 um across and up from them.
-# Each pad feeds the M9 straps of its rail that run under it, at five points
-# 4 um apart along each strap. The VSS pads at x = 83.48 cover no VSS strap
-# (the nearest lies 9.4 um from their centre), so they feed nothing.
+# in a checkerboard, each a 16 um pad on M9. VDD pads are centred at
+# (8.48 + 50 i, 25 + 50 j) um and VSS pads 25 um across and up from them.
+# Each pad feeds the M9 straps of its rail that run under it, at points
+# 4 um apart along each strap. The points are written by
+# scripts/bump_sources.tcl from the top's power grid (make bump-sources).
 [power]
 workload = "test=workload"
-sources.VDD = [
-    ["M9", 8.48, 17.00], ["M9", 8.48, 21.00], ["M9", 8.48, 25.00], ["M9", 8.48, 29.00], ["M9", 8.48, 33.00],
-    ["M9", 8.48, 67.00], ["M9", 8.48, 71.00], ["M9", 8.48, 75.00], ["M9", 8.48, 79.00], ["M9", 8.48, 83.00],
-    ["M9", 8.48, 117.00], ["M9", 8.48, 121.00], ["M9", 8.48, 125.00], ["M9", 8.48, 129.00], ["M9", 8.48, 133.00],
-    ["M9", 8.48, 167.00], ["M9", 8.48, 171.00], ["M9", 8.48, 175.00], ["M9", 8.48, 179.00], ["M9", 8.48, 183.00],
-    ["M9", 8.48, 217.00], ["M9", 8.48, 221.00], ["M9", 8.48, 225.00], ["M9", 8.48, 229.00], ["M9", 8.48, 233.00],
-    ["M9", 51.68, 17.00], ["M9", 51.68, 21.00], ["M9", 51.68, 25.00], ["M9", 51.68, 29.00], ["M9", 51.68, 33.00],
-    ["M9", 51.68, 67.00], ["M9", 51.68, 71.00], ["M9", 51.68, 75.00], ["M9", 51.68, 79.00], ["M9", 51.68, 83.00],
-    ["M9", 51.68, 117.00], ["M9", 51.68, 121.00], ["M9", 51.68, 125.00], ["M9", 51.68, 129.00], ["M9", 51.68, 133.00],
-    ["M9", 51.68, 167.00], ["M9", 51.68, 171.00], ["M9", 51.68, 175.00], ["M9", 51.68, 179.00], ["M9", 51.68, 183.00],
-    ["M9", 51.68, 217.00], ["M9", 51.68, 221.00], ["M9", 51.68, 225.00], ["M9", 51.68, 229.00], ["M9", 51.68, 233.00],
-    ["M9", 116.48, 17.00], ["M9", 116.48, 21.00], ["M9", 116.48, 25.00], ["M9", 116.48, 29.00], ["M9", 116.48, 33.00],
-    ["M9", 116.48, 67.00], ["M9", 116.48, 71.00], ["M9", 116.48, 75.00], ["M9", 116.48, 79.00], ["M9", 116.48, 83.00],
-    ["M9", 116.48, 117.00], ["M9", 116.48, 121.00], ["M9", 116.48, 125.00], ["M9", 116.48, 129.00], ["M9", 116.48, 133.00],
-    ["M9", 116.48, 167.00], ["M9", 116.48, 171.00], ["M9", 116.48, 175.00], ["M9", 116.48, 179.00], ["M9", 116.48, 183.00],
-    ["M9", 116.48, 217.00], ["M9", 116.48, 221.00], ["M9", 116.48, 225.00], ["M9", 116.48, 229.00], ["M9", 116.48, 233.00],
-    ["M9", 159.68, 17.00], ["M9", 159.68, 21.00], ["M9", 159.68, 25.00], ["M9", 159.68, 29.00], ["M9", 159.68, 33.00],
-    ["M9", 159.68, 67.00], ["M9", 159.68, 71.00], ["M9", 159.68, 75.00], ["M9", 159.68, 79.00], ["M9", 159.68, 83.00],
-    ["M9", 159.68, 117.00], ["M9", 159.68, 121.00], ["M9", 159.68, 125.00], ["M9", 159.68, 129.00], ["M9", 159.68, 133.00],
-    ["M9", 159.68, 167.00], ["M9", 159.68, 171.00], ["M9", 159.68, 175.00], ["M9", 159.68, 179.00], ["M9", 159.68, 183.00],
-    ["M9", 159.68, 217.00], ["M9", 159.68, 221.00], ["M9", 159.68, 225.00], ["M9", 159.68, 229.00], ["M9", 159.68, 233.00],
-]
-sources.VSS = [
-    ["M9", 28.08, 42.00], ["M9", 28.08, 46.00], ["M9", 28.08, 50.00], ["M9", 28.08, 54.00], ["M9", 28.08, 58.00],
-    ["M9", 28.08, 92.00], ["M9", 28.08, 96.00], ["M9", 28.08, 100.00], ["M9", 28.08, 104.00], ["M9", 28.08, 108.00],
-    ["M9", 28.08, 142.00], ["M9", 28.08, 146.00], ["M9", 28.08, 150.00], ["M9", 28.08, 154.00], ["M9", 28.08, 158.00],
-    ["M9", 28.08, 192.00], ["M9", 28.08, 196.00], ["M9", 28.08, 200.00], ["M9", 28.08, 204.00], ["M9", 28.08, 208.00],
-    ["M9", 28.08, 242.00], ["M9", 28.08, 246.00], ["M9", 28.08, 250.00], ["M9", 28.08, 254.00], ["M9", 28.08, 258.00],
-    ["M9", 136.08, 42.00], ["M9", 136.08, 46.00], ["M9", 136.08, 50.00], ["M9", 136.08, 54.00], ["M9", 136.08, 58.00],
-    ["M9", 136.08, 92.00], ["M9", 136.08, 96.00], ["M9", 136.08, 100.00], ["M9", 136.08, 104.00], ["M9", 136.08, 108.00],
-    ["M9", 136.08, 142.00], ["M9", 136.08, 146.00], ["M9", 136.08, 150.00], ["M9", 136.08, 154.00], ["M9", 136.08, 158.00],
-    ["M9", 136.08, 192.00], ["M9", 136.08, 196.00], ["M9", 136.08, 200.00], ["M9", 136.08, 204.00], ["M9", 136.08, 208.00],
-    ["M9", 136.08, 242.00], ["M9", 136.08, 246.00], ["M9", 136.08, 250.00], ["M9", 136.08, 254.00], ["M9", 136.08, 258.00],
-    ["M9", 179.28, 42.00], ["M9", 179.28, 46.00], ["M9", 179.28, 50.00], ["M9", 179.28, 54.00], ["M9", 179.28, 58.00],
-    ["M9", 179.28, 92.00], ["M9", 179.28, 96.00], ["M9", 179.28, 100.00], ["M9", 179.28, 104.00], ["M9", 179.28, 108.00],
-    ["M9", 179.28, 142.00], ["M9", 179.28, 146.00], ["M9", 179.28, 150.00], ["M9", 179.28, 154.00], ["M9", 179.28, 158.00],
-    ["M9", 179.28, 192.00], ["M9", 179.28, 196.00], ["M9", 179.28, 200.00], ["M9", 179.28, 204.00], ["M9", 179.28, 208.00],
-    ["M9", 179.28, 242.00], ["M9", 179.28, 246.00], ["M9", 179.28, 250.00], ["M9", 179.28, 254.00], ["M9", 179.28, 258.00],
-]
+# BEGIN bump sources (generated by scripts/bump_sources.tcl; do not edit)
+# END bump sources

@@ -103,7 +103,8 @@ the kit is copied into the repository.
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the routed floorplan, reset, scan, latency, flat timing and IR sum checks |
 | `make flat-timing` | flat timing of the cluster with each slice copy's parasitics, at SS and FF, in `func` and `shift` |
 | `make check-floorplan-final`, `make check-latency`, `make check-ir-sum` | routed utilization, outline, channels, SLVT share and scan; the six-cycle latency; the IR sum of both levels |
-| `make check-late-change`, `make check-eco` | the slack kept for the late change on the routed slice; the setup swaps that the ECO stage found and could not apply |
+| `make check-late-change`, `make check-eco` | the slack kept for the late change on the routed slice; the routed setup slack of each level after the ECO stage's threshold-voltage swaps |
+| `make bump-sources`, `make check-bump-sources` | write the top's IR feed points under the bump pads into its sign-off configuration from its power grid; check that the committed points match the grid (run by `make signoff` before the top's sign-off) |
 | `make check-reset-x`, `make check-scan-shift-final` | the four-state reset and the scan shift simulations |
 | `make test-bench-cases` | each planted RTL bug of `tests/cases` must fail its bench |
 | `signoff run signoff/trout_slice.toml` | the sign-off of the slice (and likewise the top) |
