@@ -142,14 +142,15 @@ set trunk_buffer          BUFx12f_ASAP7_75t_L
 set trunk_step_um         40
 set balance_buffer        BUFx4_ASAP7_75t_L
 
-# Hold is repaired with 25 ps of margin: flat timing of the first routed top
-# with the slices' netlists and parasitics (R9 with R7) read hold into the
-# slices 12.6 ps worse than the top's own timing on the slice views did
-# (-12.1 ps against +0.5 ps), since the slices' clock arrived 35 ps after
-# the top's own there.
+# Hold keeps 10 ps of margin. Flat timing of the first routed top with the
+# slices' netlists and parasitics (R9 with R7) read hold into the slices
+# 12.6 ps worse than the top's own timing on the slice views, but a margin
+# of 25 ps here asked for hold buffers at 7,087 endpoints (the worst a scan
+# input of the trace buffer's read pointer), and repair stopped at its
+# buffer limit (RSZ-0060) after 5,884.
 set setup_margin_cts_ps   20
 set setup_margin_route_ps 10
-set hold_margin_ps        25
+set hold_margin_ps        10
 
 # =============================================================================
 # Routing and fill
