@@ -60,6 +60,12 @@ if {[llength $unwired] > 0} {
     error "ECO: [llength [lsort -unique $unwired]] nets lost their wires: [lrange [lsort -unique $unwired] 0 9]"
 }
 
+# The database is written before extraction, which drops the router's
+# patches (min-area and end-of-line pieces): written after it, the first
+# ECO database lost them, and sign-off's routing check found 14,164 M2
+# min-area markers on R10 where the router had left none.
+write_db $stage_dir/5_2_eco.odb
+
 # =============================================================================
 # Routed timing after the swaps
 # =============================================================================
@@ -74,4 +80,3 @@ write_report 5_2_eco_applied.txt [join [list \
     [timing_summary] \
     [format "swaps applied      %6d" $applied]] "\n"]
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $stage_dir/5_2_eco_applied_setup_ss.rpt
-write_db $stage_dir/5_2_eco.odb
