@@ -132,11 +132,14 @@ set core_clock          clk
 # The spine's own registers get a tree of the same buffers as the slices.
 # The trunk runs up the spine's centre line to its centre, the slice
 # branches end at the slices' clock pins, and the delay buffers that balance
-# the branches against each other are BUFx4, about 18 ps each at SS.
+# the branches against each other are BUFx4, about 18 ps each at SS. On the
+# taller spine of the 54% outline, clusters of 16 within 40 um left 11 of
+# 6,686 clock pins over 60 ps (75 ps at u_merge's registers), so the top's
+# leaf clusters are smaller than the slice's.
 set cts_root_buffer       BUFx12f_ASAP7_75t_L
 set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size      16
-set cts_cluster_diameter  40
+set cts_cluster_size      12
+set cts_cluster_diameter  30
 set clock_slew_limit_ps   60
 set trunk_buffer          BUFx12f_ASAP7_75t_L
 set trunk_step_um         40
