@@ -44,6 +44,20 @@ proc cell_base {master} { return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}] }
 
 set setup_margin_eco_ps 15
 set masters_before [masters]
+
+# Paths that the level keeps slack on for a planned change (the slice's
+# late change: 100 ps into the histogram SRAMs, in flow/LEVEL_eco.cfg.tcl)
+# are repaired to that slack too. The extra slack is asked for by a setup uncertainty on the capturing
+# clock pins, which in OpenSTA takes the place of the clock's own 35 ps.
+set eco_cfg [file join $flow_dir ${design_top}_eco.cfg.tcl]
+if {[file exists $eco_cfg]} { source $eco_cfg }
+if {[info exists eco_kept_slack]} {
+    foreach {pattern slack_ps} $eco_kept_slack {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} { error "ECO: no pin matches $pattern" }
+        set_clock_uncertainty -setup [expr {35 + $slack_ps}] $pins
+    }
+}
 set_routing_layers -signal [join $route_layers_signal -] -clock [join $route_layers_clock -]
 global_route
 apply_cell_policy setup
