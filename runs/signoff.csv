@@ -1,18 +1,18 @@
 name,figure,value
 trout_slice,bench_completions_per_cycle,2
-trout_slice,cell_area_um2,5042.16
-trout_slice,core_area_um2,10081
-trout_slice,die_area_um2,10619.5
+trout_slice,cell_area_um2,5018.26
+trout_slice,core_area_um2,12631.9
+trout_slice,die_area_um2,13233.9
 trout_slice,excepted_endpoints,620
 trout_slice,exceptions,12
-trout_slice,hold_slack_ns,0.005531
+trout_slice,hold_slack_ns,0.002616
 trout_slice,max_delays_ns,1.75
 trout_slice,period_ns,1.25
-trout_slice,power_mw,51.2136
-trout_slice,setup_slack_ns,-0.015347
-trout_slice,synth_cells,25527
-trout_slice,timed_endpoints,26478
-trout_slice,wire_length_um,241010
+trout_slice,power_mw,51.0596
+trout_slice,setup_slack_ns,0.010192
+trout_slice,synth_cells,25565
+trout_slice,timed_endpoints,26490
+trout_slice,wire_length_um,245932
 trout_top,bench_completions_per_cycle,2
 trout_top,cell_area_um2,4765.37
 trout_top,core_area_um2,55812.2
@@ -24,6 +24,6 @@ trout_top,max_delays_ns,1.25
 trout_top,period_ns,1.25
 trout_top,power_mw,218.394
 trout_top,setup_slack_ns,0.027532
-trout_top,synth_cells,17767
+trout_top,synth_cells,17718
 trout_top,timed_endpoints,31702
 trout_top,wire_length_um,207506
