@@ -129,8 +129,10 @@ The findings are listed below.
        setup slack at SS on that stage and on the increment loop (sections
        4.4 and 14).
      - Slack report of the E3 to E4 paths and the increment loop on the
-       routed slice (``make check-late-change``). On R7 the E3 to E4 stage
-       keeps 558 ps and the increment loop 25.7 ps.
+       routed slice (``make check-late-change``). On R10 the E3 to E4 stage
+       keeps 556.5 ps and the increment loop 24.6 ps; an ECO trial that
+       keeps 100 ps at the histogram SRAMs gave 117.1 ps
+       (``runs/second_pass.rst``).
      - run, open
    * - DR-8
      - high
@@ -145,10 +147,10 @@ The findings are listed below.
        10.1).
      - First full pass of the slice: routed utilization from
        ``scripts/check_floorplan.tcl``, and the outline frozen from
-       it. The routed slice R7 reads 67.5% on the trial core, and the
-       same cells and macros need a 90.990 um by 145.260 um die at 54%
-       (``runs/first_pass.rst``).
-     - run, open
+       it. The routed slice R7 read 67.5% on the trial core; R10, built
+       at the outline derived from it (90.936 um by 145.530 um), reads
+       53.8% routed at aspect 1.6004 (``runs/second_pass.rst``).
+     - tested
    * - DR-9
      - medium
      - The 24 slice macros alone give 1.35 to 1.63 W/mm². With one feed point
@@ -161,8 +163,11 @@ The findings are listed below.
      - ``signoff`` ir at both levels with the bump model as the power
        sources, and the project's per-rail sum of the two levels'
        drops (``make check-ir-sum``). The routed slice R7 dropped 1.79%
-       with M1 rails alone; the grid now has M2 rails and M5 pairs every
-       2.7 um.
+       with M1 rails alone; R10, with M2 rails and M5 pairs every 2.7 um,
+       drops 0.42%. The top R11, fed at the
+       bump points of its 10.8 um M9 pairs, drops 3.73% (VDD) and 3.41%
+       (VSS) against 2.5%, and the sum is 4.16% and 3.77%
+       (``runs/second_pass.rst``).
      - run, open
    * - R2-1
      - high

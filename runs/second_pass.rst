@@ -141,3 +141,71 @@ database from ``5_2_eco.odb`` to ``6_final.odb``, the views and the GDS
 make. The detailed route's log was written by both, and its time file by
 the second; the pass counts and the elapsed time above come from the lines
 of the first. A later ``make`` of the top rebuilds the route.
+
+4 Sign-off of both levels
+=========================
+
+The whole run of the slice on R10 (``runs/signoff_trout_slice.txt``, with
+``--record``) ended ``SIGNOFF PASS``: 28 checks passed, among them IR drop
+(0.42% on VDD against 0.5%), slack (setup +10.2 ps at SS, hold +2.6 ps at
+FF), electrical, routing, LVS and DRC (no marker in the 36 of the die's 150
+windows that the deck ran on), gate simulation (22 runs), the RTL comparison, coverage (100% of
+lines and branches) and mutants (28 of 30, 19 of 20 in control). Power on
+the workload is 51.06 mW at TT. A first whole run on R10 had failed only on
+the pending rows of R7 that nothing fails under any more; those rows were
+removed and the run made again.
+
+The top's checks ran in the runs listed in ``runs/signoff_trout_top.txt``,
+which together ran every check. All pass except three:
+
+===========  ================================================================
+Check        Result
+===========  ================================================================
+ir           VDD 3.73%, VSS 3.41% against the top's 2.5%, with each slice at
+             the 51.06 mW of its own run (217.9 mW in all)
+slack        hold/func/FF -3.3 ps, ``tap3_r_id[2]`` to
+             ``u_slice3/tap_r_id[2]``, 17 of 15,273 endpoints, all tap inputs
+electrical   6 pins over 320 ps at SS, worst 350 ps, the INVx2 drivers of
+             the ``slice_time`` bus; none at TT or FF
+===========  ================================================================
+
+The RTL comparison now passes (synthesis keeps the state machines'
+encoding), and DRC found no marker in the 143 of the die's 713 windows
+that it ran on. The
+``levels`` check, given R10's whole run as the slice's report, passes. In
+the first layout run power and IR read 13.65 mW and 1.39%, because the
+configuration's ``slice_report`` named a slice run older than R10, so the
+slices counted only by their Liberty; with R10's run named, they count
+with their own power and the figures above stand.
+
+The per-rail sum of the two levels (``scripts/ir_sum.tcl`` on R10's and
+R11's reports) is 4.16% on VDD and 3.77% on VSS, against 3%.
+
+5 Flat timing (R11 with R10)
+============================
+
+``make -f flow/checks.mk flat-timing`` read R11 and R10's netlist in all
+four places, each copy with its SPEF (``runs/flat_timing_r11.txt``). The
+sessions were run through ``flow/checks.mk`` alone, so that make would not
+try to rebuild the top's deleted route database. Setup is met (+15.7 ps at
+SS in ``func``). Hold misses on paths from the top's tap inputs into the
+slices: -6.9 ps at SS on 73 endpoints and -18.2 ps at FF on 380, the worst
+into ``u_slice3``, whose clock comes about 7 ps after the other slices'.
+``shift`` is now timed: the shift mode's constant on ``scan_en`` is set on
+the scan flops' ``SE`` pins instead of reaching the clock gates, whose
+rising edge the timer cut; it shows the same hold misses and no setup miss.
+The slices' clocks reach their registers 21.8 ps (SS) and 18.7 ps (FF) from
+the top's own, within the 30 ps of the clock margin; R9 with R7 read 35 ps.
+
+6 Own checks
+============
+
+On R10: the routed floorplan check passes every item (53.8% of
+12,632 um2, aspect 1.6004, keep-outs, pin sides, bus alignment and mirror,
+layers, 8 scan chains), the latency simulation of the routed netlist reads
+5 edges for all 788 completions, the scan shift simulation passes all 8
+chains, and the late-change slack reads 556.5 ps (E3 to E4) and 24.6 ps
+(increment loop) against 100 ps. On R11: the routed floorplan check passes
+(42.4% outside the slices, aspect 1.327, channels 3.510 um), and the
+committed bump feed points match the grid (``make check-bump-sources``),
+which rejects a point moved by 1 um (``make test-bump-sources``).

@@ -12,26 +12,28 @@ slices, one register stage in each.
 
 ![Routed top: four slices around the spine](runs/final_trout_top.png)
 
-The routed top of run R9 (`runs/runs.rst`): the four slices in grey, the
+The routed top of run R11 (`runs/runs.rst`): the four slices in grey, the
 spine between them with its trace buffer macros in the north, and the M8 and
 M9 supply mesh over the whole die.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through the
-first full pass: clock trees, global and detailed routing, fill, GDS, views
-and a whole run of `signoff`. The slice of that pass (R7) passes 24 checks
-and leaves IR drop, DRC, setup slack and slew open. The top (R9), built on
-R7's views, passes 21 checks and leaves IR drop, DRC, hold (0.5 ps), slew,
-the RTL comparison (recoded state machines) and levels open; its gate
-simulation failed on a fault of the bench, which is fixed and then passed.
-Every miss stands in `signoff/pending` with its figure and cause, and the
-list below names the rest.
+The slice is **signed off**; the cluster is **not**. The committed flow has
+taken both levels from RTL to GDS and views by `make`, at the 54% outline: the
+slice first (R10), then the top on R10's routed views (R11). The slice's whole
+`signoff` run on R10 ends `SIGNOFF PASS` with 28 checks passed. The top's
+sign-off on R11, in the runs listed in `runs/signoff_trout_top.txt`, which
+together ran every check, misses three: IR drop (3.73% on VDD and 3.41% on VSS
+against its 2.5%), hold at FF (-3.3 ps on 17 tap inputs into `u_slice3`) and
+slew at SS (6 pins, the drivers of the `slice_time` bus). Every miss stands in
+`signoff/pending` with its figure and cause, and the list below names the
+rest.
 
-The first pass was built from the RTL before RTL freeze. A slice on the
-committed grid (R8) was routed to 90 router markers before its stage
-time-out, so the committed flow has not yet been run to GDS in one piece;
-`make signoff` does that, and its failures are the next work.
+`make signoff` has not been run from a clean checkout in one piece: the
+runs above were made stage by stage from this checkout, and R11's routed
+database (`5_2_route.odb`) was deleted by a second `make` started by
+mistake, after the later stages had been built from it
+(`runs/second_pass.rst`, section 3).
 
 ## RTL freeze
 
@@ -42,15 +44,16 @@ its commit.
 
 ## Outline
 
-The routed slice of R7 holds 5,123.9 um2 of cells and taps and 1,685.4 um2
-of SRAM, 6,809.3 um2 in all. At 54% utilization and 1.6 tall to wide, with
-the present core margins, that gives the outline below
-(`scripts/check_floorplan.tcl` on R7's final database).
+The routed slice of R7 held 5,123.9 um2 of cells and taps and 1,685.4 um2
+of SRAM, 6,809.3 um2 in all. At 54% and 1.6 tall to wide, with the die
+width kept 0.024 um off the M5 pitch and the north SRAMs 0.15 um under the
+core top, that gave the outline below, which R10 and R11 were built at
+(`scripts/check_floorplan.tcl` on their final databases).
 
-| Level | Trial die (built) | Proposed die |
+| Level | Trial die (R7, R9) | Die of R10 and R11 |
 |---|---|---|
-| slice | 81.432 x 130.410 um (67.5% utilization) | 90.990 x 145.260 um, core 88.830 x 142.020 um (54.0%) |
-| top | 208.872 x 272.160 um | 227.988 x 301.860 um |
+| slice | 81.432 x 130.410 um (67.5% utilization) | 90.936 x 145.530 um, core 88.776 x 142.290 um; 53.8% routed, aspect 1.6004 |
+| top | 208.872 x 272.160 um | 227.880 x 302.400 um; 42.4% outside the slices, channels 3.510 um |
 
 The top keeps its margins, spine width (39.960 um) and channel
 (3.510 um) around the larger slices.
@@ -58,28 +61,33 @@ The top keeps its margins, spine width (39.960 um) and channel
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it
-(`runs/runs.rst`) and the commit it was made at or over.
+(`runs/runs.rst`, `runs/second_pass.rst`) and the commit it was made at or
+over. R10 and R11 are the slice and the top of the committed flow at the 54%
+outline; the slice's sign-off is the whole run at 4e197ce's sources
+(`runs/signoff_trout_slice.txt`), the top's are the runs listed in
+`runs/signoff_trout_top.txt`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice -15.3 ps (open); top +27.5 ps | `signoff` on R7 and R9 at f433ea1 |
-| Hold, signed off | 0 ps | slice +5.5 ps; top -0.5 ps on one endpoint (open) | same runs |
-| Flat timing, four placements | no negative slack | `func`: setup +20.8 ps at SS, hold -12.1 ps at FF on 454 endpoints (open); `shift`: untimed behind clock gates (open); slices' clock 35.3 ps from the top's own, against 30 ps (open) | `make flat-timing` on R9 with R7 (`runs/flat_timing_r9.txt`) |
-| Slice size | about 26,000 cells | 25,517 logic cells at synthesis, 6 classes; 31,430 routed | `signoff` size on R7 |
-| Top's own size | about 14,000 cells | 17,773 cells at synthesis; 27,766 placed with taps, tree and repair | R9 |
-| SLVT share | at most 25% of cells | slice 1.5%, top 0.0% | R7, R9 |
-| Slice outline | 1.6 tall to wide | 81.432 x 130.410 um die, 1.6015 | R7 |
-| Slice utilization | 54% | 67.5% routed on the trial core (open) | R7 |
-| Channels between slices | at most 12 um | 3.51 um | R9 |
-| Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench at 610cfeb |
-| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency` (in CI since 82ce2da) |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 1.79%, top 4.68% VDD and 6.57% VSS (open); sum 6.5% and 8.2% (`make check-ir-sum`) | `signoff` ir on R7 and R9 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage at 610cfeb |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20 (610cfeb), top 28 of 30 and 17 of 20 (f433ea1) | `signoff` mutants |
-| Bench run time | all runs under 40 s | slice 3.3 s, top 24 s of simulation | `signoff` bench at 29bffe6 |
-| Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` at de28de8 |
-| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,284 flops pass | `scan_shift_sim` on R7 and on R9 (`runs/scan_shift_r9.txt`) |
-| Power, slice workload | none stated | 51.2 mW at TT | `signoff` power on R7 |
+| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +10.2 ps; top +28.7 ps | `signoff` on R10 and R11 |
+| Hold, signed off | 0 ps | slice +2.6 ps at FF; top -3.3 ps at FF on 17 tap inputs into `u_slice3` (open) | same runs |
+| Flat timing, four placements | no negative slack | `func`: setup +15.7 ps at SS; hold -6.9 ps at SS on 73 endpoints and -18.2 ps at FF on 380, from top inputs into the slices (open); `shift` now timed: the same hold misses (open); slices' clock 21.8 ps (SS) and 18.7 ps (FF) from the top's own, against 30 ps | `make flat-timing` on R11 with R10 (`runs/flat_timing_r11.txt`) |
+| Slice size | about 26,000 cells | 25,555 logic cells at synthesis; 31,258 routed | R10 |
+| Top's own size | about 14,000 cells | 17,716 logic cells at synthesis; 26,961 routed with taps, tree and repair | R11 |
+| SLVT share | at most 25% of cells | slice 1.0% (315 cells), top 7 cells | R10, R11 |
+| Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10 |
+| Slice utilization | 54% | 53.8% routed | R10 |
+| Channels between slices | at most 12 um | 3.51 um | R11 |
+| Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R10 and at 499d04b |
+| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R10 (in CI since 82ce2da) |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.42%; top 3.73% on VDD and 3.41% on VSS (open); sum 4.16% and 3.77% (open) | `signoff` ir on R10 and R11, `make check-ir-sum` |
+| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 556.5 ps and 24.6 ps (open) | `make check-late-change` on R10 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage on R10 and over 2a5d4d0 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff` mutants, same runs |
+| Bench run time | all runs under 40 s | slice 3.2 s, top 19.9 s of simulation | same runs |
+| Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
+| Scan chains | every chain shifts | slice routed: 8 chains pass; top R11 flat with the slice netlist in all four places: not finished at this commit (Icarus, about 45 minutes; R9 passed all 8) | `scan_shift_sim` on R10 and R11 |
+| Power, workload | none stated | slice 51.1 mW at TT; top 217.9 mW with each slice at its own 51.06 mW | `signoff` power on R10 and R11 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
 is judged by the `signoff` clocks check (60 ps at TT) and reported by the
@@ -129,53 +137,38 @@ when the content of its inputs changes. `build/` is not committed.
 
 ## Open items
 
-- The committed flow has not been run to GDS in one piece. Its slice grid
-  (M2 rails, M5 pairs every 2.7 um) was routed to 90 router markers and then
-  stopped (R8), so the IR fix it carries is unmeasured; `make signoff` is the
-  next run.
-- Slice IR drop 1.79% against 0.5% on R7, from the M1 rails alone; the grid
-  is changed but not yet measured.
-- Slice DRC on R7: 17 V1.M1.EN.1 markers on the `SE` and `ENA` pins of the
-  clock gates and 71 V1.S.3 markers under the old grid's strap columns, in
-  the 36 of 126 windows that the deck sampled.
-- Slice setup at SS -15.3 ps and 114 slew misses on R7. The ECO stage finds
-  36 threshold-voltage swaps that would give +15.7 ps, but a swap drops the
-  wires of the cell's nets in this OpenROAD and routing them again in one
-  session failed, so the swaps are reported and not applied
-  (`make check-eco` fails).
-- The increment loop keeps 25.7 ps at SS on R7, against the 100 ps that the
-  late change needs (`make check-late-change`).
-- Slice utilization 67.5% on the trial core against 54%; the proposed outline
-  is above and is taken by the next pass.
-- Top IR drop 4.68% (VDD) and 6.57% (VSS) against 2.5% on R9: a third of
-  the VSS bump pads covered no VSS strap with M9 pairs every 21.6 um. The
-  pitch is now 10.8 um, not yet measured; the sum over both levels is over
-  3% on both rails.
-- Top hold at FF -0.5 ps on one endpoint (`scan_in[0]` into `u_slice2`), 4
-  slew misses on routed scan wires, and the same two V1 DRC classes as the
-  slice.
-- The top's RTL comparison fails on `ring_out_ready`: synthesis recoded the
-  state machines of the ring root and the top's register block, so three
-  ring-clock registers have no partner in the RTL. Synthesis must keep their
-  encoding in the next pass.
-- The top's gate simulation failed on R9 because the bench judged
-  `ring_out_valid` in the first ring cycles after time 0, before the
-  synchronous reset had reached it; the bench now counts both resets as
-  falling at time 0, and the gate simulation on R9 then passed (14 of 14).
-- Flat timing in `shift` fails by construction of the timer: OpenSTA cuts
-  the clock through every clock gate whose `SE` is held at 1, which leaves
-  15,411 endpoints untimed. Those paths are timed in `func`, and each
-  level's `signoff` run times `shift` itself.
-- The top's own logic is 17,773 cells against the estimate of 14,000, mostly
-  the eight link buffers.
+- Top IR drop on R11: 3.73% on VDD and 3.41% on VSS against 2.5%, worst
+  inside the slices farthest from the pads; the sum over both levels is
+  4.16% and 3.77% against 3% (`make check-ir-sum`).
+- Top hold at FF on R11: -3.3 ps on 17 tap inputs into `u_slice3`, and 6
+  slew misses at SS on the drivers of the `slice_time` bus to all four
+  slices. The ECO stage adds no buffers.
+- Flat timing of R11 with R10: hold misses on paths from the top's tap
+  inputs into the slices, -6.9 ps at SS (73 endpoints) and -18.2 ps at FF
+  (380), in `func` and `shift` alike (`u_slice3`, whose clock comes 7 ps
+  after the other slices', has the worst). The top's own sign-off on the
+  slice views reads the same paths about 15 ps better.
+- The late change: the increment loop keeps 24.6 ps at SS on R10 against
+  100 ps. An ECO that keeps 100 ps at the histogram SRAMs' clock pins gave
+  117.1 ps in a trial, but it changes the slice's views, so it waits for
+  the next pass of both levels (`runs/second_pass.rst`, section 2).
+- The ECO stage makes threshold-voltage swaps only; hold, slew and load
+  misses on a routed level need buffers, which it does not add.
+- R11's routed database `5_2_route.odb` was deleted (see Status), so a
+  `make` of the top redoes its detailed route; `make signoff` from a clean
+  checkout has not been run in one piece.
+- The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
+  gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
+  sign-off sampled on R10; their cause in the router is not removed.
+- The top's own logic is 17,716 cells against the estimate of 14,000,
+  mostly the eight link buffers.
 - Mutants that survive the benches: in the slice, the full flag of the ring
   request FIFO (a node writes it only when no access is outstanding), the
   sweep-done flag of one bank (READY is the AND of all four), and the reset of
-  a matcher bypass register; in the top (`signoff` mutants over f433ea1), a
+  a matcher bypass register; in the top (`signoff` mutants over 2a5d4d0), a
   synchronizer first stage of one slice's request FIFO, a forwarding
-  register bit and the forwarding select of one bank, bit 11 of a bank's
-  wait counter (an access there waits at most six cycles), and the root's
-  marker timing.
+  register bit of one bank, bit 11 of a bank's wait counter (an access
+  there waits at most six cycles), and the root's marker timing.
 - The slice bench's `second_access` run meets only the case where both
   answers are ready in the same ring cycle; the order where `BUSY` goes first
   was seen only in a unit bench that is not committed.
