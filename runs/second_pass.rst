@@ -206,6 +206,9 @@ layers, 8 scan chains), the latency simulation of the routed netlist reads
 5 edges for all 788 completions, the scan shift simulation passes all 8
 chains, and the late-change slack reads 556.5 ps (E3 to E4) and 24.6 ps
 (increment loop) against 100 ps. On R11: the routed floorplan check passes
-(42.4% outside the slices, aspect 1.327, channels 3.510 um), and the
+(42.4% outside the slices, aspect 1.327, channels 3.510 um), the scan
+shift simulation of the routed top, flat with R10's netlist in all four
+places, passes all 8 chains of 4,273 to 1,291 flops
+(``runs/scan_shift_r11.txt``), and the
 committed bump feed points match the grid (``make check-bump-sources``),
 which rejects a point moved by 1 um (``make test-bump-sources``).

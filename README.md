@@ -86,7 +86,7 @@ outline; the slice's sign-off is the whole run at 4e197ce's sources
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff` mutants, same runs |
 | Bench run time | all runs under 40 s | slice 3.2 s, top 19.9 s of simulation | same runs |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
-| Scan chains | every chain shifts | slice routed: 8 chains pass; top R11 flat with the slice netlist in all four places: not finished at this commit (Icarus, about 45 minutes; R9 passed all 8) | `scan_shift_sim` on R10 and R11 |
+| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R10 and R11 (`runs/scan_shift_r11.txt`) | `scan_shift_sim` on R10 and R11 |
 | Power, workload | none stated | slice 51.1 mW at TT; top 217.9 mW with each slice at its own 51.06 mW | `signoff` power on R10 and R11 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
