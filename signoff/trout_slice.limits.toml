@@ -43,3 +43,7 @@ macro_mw.fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_completions_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 13234                      # outline at RTL freeze: 90.936 x 145.530 um, 54% utilization, 1.6 tall to wide

@@ -73,3 +73,7 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_completions_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 68911                      # outline at RTL freeze: 227.880 x 302.400 um around the four slices
