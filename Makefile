@@ -398,8 +398,8 @@ check-floorplan-top: $(TOP)/3_place.odb
 	$(call openroad_stage,trout_top,check_floorplan,scripts/check_floorplan.tcl,$(TOP)/3_place.odb)
 	@cat $(TOP)/check_floorplan_3_place.txt
 
-# The check must reject a placed slice with a rotated macro and a tap pin on
-# the wrong edge. The target passes only when the check fails for them.
+# The check must reject a placed slice with a rotated macro, a tap pin on
+# the wrong edge and an untied spare. The target passes only when the check fails for them.
 test-check-floorplan: $(SLICE)/3_place.odb
 	@mkdir -p $(SLICE)/bad_floorplan
 	$(call openroad_stage,trout_slice,bad_floorplan,tests/cases/bad_floorplan.tcl,$(SLICE)/3_place.odb)
@@ -409,6 +409,7 @@ test-check-floorplan: $(SLICE)/3_place.odb
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q "^FAIL macro orientation" $(SLICE)/bad_floorplan/check_floorplan_3_place.txt
 	@grep -q "^FAIL pin side" $(SLICE)/bad_floorplan/check_floorplan_3_place.txt
+	@grep -q "^FAIL spare cells" $(SLICE)/bad_floorplan/check_floorplan_3_place.txt
 	@echo "check_floorplan rejects the bad floorplan:"
 	@grep FAIL $(SLICE)/bad_floorplan/check_floorplan_3_place.txt
 

@@ -8,3 +8,16 @@ set ring_clk_period 5000
 set port_driver     BUFx4_ASAP7_75t_L
 
 source [file join [file dirname [info script]] trout_slice_body.tcl]
+
+# -----------------------------------------------------------------------------
+# Late-change reserve
+# -----------------------------------------------------------------------------
+
+# The late change adds logic after the incrementer and in the E3 to E4 stage,
+# so the flow repairs the paths into the histogram macros and the forwarding
+# registers to 100 ps more than the clock's own 35 ps. A pin's uncertainty
+# takes the place of the clock's, and only in this flow file.
+set late_change_captures [concat \
+    [get_pins {u_hist_*.u_regfile.u_macro/wclk u_hist_*.u_regfile.u_macro/rclk}] \
+    [get_pins -of_objects [get_cells {u_hist_*.last_data*}] -filter "name==CLK"]]
+set_clock_uncertainty -setup 135 $late_change_captures

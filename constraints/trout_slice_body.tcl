@@ -24,25 +24,29 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 
+# In the cluster the slice registers are clocked up to 30 ps after the top's
+# own, so every clocked input keeps that much hold margin inside the slice.
+set input_min_delay -30
+
 # taps
 set_input_delay  {*}$core_arrival -max 965 [get_ports tap_*]
-set_input_delay  {*}$core_arrival -min 0   [get_ports tap_*]
+set_input_delay  {*}$core_arrival -min $input_min_delay [get_ports tap_*]
 
 # DMA bus
 set_input_delay  {*}$core_arrival -max 825 [get_ports bus_in*]
-set_input_delay  {*}$core_arrival -min 0   [get_ports bus_in*]
+set_input_delay  {*}$core_arrival -min $input_min_delay [get_ports bus_in*]
 set_output_delay {*}$core_arrival -max 760 [get_ports bus_out*]
 set_output_delay {*}$core_arrival -min 0   [get_ports bus_out*]
 
 # timestamp
 set_input_delay  {*}$core_arrival -max 965 [get_ports ts_*]
-set_input_delay  {*}$core_arrival -min 0   [get_ports ts_*]
+set_input_delay  {*}$core_arrival -min $input_min_delay [get_ports ts_*]
 
 # outlier and summary links
 set link_inputs  [get_ports {outlier_ready summary_ready}]
 set link_outputs [get_ports {outlier_valid outlier_data* summary_valid summary_data*}]
 set_input_delay  {*}$core_arrival -max 965 $link_inputs
-set_input_delay  {*}$core_arrival -min 0   $link_inputs
+set_input_delay  {*}$core_arrival -min $input_min_delay $link_inputs
 set_output_delay {*}$core_arrival -max 965 $link_outputs
 set_output_delay {*}$core_arrival -min 0   $link_outputs
 
@@ -56,7 +60,7 @@ set ring_arrival [at_mean_arrival ring_clk]
 # 750 ps of the ring input path.
 
 set_input_delay  {*}$ring_arrival -max 4215 [get_ports ring_in_*]
-set_input_delay  {*}$ring_arrival -min 0    [get_ports ring_in_*]
+set_input_delay  {*}$ring_arrival -min $input_min_delay [get_ports ring_in_*]
 set_output_delay {*}$ring_arrival -max 4715 [get_ports ring_out_*]
 set_output_delay {*}$ring_arrival -min 0    [get_ports ring_out_*]
 
@@ -72,19 +76,19 @@ set ring_scan_delay [expr {0.7 * $ring_clk_period - 35}]
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_arrival -max $core_scan_delay $core_scan_inputs
-set_input_delay  {*}$core_arrival -min 0                $core_scan_inputs
+set_input_delay  {*}$core_arrival -min $input_min_delay $core_scan_inputs
 
 # scan_en reaches every scan flop and clock gate. It switches only in shift,
 # whose 10 ns period leaves its tree 3 ns, so the flow times it against the
 # functional clock without the port share to size a buffer tree, not a chain.
 set scan_enable_delay [expr {$sdc_mode eq "flow" ? 0 : $core_scan_delay}]
 set_input_delay  {*}$core_arrival -max $scan_enable_delay [get_ports scan_en]
-set_input_delay  {*}$core_arrival -min 0                  [get_ports scan_en]
+set_input_delay  {*}$core_arrival -min $input_min_delay  [get_ports scan_en]
 set_output_delay {*}$core_arrival -max $core_scan_delay $core_scan_outputs
 set_output_delay {*}$core_arrival -min 0                $core_scan_outputs
 
 set_input_delay  {*}$ring_arrival -max $ring_scan_delay [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring_arrival -min 0                [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_arrival -min $input_min_delay [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_arrival -max $ring_scan_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_arrival -min 0                [get_ports {scan_out[7]}]
 

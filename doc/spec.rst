@@ -902,7 +902,8 @@ Every slice port except the DMA bus is registered at the pins, so the slice's
 part of each path is a port buffer, a short route to the port register and
 that register's setup time, or the reverse on an output. The slice keeps
 250 ps for it on every registered port, which leaves room for the hold buffers
-that an input with a minimum delay of 0 needs in front of its register. The
+that an input with the minimum delay of section 9.7 needs in front of its
+register. The
 top receives what is left of the window after the slice's share and the clock
 margin. The slice budgets and the top's shares are listed below.
 
@@ -1051,12 +1052,20 @@ without clock latency in both directions and have no hold check.
 9.7 Minimum delays
 ------------------
 
-Every input and output delay of both levels has a minimum of 0, counted from
-the level's own mean clock arrival. Each level therefore repairs hold on its
-own side as if the other side contributed no delay. The top is timed with the
-slice's timing views, which carry the slice's hold checks and clock insertion
-delay, so any mismatch between the levels' clock arrivals is repaired on the
-top's side.
+Every output delay of both levels and every input delay of the top has a
+minimum of 0, counted from the level's own mean clock arrival. Every clocked
+input of the slice has a minimum delay of -30 ps. In the cluster the slice
+registers are clocked later than the top's own, because the top's trunk
+balances its register branch against the slices' insertion delay only up to
+the residual mismatch of section 9.1. Flat timing of the first routed cluster
+read the slices' mean arrival 13 to 22 ps after the top's at SS and 9 to
+19 ps after it at FF, and hold missed by up to 18.2 ps on the tap and bus
+inputs. A top register that launches at the top's mean arrival therefore
+needs up to 30 ps more hold margin inside the slice than a minimum delay of 0
+gives, so the slice repairs that margin in its own flow, and its hold repair
+covers every placement. The top is timed with the slice's timing views,
+which carry the slice's hold checks and clock insertion delay, so any
+further mismatch is repaired on the top's side.
 
 9.8 Drive and load
 ------------------
@@ -1399,11 +1408,25 @@ saturation           the increment stage already detects an all-ones counter for
                      so saturating is one select after the incrementer
 power-of-two bins    E3 registers the scaled latency, so a leading-one detector can replace
                      the clamp in the E3 to E4 stage
-setup slack          at least 100 ps at SS on the E3 to E4 stage and on the increment loop
+setup slack          at least 100 ps at SS on the E3 to E4 stage and on the increment loop,
+                     repaired from placement on
 latency              a completion is in its counter at E5, one edge inside the limit of six
-spare cells          about 1% of the slice (inverters, NAND, NOR, multiplexers and
-                     flip-flops, inputs tied) near the binning and bank logic
+spare cells          312 cells, 1% of the slice, in six groups of 52 at the centres of the two
+                     binning units and the four banks, each group 10 inverters, 10 NAND2,
+                     10 NOR2, 8 AO22 (multiplexers with an inverter), 6 XOR2 and 8 flip-flops,
+                     every input tied low
 ===================  ==========================================================================
+
+The setup reserve is asked for in the flow's own constraints, which set a
+setup uncertainty of 135 ps (the clock's 35 ps and the reserve) on the read
+and write clocks of the four histogram macros and on the forwarding
+registers of the last write. Placement, clock-tree and routed repair then
+aim at it, and the ECO stage adds its extraction margin on top. The
+late-change check times the E3 to E4 stage into the macros' read address and
+the increment loop from the macros' read clock and the two forwarding
+registers to the macros' write data and the last write's register, and
+requires 100 ps on each. The spare flip-flops have their clock tied low, so
+they are in no scan chain and no clock tree until a change uses them.
 
 The counter addresses, the bins per class and the register map stay as they
 are. The frozen RTL and scripts are not edited. The change is a patch applied

@@ -9,6 +9,15 @@ apply_cell_policy repair
 estimate_parasitics -placement
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+if {[info exists spare_groups]} {
+    source $flow_dir/spares.tcl
+    write_report 3_2_spares.txt [join $spare_report "\n"]
+}
+
+# =============================================================================
 # Port buffers and electrical repair
 # =============================================================================
 

@@ -80,8 +80,9 @@ result [expr {![llength $unconstrained]}] "unconstrained endpoints" \
 # check_setup also lists ports without a port delay and endpoints that lost
 # their hold check. The constraints bound asynchronous inputs that way
 # (set_max_delay with set_false_path -hold), so such an object passes when it
-# keeps a finite setup slack. Clock faults and loops fail, and so does a
-# warning that lists nothing.
+# keeps a finite setup slack. A tied pin passes too (the spare flops' clock
+# pins). Clock faults and loops fail, and so does a warning that lists
+# nothing.
 set setup_file $stage_dir/${prefix}_check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
     -multiple_clock -no_clock -loops -generated_clocks > $setup_file
@@ -104,6 +105,10 @@ foreach line [concat $setup_lines [list "Warning: end"]] {
     if {$name eq "" || $warning eq ""} continue
     incr listed
     set object [get_pins -quiet $name]
+    if {[llength $object] && [tied $object]} {
+        incr tied_count
+        continue
+    }
     if {![llength $object]} { set object [get_ports -quiet $name] }
     if {[llength $object] && [get_property $object slack_max] < 1e20} {
         incr bounded
@@ -112,7 +117,7 @@ foreach line [concat $setup_lines [list "Warning: end"]] {
     }
 }
 result [expr {![llength $faults]}] "check_setup" \
-    "[llength $faults] faults, $bounded objects bounded by max delay only [lrange $faults 0 2]"
+    "[llength $faults] faults, $bounded objects bounded by max delay only, $tied_count tied [lrange $faults 0 2]"
 
 # =============================================================================
 # Macros

@@ -129,6 +129,27 @@ set scan_chain_ring     7
 set ring_clock          ring_clk
 set core_clock          clk
 
+# Spares for a metal-only change, about 1% of the cells, at the centre of the
+# two binning units and the four banks. AO22 with an inverter serves as the
+# multiplexer, which the library lacks.
+set spare_groups {
+    bin_rd   u_lat_bin_rd.*
+    bin_wr   u_lat_bin_wr.*
+    bank_rd  u_hist_rdlat.*
+    bank_wr  u_hist_wrlat.*
+    bank_bw  u_hist_bw.*
+    bank_occ u_hist_occ.*
+}
+set spare_cells {
+    INVx2_ASAP7_75t_L    10
+    NAND2x1_ASAP7_75t_L  10
+    NOR2x1_ASAP7_75t_L   10
+    AO22x1_ASAP7_75t_L    8
+    XOR2x1_ASAP7_75t_L    6
+    DFFHQNx1_ASAP7_75t_L  8
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # =============================================================================
 # Clock tree
 # =============================================================================

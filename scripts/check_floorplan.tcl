@@ -242,6 +242,7 @@ set scan_flops {}
 set plain_wrong {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* $master]} {
         incr flops
         lappend scan_flops $inst
@@ -254,6 +255,49 @@ foreach inst [$block getInsts] {
 }
 result [expr {![llength $plain_wrong]}] "scan flops" \
     "[llength $scan_flops] of $flops flops; [llength $plain_wrong] plain flops outside the synchronizers [lrange $plain_wrong 0 3]"
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Every spare input is tied low and every spare output is open. Spares are
+# added at placement, so a globally placed database has none yet.
+set stage [file rootname [file tail $::env(INPUT_ODB)]]
+if {[info exists spare_groups] && $stage eq "3_1_gplace"} {
+    lappend lines [format "%-4s %-22s %s" N/A "spare cells" "added at placement, after this database"]
+} elseif {[info exists spare_groups]} {
+    set expected 0
+    foreach {master_name number} $spare_cells { incr expected $number }
+    set expected [expr {$expected * [llength $spare_groups] / 2}]
+    set spare_count 0
+    set spare_masters [dict create]
+    set spare_faults {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} continue
+        incr spare_count
+        dict incr spare_masters [regsub {_ASAP7_75t_.*$} $master {}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+                    }
+                }
+                if {!$tied} { lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] not tied low" }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+            }
+        }
+    }
+    set mix {}
+    dict for {master number} $spare_masters { lappend mix "$number $master" }
+    result [expr {$spare_count == $expected && ![llength $spare_faults]}] "spare cells" \
+        "$spare_count of $expected ([join $mix {, }]) [lrange $spare_faults 0 2]"
+}
 
 # The driver of an input pin, through buffers that the flow inserted.
 proc source_of {iterm} {

@@ -38,9 +38,18 @@ lassign [worst "E3 to E4" $e3 $e4] e3_slack e3_start e3_end
 # Increment loop: macro read data back to its write data
 # =============================================================================
 
-set macro_clocks [get_pins -quiet {u_hist_*.u_regfile.u_macro/rclk}]
-set macro_writes [get_pins -quiet {u_hist_*.u_regfile.u_macro/wdata_in* u_hist_*.u_regfile.u_macro/wmask_in*}]
-lassign [worst "increment loop" $macro_clocks $macro_writes] loop_slack loop_start loop_end
+# The loop closes at the macro's write port and at the forwarding register
+# of the last write, and starts at the macro's read clock and at the two
+# forwarding registers.
+set forward_cells [get_cells -quiet {u_hist_*.last_data*_reg u_hist_*.prior_data*_reg}]
+set forward_clocks [get_pins -quiet -of_objects $forward_cells -filter "name==CLK"]
+set last_inputs [get_pins -quiet -of_objects [get_cells -quiet {u_hist_*.last_data*_reg}] -filter "name==D"]
+if {[llength $forward_clocks] != 4 * 2 * 64 || [llength $last_inputs] != 4 * 64} {
+    error "increment loop: [llength $forward_clocks] forwarding clock pins and [llength $last_inputs] data pins, expected 512 and 256"
+}
+set loop_starts [concat [get_pins -quiet {u_hist_*.u_regfile.u_macro/rclk}] $forward_clocks]
+set loop_ends [concat [get_pins -quiet {u_hist_*.u_regfile.u_macro/wdata_in* u_hist_*.u_regfile.u_macro/wmask_in*}] $last_inputs]
+lassign [worst "increment loop" $loop_starts $loop_ends] loop_slack loop_start loop_end
 
 # =============================================================================
 # Report
