@@ -6,16 +6,18 @@ source [file join [file dirname [info script]] session.tcl]
 open_checkpoint $::env(INPUT_ODB)
 read_constraints
 apply_cell_policy repair
-estimate_parasitics -placement
 
 # =============================================================================
 # Spare cells
 # =============================================================================
 
+# Added before the first parasitics estimate, which new cells and nets would
+# leave inconsistent (EST-0104).
 if {[info exists spare_groups]} {
     source $flow_dir/spares.tcl
     write_report 3_2_spares.txt [join $spare_report "\n"]
 }
+estimate_parasitics -placement
 
 # =============================================================================
 # Port buffers and electrical repair
@@ -48,6 +50,87 @@ if {$repair_setup} {
     apply_cell_policy setup
     repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
     apply_cell_policy repair
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# =============================================================================
+# Timestamp distribution
+# =============================================================================
+
+# Each timestamp bit reaches one pin on the inner edge of every slice, about
+# 230 um of wire, whose own RC gave 350 ps of slew at SS on one driver. Every
+# bit gets a root buffer at the spine centre and a leaf buffer beside each
+# slice pin, so that a slice pin has a net of its own and no wire runs more
+# than about 100 um from its driver. The buffers are not dont_touch: repair
+# only resizes or adds to them, and these paths keep hundreds of ps of slack.
+if {[info exists ts_tree_pins]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root_master [[ord::get_db] findMaster $ts_root_buffer]
+    set leaf_master [[ord::get_db] findMaster $ts_leaf_buffer]
+
+    # Spine centre, the middle of the slices' common outline
+    set slices {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ni $macro_names} { lappend slices $inst }
+    }
+    set x_edges {}
+    set y_edges {}
+    foreach inst $slices {
+        set box [$inst getBBox]
+        lappend x_edges [$box xMin] [$box xMax]
+        lappend y_edges [$box yMin] [$box yMax]
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$x_edges] + [tcl::mathfunc::max {*}$x_edges]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$y_edges] + [tcl::mathfunc::max {*}$y_edges]) / 2}]
+
+    # Slice pins by the net that reaches them
+    set pins_of_net {}
+    foreach inst $slices {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match $ts_tree_pins [[$iterm getMTerm] getName]]} continue
+            dict lappend pins_of_net [$net getName] $iterm
+        }
+    }
+
+    set gap [expr {round($slice_halo * $dbu) + [$leaf_master getHeight]}]
+    set ts_report {}
+    dict for {net_name iterms} $pins_of_net {
+        set base [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $net_name] _]
+        set root [odb::dbInst_create $block $root_master ts_root_$base]
+        set trunk [odb::dbNet_create $block ts_root_${base}_net]
+        [$root findITerm A] connect [$block findNet $net_name]
+        [$root findITerm Y] connect $trunk
+        $root setLocation $centre_x $centre_y
+        $root setPlacementStatus PLACED
+
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            set name ts_leaf_[$inst getName]_$base
+            set leaf [odb::dbInst_create $block $leaf_master $name]
+            set stub [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $stub
+            [$leaf findITerm A] connect $trunk
+            [$leaf findITerm Y] connect $stub
+
+            # Level with the pin, just outside the slice's keep-out
+            lassign [$iterm getAvgXY] found x y
+            set box [$inst getBBox]
+            if {$x - [$box xMin] < [$box xMax] - $x} {
+                set x [expr {[$box xMin] - $gap - [$leaf_master getWidth]}]
+            } else {
+                set x [expr {[$box xMax] + $gap}]
+            }
+            $leaf setLocation $x [expr {$y - [$leaf_master getHeight] / 2}]
+            $leaf setPlacementStatus PLACED
+        }
+        lappend ts_report [format "%-20s %-26s %d leaves" [string map {\\ {}} $net_name] ts_root_$base [llength $iterms]]
+    }
+    write_report 3_2_ts_tree.txt [join $ts_report "\n"]
     detailed_placement
     estimate_parasitics -placement
 }
