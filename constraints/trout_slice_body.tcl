@@ -25,8 +25,10 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 
 # In the cluster the slice registers are clocked up to 30 ps after the top's
-# own, so every clocked input keeps that much hold margin inside the slice.
-set input_min_delay -30
+# own. Every clocked input keeps 20 ps of that as a negative minimum delay,
+# and the flow's hold margin of 10 ps the rest; -30 ps left 30 tap inputs
+# with no delay cell that setup at SS allowed.
+set input_min_delay -20
 
 # taps
 set_input_delay  {*}$core_arrival -max 965 [get_ports tap_*]

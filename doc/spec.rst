@@ -343,8 +343,9 @@ Valid bit      Classified    Outcome
 A classified completion is counted even when ``CONTROL.enable`` has been
 cleared since its request. The latency is the completion's ``ts_time`` minus
 the start time, modulo 2^32. The scaled latency is the latency shifted right by
-SHIFT of class *c*. The bin is the scaled latency clamped to ``BINS - 1``.
-The counter index is ``c * BINS + bin``. The counter of that index in the
+SHIFT of class *c*. The bin is the scaled latency clamped to ``BINS - 1``
+(section 15.1 gives the bin of the late change). The counter index is
+``c * BINS + bin``. The counter of that index in the
 latency histogram of the direction is incremented.
 
 When ``CONTROL.outlier_enable`` is 1 and the latency is greater than
@@ -423,7 +424,8 @@ address matches, and the macro's read data otherwise. The bank never relies
 on the macro's read-during-write behaviour.
 
 An increment that takes a counter from 0xFFFFFFFF to 0 sets the bank's
-``OVERFLOW`` status bit.
+``OVERFLOW`` status bit. With the late change the counters saturate instead
+(section 15.2).
 
 Increments always have priority. A ring read or read-and-clear of a counter
 takes a free slot, a cycle in which no increment enters the bank. Under a
@@ -487,7 +489,7 @@ Bit     Name              Set when
 3       OUTLIER_LOST      an outlier record is dropped because the queue is full
 4       SUMMARY_LOST      a window ends while the previous summary is still being sent
 11:8    OVERFLOW[3:0]     a counter of bank 0 to 3 wraps from 0xFFFFFFFF to 0
-15:12   SATURATED[3:0]    reserved for the saturating counters, reads 0
+15:12   SATURATED[3:0]    reserved for the saturating counters, reads 0 (section 15.2)
 ======  ================  ============================================================
 
 5.2 Top registers
@@ -837,6 +839,8 @@ host access right after a ring reset               held off by ``ring_out_ready`
 DMA bus during ``rst_n`` or ``ring_rst_n``         data keeps flowing, two cycles edge to edge
 =================================================  ==================================================================
 
+Section 15.4 gives the outcomes that change with the late change.
+
 9 Port Budgets
 ==============
 
@@ -1054,7 +1058,7 @@ without clock latency in both directions and have no hold check.
 
 Every output delay of both levels and every input delay of the top has a
 minimum of 0, counted from the level's own mean clock arrival. Every clocked
-input of the slice has a minimum delay of -30 ps. In the cluster the slice
+input of the slice has a minimum delay of -20 ps. In the cluster the slice
 registers are clocked later than the top's own, because the top's trunk
 balances its register branch against the slices' insertion delay only up to
 the residual mismatch of section 9.1. Flat timing of the first routed cluster
@@ -1062,8 +1066,11 @@ read the slices' mean arrival 13 to 22 ps after the top's at SS and 9 to
 19 ps after it at FF, and hold missed by up to 18.2 ps on the tap and bus
 inputs. A top register that launches at the top's mean arrival therefore
 needs up to 30 ps more hold margin inside the slice than a minimum delay of 0
-gives, so the slice repairs that margin in its own flow, and its hold repair
-covers every placement. The top is timed with the slice's timing views,
+gives. The slice's constraints hold 20 ps of it, and the slice's flow
+repairs hold with a further margin of 10 ps, so that its hold repair covers
+every placement. A minimum delay of -30 ps left 30 tap inputs of the slice
+with no delay cell that setup at SS allowed, because the tap registers'
+clock arrivals spread by 60 ps between the early SS and the late FF clock. The top is timed with the slice's timing views,
 which carry the slice's hold checks and clock insertion delay, so any
 further mismatch is repaired on the top's side.
 
@@ -1405,9 +1412,9 @@ Provision            Frozen slice
 ===================  ==========================================================================
 status bit           SATURATED[3:0] in STATUS bits 15:12 is reserved and reads 0
 saturation           the increment stage already detects an all-ones counter for ``OVERFLOW``,
-                     so saturating is one select after the incrementer
-power-of-two bins    E3 registers the scaled latency, so a leading-one detector can replace
-                     the clamp in the E3 to E4 stage
+                     so saturating is one gate on the increment enable of each half
+power-of-two bins    E3 registers the scaled latency, so a leading-one detector and the clamp
+                     after it fit in the E3 to E4 stage
 setup slack          at least 100 ps at SS on the E3 to E4 stage and on the increment loop,
                      repaired from placement on
 latency              a completion is in its counter at E5, one edge inside the limit of six
@@ -1434,3 +1441,268 @@ to a copy and a script run on the signed-off database, with separate sign-off
 configurations for the slice and the top at the same limits. It passes when it
 meets those limits, when its slice abstract matches the frozen one, and when
 flat timing holds with the new slice in all four placements.
+
+15 Late Change
+==============
+
+The late change gives the upper half of each latency histogram power-of-two
+bins and makes every counter saturate instead of wrapping, with one status
+bit per bank that the ring reads. It is built as the ECO configuration of the
+slice, on the signed-off database. The frozen configuration keeps sections 4
+to 8 as written, and the rules of this section apply to the ECO
+configuration only. The outline, the pins, the top, the pipeline edges of
+section 4.4, the six-cycle latency, the counter addresses, the bins per class
+and the register map are the same in both.
+
+15.1 Latency bins
+-----------------
+
+The bin depends only on BINS and on the scaled latency ``s``, so software
+derives it from the ID register and the class's SHIFT. SHIFT is applied
+first, as in the frozen slice, and the leading-one detector works on ``s``,
+which E3 registers. With ``F = floor(BINS / 2)`` the bin is given below.
+
+::
+
+   s   = latency >> SHIFT[c]
+   bin = s                                                   for s < F
+   bin = min(F + floor(log2 s) - floor(log2 F), BINS - 1)    for s >= F
+
+The counter index is ``c x BINS + bin``, as in the frozen slice. Bins 0 to
+``F - 1`` are linear, one scaled unit wide, and a latency of 0 lands in bin 0.
+Bin F holds the rest of the octave that contains F, up to
+``2^(floor(log2 F) + 1) - 1``, and every later bin holds one whole octave of
+``s``. With odd BINS the upper part holds the extra bin (13 of 25 bins, 11
+of 21). The clamp to ``BINS - 1`` is applied to the bin after the mapping and
+before the class offset is added. It cannot be left out, because the leading
+one of ``s`` can stand at more positions than there are upper bins (28
+positions for 21 bins at BINS 42), and a larger bin would reach a counter of
+the next class or, past index 255, wrap into class 0. The mapping is added in
+the binning unit alone. The bandwidth and occupancy bins keep the linear clamp
+of section 4.5, and the counter index that they share with the latency banks
+is not changed.
+
+The bin map for every accepted class count is listed below. The top bin takes
+every scaled value from its lower edge to 2^32 - 1. The last column gives the
+bin that the mapping would give for 2^32 - 1 without the clamp.
+
+===============  ====  ===========  ===============  ==================  ============
+``NUM_CLASSES``  BINS  Linear bins  First upper bin  Top bin             No clamp
+===============  ====  ===========  ===============  ==================  ============
+6                42    0 to 20      21, s 21 to 31   41, s from 2^24     48
+7                36    0 to 17      18, s 18 to 31   35, s from 2^21     45
+8                32    0 to 15      16, s 16 to 31   31, s from 2^19     43
+9                28    0 to 13      14, s 14 to 15   27, s from 2^16     42
+10               25    0 to 11      12, s 12 to 15   24, s from 2^15     40
+11               23    0 to 10      11, s 11 to 15   22, s from 2^14     39
+12               21    0 to 9       10, s 10 to 15   20, s from 2^13     38
+===============  ====  ===========  ===============  ==================  ============
+
+The bin of every scaled value is listed below for BINS 42, 32, 25 and 21 (6,
+8, 10 and 12 classes). An entry "value" means that the bin equals ``s``.
+
+====================  ========  ========  ========  ========
+Scaled value          BINS 42   BINS 32   BINS 25   BINS 21
+====================  ========  ========  ========  ========
+0 to 9                value     value     value     value
+10 to 11              value     value     value     10
+12 to 15              value     value     12        10
+16 to 20              value     16        13        11
+21 to 31              21        16        13        11
+2^5 to 2^6 - 1        22        17        14        12
+2^6 to 2^7 - 1        23        18        15        13
+2^7 to 2^8 - 1        24        19        16        14
+2^8 to 2^9 - 1        25        20        17        15
+2^9 to 2^10 - 1       26        21        18        16
+2^10 to 2^11 - 1      27        22        19        17
+2^11 to 2^12 - 1      28        23        20        18
+2^12 to 2^13 - 1      29        24        21        19
+2^13 to 2^14 - 1      30        25        22        20
+2^14 to 2^15 - 1      31        26        23        20
+2^15 to 2^16 - 1      32        27        24        20
+2^16 to 2^17 - 1      33        28        24        20
+2^17 to 2^18 - 1      34        29        24        20
+2^18 to 2^19 - 1      35        30        24        20
+2^19 to 2^20 - 1      36        31        24        20
+2^20 to 2^21 - 1      37        31        24        20
+2^21 to 2^22 - 1      38        31        24        20
+2^22 to 2^23 - 1      39        31        24        20
+2^23 to 2^24 - 1      40        31        24        20
+2^24 to 2^25 - 1      41        31        24        20
+2^25 to 2^32 - 1      41        31        24        20
+====================  ========  ========  ========  ========
+
+With class 0 and SHIFT 0, a latency of 40 lands in counter 22 at BINS 42, and
+a latency of 13 lands in counter 12 at BINS 25.
+
+15.2 Saturating counters
+------------------------
+
+All four banks saturate. The bandwidth and occupancy banks are instances of
+the same bank design as the latency banks, and a wrapped counter is wrong in
+any histogram, so no bank is left wrapping. An increment of a counter below
+0xFFFFFFFF adds 1, including the increment that reaches 0xFFFFFFFF. An
+increment that finds its counter at 0xFFFFFFFF is dropped. The counter keeps
+0xFFFFFFFF, and the word is written back as it was read, from the macro or a
+forwarding register.
+
+The status bits that change in the ECO configuration are listed below. Both
+are write-1-to-clear, and a hardware set in the same cycle as the clearing
+write wins.
+
+======  ================  ==========================================================
+Bit     Name              Set when
+======  ================  ==========================================================
+11:8    OVERFLOW[3:0]     an increment of bank 0 to 3 finds its counter at 0xFFFFFFFF
+15:12   SATURATED[3:0]    an increment of bank 0 to 3 finds its counter at 0xFFFFFFFF
+======  ================  ==========================================================
+
+Both bits are set by the dropped increment. This is the condition for which
+OVERFLOW is set in the frozen slice, the all-ones detect of the counter before
+the increment, so software written for the frozen slice still sees lost counts
+through OVERFLOW. The increment that reaches 0xFFFFFFFF sets neither bit,
+because the counter is still exact. A counter at 0xFFFFFFFE incremented once
+reads 0xFFFFFFFF with SATURATED clear, and the next increment sets SATURATED.
+A set SATURATED bit therefore means that its bank has dropped at least one
+increment since the bit was last cleared. The bit is set at the edge after the
+write of the dropped increment (E6 for a latency increment). While a saturated
+counter keeps receiving increments, each of them sets the bit again, so a
+clear has no lasting effect until that counter is cleared.
+
+15.3 Software
+-------------
+
+Software clears saturation in the order below.
+
+1. Read STATUS.
+2. For each bank whose SATURATED bit is set, read the counters and READ_CLEAR
+   every counter that reads 0xFFFFFFFF.
+3. Write 1 to the SATURATED and OVERFLOW bits that were read as 1.
+
+A counter that reaches 0xFFFFFFFF after it was read in step 2 keeps that
+value, and its next increment sets SATURATED again, so the next pass finds it.
+A READ_CLEAR that returns 0xFFFFFFFF gives a lower bound of the count.
+
+15.4 Operations that meet a saturating increment
+------------------------------------------------
+
+The outcomes where a saturating or dropped increment meets another operation
+of its bank are listed below. A slot is a cycle in which an operation enters
+the bank (section 4.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - two increments of one counter at 0xFFFFFFFE in consecutive slots
+     - the first makes the counter 0xFFFFFFFF, the second takes that word
+       from the forwarding register of the last write and is dropped,
+       counter 0xFFFFFFFF, SATURATED and OVERFLOW set once
+   * - the same at two-slot distance
+     - the same, the second takes the word from the forwarding register of
+       the write before
+   * - increments of one counter at 0xFFFFFFFF in every slot
+     - every one dropped, counter 0xFFFFFFFF, SATURATED and OVERFLOW set
+       in every cycle, a clearing write has no lasting effect
+   * - increment of counter *2k* at 0xFFFFFFFF, counter *2k + 1* at any value
+     - *2k* keeps 0xFFFFFFFF, *2k + 1* is written back unchanged, and the
+       same with the halves swapped
+   * - increments of counter *2k* at 0xFFFFFFFF and *2k + 1* at 0xFFFFFFFE in
+       consecutive slots, in either order
+     - both end at 0xFFFFFFFF, only the increment of *2k* is dropped,
+       SATURATED and OVERFLOW set once
+   * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFE in
+       consecutive slots, or at two-slot spacing
+     - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, no status
+   * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFF in
+       consecutive slots, or at two-slot spacing
+     - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, SATURATED and
+       OVERFLOW set by the first increment
+   * - READ of a counter at 0xFFFFFFFF
+     - returns 0xFFFFFFFF, counter and status unchanged
+   * - READ_CLEAR answered ``BUSY`` after 4,096 cycles without a slot
+     - no clear, the counter keeps its value and goes on saturating
+   * - clearing write to SATURATED in the cycle in which a dropped increment
+       sets it
+     - bit stays set
+   * - reset sweep
+     - no increment enters a bank during the sweep, so none meets it, and
+       every counter is 0 when ``READY`` rises
+   * - core reset
+     - SATURATED and OVERFLOW cleared, an increment not yet written is lost,
+       the sweep clears every counter
+   * - ring reset
+     - counters and STATUS unchanged, a READ_CLEAR waiting for a slot is
+       removed without a clear
+
+15.5 Implementation on the Signed-off Slice
+-------------------------------------------
+
+The change is made on the signed-off slice's routed database. The logic that
+it adds is listed below. The figures are estimates at BINS 42, with the kit's
+LVT cell areas (about 0.087 um² for a two-input gate).
+
+==================  ==============================================================  =====  ========
+Unit                Added logic                                                     Cells  Area
+==================  ==============================================================  =====  ========
+``lat_bin`` (x2)    top-bin detect of ``s[31:24]``, compare ``s < 21``,             80     7.0 um²
+                    leading-one encoder of ``s[23:4]`` giving bins 21 to 40, bin
+                    select into the present ``c x BINS + bin`` adder
+``hist_bank`` (x4)  increment enable of each half gated by the all-ones detect,     4      0.4 um²
+                    and its select buffer
+``csr``             set input of SATURATED[3:0] from the banks' present all-ones    8      0.7 um²
+                    pulses
+slice               total                                                           184    16 um²
+==================  ==============================================================  =====  ========
+
+Saturation disables the increment of the half being incremented when that
+counter is all ones, so the present select of each half writes back the
+counter as read. No flip-flop is added. The SATURATED bits already exist in
+R10's final netlist as the scan flip-flops ``u_csr.status_bits[15:12]``, with
+their clear logic and their read-mux inputs, because synthesis does not reduce
+a register that only holds its own value to a constant. The change adds their
+set input, which takes the pulse that already sets OVERFLOW. The scan chains,
+the clock tree and the reset tree therefore stay as signed off.
+
+The floorplan check allows 54.0% utilization. R10 uses 6,794.9 um² of its
+12,631.9 um² core (53.8%), which leaves 26.3 um², and the change takes about
+16 um², so the ECO slice ends at about 53.9%. The 312 spare cells of section
+14 would take about 44 um² of the same margin. The change does not use them,
+because a binning unit needs more gates than a spare group holds, the bank's
+enable gates must stand beside the present select drivers inside the loop,
+and the spare flip-flops are not scan flip-flops. R10 holds no spare cells.
+
+The E3 to E4 stage gains the detector and the bin select, about seven gate
+levels (estimate), against 556.5 ps of slack on R10. In the increment loop the
+all-ones node of the incrementer's prefix tree now also drives the two
+increment enables, and each enable selects 32 bits. That adds one gate and a
+buffered 32-load net after the latest signal of the loop, about 40 to 60 ps at
+SS (estimate). The frozen slice therefore keeps the 100 ps of section 14 on
+the loop, measured by the late-change check from the macros' read clock and
+the forwarding registers to the macros' write data and the last write's
+register, and the ECO stage repairs the ECO slice with its 15 ps extraction
+margin on top of sign-off's limit. Setup repair toward the reserve in the
+frozen slice changes only cells of the banks and the binning units, because a
+repair that reaches the port registers moves the boundary arcs of the slice's
+timing views, with which the top is signed off. A trial repair on R10 that was
+not kept moved the arcs of nine tap inputs by up to 8 ps.
+
+The ECO builds the change in the steps below.
+
+1. The patched RTL is synthesized. The cells of the changed logic (the bin
+   select of each binning unit, the increment enables of each bank and the
+   SATURATED set inputs) are taken from that netlist into the signed-off
+   database, connected to the nets of the present cells, and equivalence
+   proves the result against the patched RTL.
+2. Fill cells are removed only where the new cells go: beside the present
+   increment-enable drivers of each bank, and inside the area of each
+   binning unit.
+3. The new cells are placed and legalized with every present cell fixed.
+4. Only the new and changed nets are routed. Antenna repair, fill,
+   extraction and the views follow as in the frozen flow.
+
+The ECO's sign-off configuration compares the result with the frozen slice's
+final database: pins, pin order and outline equal, and placement equal except
+the new cells, which it lists with this reason.

@@ -178,7 +178,86 @@ proc repair_after_tree {setup_margin hold_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
     apply_cell_policy hold
     repair_timing -hold -hold_margin $hold_margin
+    mend_hold $hold_margin $setup_margin
+    apply_cell_policy setup
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_buffering
     apply_cell_policy repair
+}
+
+# repair_timing -hold gives up on some endpoints that have setup slack to
+# spare (RSZ-0064; R12's slice kept 160 tap inputs at -18 ps at FF with 80 ps
+# of setup slack at SS). Each such endpoint gets a delay cell in front of its
+# data pin, which is then made smaller until its setup slack keeps the
+# margin on the new wires, or taken out.
+proc mend_hold {hold_margin setup_margin} {
+    set cells {}
+    foreach name {HB4xp67 HB3xp67 HB2xp67 HB1xp67} { lappend cells [lindex [get_lib_cells */${name}_ASAP7_75t_L] 0] }
+    set prefix mend_[file rootname [file tail $::env(INPUT_ODB)]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    set refused 0
+    foreach round {1 2 3} {
+        # Path objects die with the next timing update, so names come first.
+        set names {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                          -slack_max [expr {$hold_margin - 1}]] {
+            lappend names [get_full_name [get_property $path endpoint]]
+        }
+        set mended {}
+        foreach name [lsort -unique $names] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+            if {[get_property $pin slack_max] < $setup_margin + 10} continue
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+                -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr count
+            # The tool appends a number to the names, so the cell is found
+            # as the new driver of the pin.
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            set buffer [get_full_name [get_cells -of_objects $driver]]
+            # A parasitics estimate right after insert_buffer stops with
+            # EST-0104 unless timing has been updated in between.
+            get_property $pin slack_max
+            lappend mended $name $buffer
+        }
+        if {![llength $mended]} break
+        estimate_parasitics -placement
+
+        set removed {}
+        foreach {name buffer} $mended {
+            set pin [get_pins $name]
+            set kept 0
+            foreach cell $cells {
+                replace_cell [get_cells $buffer] $cell
+                if {[get_property $pin slack_max] >= $setup_margin} { set kept 1; break }
+            }
+            if {!$kept} { lappend removed $buffer }
+        }
+        # remove_buffers stops with EST-0104 here, so the cell is taken out
+        # through the database.
+        foreach buffer $removed {
+            set inst [sta::sta_to_db_inst [get_cells $buffer]]
+            set input_net NULL
+            set output_net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+                if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+            }
+            set loads {}
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+            }
+            odb::dbInst_destroy $inst
+            foreach iterm $loads { $iterm connect $input_net }
+            odb::dbNet_destroy $output_net
+        }
+        incr count -[llength $removed]
+        incr refused [llength $removed]
+        estimate_parasitics -placement
+    }
+    puts "mend_hold: $count delay cells, $refused taken out for want of setup slack"
 }
 
 # =============================================================================
