@@ -174,7 +174,8 @@ Valid bit  Classified  Outcome
                        latency bank incremented, outstanding count of the class minus 1
 =========  ==========  ===========================================================================
 
-A classified completion is counted even if ``CONTROL.enable`` has been
+The late-change configuration bins the latency as in section 7.6. A
+classified completion is counted even if ``CONTROL.enable`` has been
 cleared since its request. A completion of a transaction that was requested
 before a core reset, or before ``READY``, finds its valid bit clear and sets
 ``UNMATCHED_RD`` or ``UNMATCHED_WR``.
@@ -430,7 +431,7 @@ Bit    Name            Set when
 3      OUTLIER_LOST    an outlier record is dropped because the queue is full
 4      SUMMARY_LOST    a window ends while the previous summary is still being sent
 11:8   OVERFLOW[3:0]   a counter of bank 0 to 3 wraps from 0xFFFFFFFF to 0
-15:12  SATURATED[3:0]  reserved for the late change, reads 0
+15:12  SATURATED[3:0]  reserved for the late change, reads 0 (section 7.6)
 =====  ==============  ================================================================
 
 7.4 Top registers
@@ -479,6 +480,91 @@ Bit  Name          Set when
 2    BANDWIDTH     a class's read plus write bytes reach its nonzero BW_THRESHOLD
 3    TRANSACTIONS  a class's read plus write transactions reach its nonzero TXN_THRESHOLD
 ===  ============  ==================================================================
+
+7.6 Late-Change Configuration
+-----------------------------
+
+The ECO configuration of the slice changes the latency bins and makes the
+counters saturate. The frozen configuration keeps sections 3.1, 7.3 and 8.2
+as written. The addresses, the fields and the ID register are the same in
+both, so the configuration is not visible in the register map.
+
+A counted completion of class *c* increments counter ``c x BINS + bin`` of
+its direction's latency bank. With ``s = latency >> SHIFT[c]`` and
+``F = floor(BINS / 2)``, the bin is ``s`` for ``s < F`` and
+``min(F + floor(log2 s) - floor(log2 F), BINS - 1)`` for ``s >= F``. Section
+15.1 of the specification lists the bins of every class count. The bandwidth
+and occupancy bins are those of section 3.2.
+
+Every counter of the four banks saturates. An increment that finds its
+counter at 0xFFFFFFFF is dropped and the counter keeps 0xFFFFFFFF. The status
+bits that change are listed below. Both are write-1-to-clear, and a hardware
+set in the same cycle as the clearing write wins.
+
+=====  ==============  ================================================================
+Bit    Name            Set when
+=====  ==============  ================================================================
+11:8   OVERFLOW[3:0]   an increment of bank 0 to 3 finds its counter at 0xFFFFFFFF
+15:12  SATURATED[3:0]  an increment of bank 0 to 3 finds its counter at 0xFFFFFFFF
+=====  ==============  ================================================================
+
+The increment that reaches 0xFFFFFFFF sets neither bit. The bits are set at
+the edge after the write of the dropped increment (E6 for a latency
+increment). Software reads STATUS, then reads the counters of each bank whose
+SATURATED bit is set and takes every counter at 0xFFFFFFFF with a READ_CLEAR,
+and then writes 1 to the SATURATED and OVERFLOW bits that it read as 1. A
+counter that keeps receiving increments at 0xFFFFFFFF sets its bank's bits
+again in each such cycle.
+
+The outcomes where a saturating or dropped increment meets another operation
+of its bank are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - two increments of one counter at 0xFFFFFFFE in consecutive slots
+     - the first makes the counter 0xFFFFFFFF, the second takes that word
+       from the forwarding register of the last write and is dropped,
+       counter 0xFFFFFFFF, SATURATED and OVERFLOW set once
+   * - the same at two-slot distance
+     - the same, the second takes the word from the forwarding register of
+       the write before
+   * - increments of one counter at 0xFFFFFFFF in every slot
+     - every one dropped, counter 0xFFFFFFFF, SATURATED and OVERFLOW set
+       in every cycle, a clearing write has no lasting effect
+   * - increment of counter *2k* at 0xFFFFFFFF, counter *2k + 1* at any value
+     - *2k* keeps 0xFFFFFFFF, *2k + 1* is written back unchanged, and the
+       same with the halves swapped
+   * - increments of counter *2k* at 0xFFFFFFFF and *2k + 1* at 0xFFFFFFFE in
+       consecutive slots, in either order
+     - both end at 0xFFFFFFFF, only the increment of *2k* is dropped,
+       SATURATED and OVERFLOW set once
+   * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFE in
+       consecutive slots, or at two-slot spacing
+     - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, no status
+   * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFF in
+       consecutive slots, or at two-slot spacing
+     - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, SATURATED and
+       OVERFLOW set by the first increment
+   * - READ of a counter at 0xFFFFFFFF
+     - returns 0xFFFFFFFF, counter and status unchanged
+   * - READ_CLEAR answered ``BUSY`` after 4,096 cycles without a slot
+     - no clear, the counter keeps its value and goes on saturating
+   * - clearing write to SATURATED in the cycle in which a dropped increment
+       sets it
+     - bit stays set
+   * - reset sweep
+     - no increment enters a bank during the sweep, so none meets it, and
+       every counter is 0 when ``READY`` rises
+   * - core reset
+     - SATURATED and OVERFLOW cleared, an increment not yet written is lost,
+       the sweep clears every counter
+   * - ring reset
+     - counters and STATUS unchanged, a READ_CLEAR waiting for a slot is
+       removed without a clear
 
 8 Requests That Meet
 ====================
@@ -539,7 +625,8 @@ increments in one cycle. The outcomes are listed below.
      - the access waits, then completes ``BUSY`` with data 0 and no clear
        after 4,096 ``clk`` cycles without a slot
    * - counter incremented from 0xFFFFFFFF
-     - counter 0, ``OVERFLOW`` of the bank set
+     - counter 0, ``OVERFLOW`` of the bank set (section 7.6 for the
+       late-change configuration)
 
 A READ or READ_CLEAR returns the count of all increments that entered the
 bank before its slot and of none after it. After a READ_CLEAR the counter

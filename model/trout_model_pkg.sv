@@ -65,7 +65,9 @@ package trout_model_pkg;
   localparam int STATUS_OUTLIER_LOST = 3;
   localparam int STATUS_SUMMARY_LOST = 4;
   localparam int STATUS_OVERFLOW     = 8;
-  localparam bit [31:0] STATUS_W1C_MASK = 32'h0000_0F1E;
+  localparam int STATUS_SATURATED    = 12;
+  localparam bit [31:0] STATUS_W1C_MASK      = 32'h0000_0F1E;
+  localparam bit [31:0] STATUS_W1C_MASK_LATE = 32'h0000_FF1E;
 
   // top registers
   localparam bit [15:0] TOP_ID            = 16'h0000;
@@ -111,6 +113,38 @@ package trout_model_pkg;
     r.status = status;
     r.data   = (status == STATUS_OK) ? data : 32'd0;
     return r;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Latency bins of the late-change configuration
+  // ---------------------------------------------------------------------------
+
+  // floor(log2(value)), 0 for 0 and 1
+  function automatic int leading_one(bit [31:0] value);
+    for (int i = 31; i > 0; i--)
+      if (value[i]) return i;
+    return 0;
+  endfunction
+
+  function automatic int first_upper_bin(int bin_count);
+    return bin_count / 2;
+  endfunction
+
+  // Linear below BINS / 2, then one bin per octave of the scaled value, then
+  // the clamp to the last bin.
+  function automatic int power_of_two_bin(int bin_count, bit [31:0] scaled);
+    int first = first_upper_bin(bin_count);
+    int bin;
+    if (scaled < 32'(first)) return int'(scaled);
+    bin = first + leading_one(scaled) - leading_one(32'(first));
+    return (bin > bin_count - 1) ? bin_count - 1 : bin;
+  endfunction
+
+  // Lowest scaled value that lands in a bin
+  function automatic longint power_of_two_edge(int bin_count, int bin);
+    int first = first_upper_bin(bin_count);
+    if (bin <= first) return longint'(bin);
+    return longint'(1) << (leading_one(32'(first)) + bin - first);
   endfunction
 
   function automatic string status_name(bit [1:0] status);
@@ -242,6 +276,7 @@ package trout_model_pkg;
   class trout_hist_model;
     bit [31:0] counter [COUNTERS];
     int        increments;
+    bit        saturate;
 
     function new();
       clear();
@@ -252,11 +287,17 @@ package trout_model_pkg;
       increments = 0;
     endfunction
 
-    // returns 1 when the counter wraps
+    // Returns 1 when the increment finds the counter at all ones, which
+    // wraps it to 0, or leaves it there when the bank saturates.
     function bit increment(int index);
-      counter[index] += 32'd1;
+      bit full = &counter[index];
       increments++;
-      return counter[index] == 32'd0;
+      if (!(full && saturate)) counter[index] += 32'd1;
+      return full;
+    endfunction
+
+    function void preload(int index, bit [31:0] value);
+      counter[index] = value;
     endfunction
 
     function bit [31:0] read(int index);
@@ -287,6 +328,10 @@ package trout_model_pkg;
     int num_classes;
     int bins_per_class;
     int slice_id;
+
+    // 0 the frozen slice, 1 the late change: power-of-two upper latency bins,
+    // saturating counters and SATURATED
+    bit late_change;
 
     // core state flags, set by the bench
     bit in_reset;
@@ -325,10 +370,11 @@ package trout_model_pkg;
     int        unmatched   [2];
     int        unclassified[2];
 
-    function new(int classes = 8, int id = 0);
+    function new(int classes = 8, int id = 0, bit late = 1'b0);
       num_classes = classes;
       bins_per_class        = 256 / classes;
       slice_id    = id;
+      late_change = late;
       class_cfg   = new[classes];
       foreach (class_cfg[c]) class_cfg[c] = new();
       outstanding  = new[classes];
@@ -336,7 +382,10 @@ package trout_model_pkg;
       window_bytes = new[classes];
       sample_bytes = new[classes];
       foreach (matcher[d]) matcher[d] = new();
-      foreach (hist[b]) hist[b] = new();
+      foreach (hist[b]) begin
+        hist[b] = new();
+        hist[b].saturate = late;
+      end
       core_reset();
       in_reset = 1'b0;
       ready    = 1'b1;
@@ -409,6 +458,7 @@ package trout_model_pkg;
 
     function bit [31:0] latency_bin(int class_index, bit [31:0] latency);
       bit [31:0] scaled = latency >> class_cfg[class_index].shift;
+      if (late_change) return 32'(power_of_two_bin(bins_per_class, scaled));
       return (scaled > 32'(bins_per_class - 1)) ? 32'(bins_per_class - 1) : scaled;
     endfunction
 
@@ -444,8 +494,13 @@ package trout_model_pkg;
       return index;
     endfunction
 
+    // In the late change an increment that finds the counter at all ones is
+    // dropped and sets SATURATED as well as OVERFLOW.
     function void count(int bank, int index);
-      if (hist[bank].increment(index)) status[STATUS_OVERFLOW + bank] = 1'b1;
+      if (hist[bank].increment(index)) begin
+        status[STATUS_OVERFLOW + bank] = 1'b1;
+        if (late_change) status[STATUS_SATURATED + bank] = 1'b1;
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -583,12 +638,16 @@ package trout_model_pkg;
       return {8'd0, 8'(bins_per_class), 4'd0, 4'(num_classes), 6'd0, 2'(slice_id)};
     endfunction
 
+    function bit [31:0] status_mask();
+      return late_change ? STATUS_W1C_MASK_LATE : STATUS_W1C_MASK;
+    endfunction
+
     function bit [31:0] register_value(bit [15:0] address);
       int class_index;
       case (address)
         SLICE_ID:        return id_value();
         SLICE_CONTROL:   return {30'd0, control};
-        SLICE_STATUS:    return (status & STATUS_W1C_MASK) | 32'(ready);
+        SLICE_STATUS:    return (status & status_mask()) | 32'(ready);
         SLICE_BW_SHIFT:  return {27'd0, bw_shift};
         SLICE_OCC_SHIFT: return {27'd0, occ_shift};
         default: begin
@@ -618,7 +677,7 @@ package trout_model_pkg;
       case (address)
         SLICE_ID:        ;
         SLICE_CONTROL:   control = wdata[1:0];
-        SLICE_STATUS:    status &= ~(wdata & STATUS_W1C_MASK);
+        SLICE_STATUS:    status &= ~(wdata & status_mask());
         SLICE_BW_SHIFT:  bw_shift = wdata[4:0];
         SLICE_OCC_SHIFT: occ_shift = wdata[4:0];
         default: begin
@@ -643,10 +702,17 @@ package trout_model_pkg;
 
     // A read-and-clear that met increments in flight: the bench gives the
     // value it received and the counter keeps the increments not included.
+    // Under saturation this is exact only for a counter that stayed below
+    // all ones.
     function void counter_cleared(bit [15:0] address, bit [31:0] value);
       int bank  = address[9:8];
       int index = address[7:0];
       hist[bank].counter[index] -= value;
+    endfunction
+
+    // A counter value that the bench has written into the bank's SRAM model
+    function void preload(int bank, int index, bit [31:0] value);
+      hist[bank].preload(index, value);
     endfunction
 
     function bit [31:0] counter(int bank, int index);
@@ -690,13 +756,13 @@ package trout_model_pkg;
     bit [63:0] slice_records [4][$];
     int        merge_beat;
 
-    function new(int classes = 8);
+    function new(int classes = 8, bit late = 1'b0);
       num_classes   = classes;
       bins_per_class          = 256 / classes;
       window_total  = new[classes];
       bw_threshold  = new[classes];
       txn_threshold = new[classes];
-      foreach (slices[s]) slices[s] = new(classes, s);
+      foreach (slices[s]) slices[s] = new(classes, s, late);
       core_reset();
     endfunction
 
