@@ -242,3 +242,288 @@ The findings are listed below.
      - ``trout_slice_tb +test=workload`` with unclassified traffic mixed in,
        and ``+test=classes``.
      - tested
+
+2 Late Change
+=============
+
+DR-10 is the review of the late change of section 15 (power-of-two upper
+latency bins, saturating counters and the SATURATED bits), which is taken as
+an ECO on the signed-off slice. Cases DR-10.1 to DR-10.5 came from a first
+reading of the specification, the RTL and the R10 netlist. Cases DR-10.6 to
+DR-10.14 came from a fresh review by a reviewer who had only the requirements
+and the changed sections (sections 14 and 15 of the specification and section
+7.6 of the Trout-PMU Interface). That review worked the bin map for every
+class count and a cycle model of one bank through concrete cases, and
+reported only faults shown with a failing case. The bin map and the
+saturation rules were found consistent and are unchanged.
+
+The outcome of each case is fixed in the specification, already handled, or
+wrong, and no case was found wrong. Where a figure of the rebuilt slice is
+still to be measured, the outcome says open and the fix says "see runs". No
+test of DR-10 has been run at this commit, so every case is planned. The ECO
+bench is ``trout_slice_tb`` built on the patched RTL at 6 classes (BINS 42),
+with copies at 8, 10 and 12 classes where a case says so. A counter is
+preloaded by writing its word into the bank's SRAM model after ``READY``.
+STATUS values include ``READY`` (bit 0).
+
+The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 25 10 22 24 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - DR-10.1
+     - high
+     - Saturation drives the 32 result bits of each half from the last node
+       of the incrementer's prefix tree, one gate and a 32-load net after
+       the latest signal of the one-cycle increment loop. R10 keeps 24.6 ps
+       on that loop at SS, and the ECO stage holds back 15 ps as extraction
+       margin. A trial repair that recovered the slack moved nine tap input
+       arcs by up to 8 ps.
+     - already handled, figure open
+     - Section 14 already asks 100 ps at SS on the loop (DR-7). The flow's
+       constraints set 135 ps of setup uncertainty on the histogram macros'
+       clocks and the ``last_data`` registers from placement on, repair
+       toward it is kept to the banks and binning units, and the late-change
+       check times the loop from the macros' read clock and both forwarding
+       registers (sections 14 and 15.5). Rebuilt slice: see runs.
+     - ``make check-late-change`` on the rebuilt slice, at least 100 ps on
+       both paths. ECO bench ``+test=late_saturation``: rdlat counter 7
+       preloaded 0xFFFFFFFE and two completions of latency 7, in
+       consecutive cycles, two cycles apart and four cycles apart, each from
+       a fresh preload. Each run ends with counter 7 at 0xFFFFFFFF, counter 6
+       unchanged and STATUS 0x1101. The ECO slice's SS and FF Liberty arcs
+       against the frozen slice's, with no tap, bus or link arc moved.
+     - planned
+   * - DR-10.2
+     - high
+     - The power-of-two bin edges were undefined. At BINS 42, class 0 and
+       SHIFT 0, a latency of 40 lands in counter 22 with one bin per octave
+       of the scaled value, or in counter 25 with widths doubling from the
+       linear edge. With odd BINS the upper half has 12 or 13 bins, so a
+       latency of 13 at BINS 25 lands in counter 13 or 12.
+     - fixed in the specification
+     - One bin per octave of ``s = latency >> SHIFT``, with SHIFT applied
+       before the leading-one detector and the extra bin of odd BINS in the
+       upper part. The edges are tabled for every class count and for each
+       scaled value at BINS 42, 32, 25 and 21 (section 15.1).
+     - ``+test=late_bins``: one completion at each edge of the tables of
+       section 15.1 (0, the last linear bin, the first upper bin and one
+       below, every octave edge and one below, the top bin's edge,
+       2^32 - 1) in class 0 and class 5, expecting that counter at 1 and its
+       neighbours at 0. Latency 40 gives counter 22 and leaves 25 at 0.
+       SHIFT 3 puts 167 in bin 20 and 168 in bin 21. The same at 8, 10 and
+       12 classes, where latency 13 at BINS 25 gives counter 12.
+     - planned
+   * - DR-10.3
+     - high
+     - The leading one of the scaled latency can stand at 28 positions above
+       the linear range, but BINS 42 has 21 upper bins. Unclamped, class 0
+       at latency 2^25 lands in class 1 bin 0, and class 5 at 2^31 gives
+       index 258, which wraps to class 0 bin 2.
+     - fixed in the specification
+     - The bin is clamped to BINS - 1 after the mapping and before the class
+       offset. The mapping is added to the binning units alone, and the
+       bandwidth and occupancy bins stay linear (section 15.1).
+     - ``+test=late_bins``: class 0 at latency 2^25 gives counter 41 and
+       leaves counter 42 at 0. Class 5 at 2^25, 2^31 and 2^32 - 1 gives
+       counter 251 and leaves counters 2 and 252 at 0. A mutant without the
+       clamp must fail it.
+     - planned
+   * - DR-10.4
+     - high
+     - SATURATED and OVERFLOW were undefined. Set on reaching all ones, a
+       counter at 0xFFFFFFFE incremented once reads SATURATED 1. Set on each
+       dropped increment, it reads 0, and under continuous increments a
+       clearing write never lasts. The banks that saturate and the meaning
+       of OVERFLOW were unstated, and synthesis might have removed the
+       constant flip-flops of STATUS bits 15:12.
+     - fixed in the specification, flip-flops already handled
+     - All four banks saturate. The dropped increment sets SATURATED and
+       OVERFLOW, the increment that reaches 0xFFFFFFFF sets neither, and a
+       hardware set wins over a clearing write (section 15.2). R10's netlist
+       holds ``u_csr.status_bits[12]_reg`` to ``[15]_reg`` as scan
+       flip-flops, so no flip-flop is added (section 15.5).
+     - ``+test=late_saturation``: rdlat counter 7 preloaded 0xFFFFFFFE, one
+       completion gives 0xFFFFFFFF and STATUS 0x0001, a second keeps
+       0xFFFFFFFF and gives 0x1101. A counter of each other bank preloaded
+       0xFFFFFFFF and incremented once gives 0x2201 (wrlat), 0x4401 (bw) and
+       0x8801 (occ). A dropped increment moved a cycle at a time across a
+       STATUS write of 0xFF00 leaves 0x0001 while it comes first and 0x1101
+       from the common cycle on. Mutants that set on reaching, let the clear
+       win or leave a bank wrapping must fail it.
+     - planned
+   * - DR-10.5
+     - medium
+     - The plan's spare cells were not placed by the frozen flow, and the
+       ECO stage only swapped cells, while the change needs new cells
+       (roughly 300 at first estimate) in a filled database.
+     - fixed in the specification
+     - The frozen flow places 312 spare cells after global placement, six
+       groups of 52 at the centres of the binning units and the banks
+       (section 14). The ECO maps the binning units' logic onto their
+       groups' spare gates, places the other new cells in fill removed
+       beside their drivers with every present cell fixed, and routes only
+       new and changed nets. The change is about 185 cells and no flip-flop
+       (section 15.5).
+     - ECO slice sign-off with its [frozen] table: pins, pin order and
+       outline equal, placement equal except the listed cells, equivalence
+       with the patched RTL, and the cells added as a goal. The floorplan
+       check on the ECO database, utilization at most 54.0%.
+     - planned
+   * - DR-10.6
+     - high
+     - Bank 0 holds counter 5 at 0xFFFFFFFF after a drop (STATUS 0x1101) and
+       counter 7 at 0xFFFFFFFE. Software reads STATUS and scans, which
+       leaves counter 7 and clears counter 5. Two completions then hit
+       counter 7, the first makes it 0xFFFFFFFF and the second is dropped
+       into bits already set. The clearing write of 0x1100 then leaves
+       counter 7 at 0xFFFFFFFF with STATUS 0x0001, and no later pass scans
+       bank 0 unless counter 7 is hit again.
+     - fixed in the specification
+     - Clear first, then scan. Software reads STATUS, writes 1 to the bits
+       read as 1, and then reads those banks and clears every counter at
+       0xFFFFFFFF. A dropped count holds its counter at 0xFFFFFFFF until a
+       READ_CLEAR, so a drop before the clear is found by the scan and a
+       drop after it sets the bits again (section 15.3, interface section
+       7.6).
+     - ``+test=late_status``: the case above in the new order, with the two
+       completions of counter 7 placed before the clearing write, between
+       the write and the scan, and after the scan. In the first two the
+       scan's READ_CLEAR of counter 7 returns 0xFFFFFFFF and leaves 0, and
+       STATUS ends at 0x0001 and 0x1101. In the third counter 7 stays at
+       0xFFFFFFFF and STATUS ends at 0x1101.
+     - planned
+   * - DR-10.7
+     - medium
+     - Under an increment into the bank in every cycle, a READ or READ_CLEAR
+       of the scan ends ``BUSY`` after 4,096 cycles, returns 0 and clears
+       nothing. The sequence went on to the clearing write, so a counter
+       left at 0xFFFFFFFF that gets no more increments was lost as in
+       DR-10.6.
+     - fixed in the specification
+     - An access answered ``BUSY`` has no effect and is issued again until
+       it is answered ``OK``. With the order of DR-10.6 the bits may stay
+       clear meanwhile, because the counter keeps 0xFFFFFFFF (section 15.3).
+     - ``+test=late_status``: rdlat counter 7 at 0xFFFFFFFF after a drop,
+       read completions into other rdlat counters in every cycle for 5,000
+       cycles, and the scan's READ_CLEAR of counter 7 issued at the start.
+       It is answered ``BUSY`` with data 0, issued again, and answered
+       ``OK`` with 0xFFFFFFFF after the stream ends, leaving counter 7 at 0.
+     - planned
+   * - DR-10.8
+     - high
+     - Section 14 listed 312 spare cells as a provision while section 15.5
+       said that R10 holds none and that the change would not use them. At
+       the kit's LVT areas the six groups take about 38 um² before their
+       ties, and R10's 6,794.9 um² of cells with the spares comes to about
+       54.1% of its 12,631.9 um² core, over the floorplan check's 54.0%.
+     - fixed in the specification, utilization open
+     - The frozen flow now places the spares, so they are kept rather than
+       dropped. Sections 14 and 15.5 agree that the spares and their 78 ties
+       count in the routed utilization of the frozen slice, that the ECO's
+       new cells add to it, and that both slices are held to 54.0%. The ECO
+       takes the binning units' spare gates. Whether the rebuilt slice stays
+       under the limit is measured: see runs.
+     - ``make check-floorplan-final`` on the rebuilt frozen slice and the
+       floorplan check on the ECO database, each at most 54.0% with the
+       spares counted.
+     - planned
+   * - DR-10.9
+     - low
+     - A slot was defined as a cycle in which an operation enters the bank
+       (section 15.4) and as a cycle with no increment (section 4.6). Under
+       the first, a ``BUSY`` after 4,096 cycles without a slot cannot happen
+       under a sustained stream, and increments at t and t + 5 with nothing
+       between were consecutive slots, for which the table named the
+       forwarding register while the word comes from the macro.
+     - fixed in the specification
+     - Section 15.4 and interface section 7.6 speak of consecutive cycles,
+       two-cycle distance and free slots (a cycle in which no increment
+       enters the bank), and give the macro path a row of its own.
+     - ``+test=late_saturation`` with the completions four cycles apart
+       (DR-10.1) for the macro path, and ``+test=late_status`` for
+       ``BUSY`` under a sustained stream (DR-10.7).
+     - planned
+   * - DR-10.10
+     - medium
+     - ID read NUM_CLASSES 6 and BINS 42 in both configurations. With class
+       0 and SHIFT 0 a latency of 30 goes to counter 30 in the frozen slice
+       and to counter 21 in the ECO slice, where counter 21 holds 21 to 31,
+       yet section 15.1 said that software derives the bin from the ID
+       register.
+     - fixed in the specification
+     - ID bits 27:24 (VERSION) read 1 in the ECO configuration and 0 in the
+       frozen slice, where they are an unlisted field. No address changes
+       (section 15.3, interface sections 7.2 and 7.6).
+     - ``+test=late_registers``: ID reads 0x012A0600 plus ``slice_id``,
+       where the frozen slice reads 0x002A0600 plus ``slice_id``.
+       ``+test=late_bins``: latency 30 in class 0 gives counter 21.
+     - planned
+   * - DR-10.11
+     - medium
+     - The ECO stage repaired the ECO slice while every present cell was
+       fixed, and the placement comparison allowed only new cells, so a
+       resized or buffered loop cell, an antenna diode or fill inserted
+       again would fail the comparison. The frozen bin clamp of each
+       binning unit, which the new select replaces, was neither removed nor
+       listed.
+     - fixed in the specification
+     - The ECO's repair sizes only new cells and buffers only new nets, and
+       never changes a present cell. Present cells left without a load (the
+       replaced clamp cells and the ties of taken spares) are removed. The
+       [frozen] comparison lists new cells, removed cells, antenna diodes
+       and fill as exceptions, each with its reason (section 15.5).
+     - ECO slice sign-off: [frozen] placement passes with only those
+       exceptions, and the ECO's run record lists each removed cell.
+     - planned
+   * - DR-10.12
+     - medium
+     - "No flip-flop is added" rests on the four SATURATED flip-flops being
+       in the frozen netlist, which holds only because synthesis kept
+       registers that hold their own value. A rebuild with sequential
+       constant propagation would drop them, and the ECO would then need
+       four flip-flops and a change of the scan chains and the clock tree.
+     - fixed in the specification
+     - The flip-flops are listed as a provision (section 14). The ECO script
+       checks ``u_csr.status_bits[12]_reg`` to ``[15]_reg`` by name, as scan
+       flip-flops on ``clk``, and stops with an error if one is missing
+       (section 15.5).
+     - The ECO script passes the check on the signed-off database, and stops
+       on a copy from which ``u_csr.status_bits[14]_reg`` is removed (a case
+       in ``tests/cases/``).
+     - planned
+   * - DR-10.13
+     - medium
+     - Section 15.5 gave R10's E3 to E4 slack but not its loop slack, which
+       the change needs at 100 ps (40 to 60 ps for the saturation select and
+       the 15 ps margin). R10 keeps 24.6 ps on the loop.
+     - fixed in the specification, figure open
+     - Sections 14 and 15.5 give the loop figure from the late-change check
+       (24.6 ps on R10). The check fails below 100 ps, and the frozen slice
+       is not signed off until the loop has the reserve. Rebuilt slice: see
+       runs.
+     - ``make check-late-change`` on the rebuilt slice, and the same script
+       on the ECO database.
+     - planned
+   * - DR-10.14
+     - low
+     - Section 15.1 said that the counter index which the bandwidth and
+       occupancy banks share with the latency banks is not changed, but
+       those banks share no counters with the latency banks.
+     - fixed in the specification
+     - The mapping is added to the binning units alone, and the sample bins
+       are formed in ``class_count`` with their linear clamp, by logic that
+       the change does not touch (section 15.1).
+     - ``+test=late_bins``: one class-0 request of 40 bytes before a sample,
+       with BW_SHIFT 0, gives hist_bw counter 40, and 30 outstanding
+       requests with OCC_SHIFT 0 give hist_occ counter 30, where latencies
+       of 40 and 30 would give bins 22 and 21.
+     - planned

@@ -395,7 +395,8 @@ The slice registers are listed below. *c* is the class, 0 to ``NUM_CLASSES -
 Address                      Name       Type  Fields
 ===========================  =========  ====  =====================================================
 0x0000 + 256 x bank + index  COUNTER    RC    counter, bank 0 rdlat, 1 wrlat, 2 bw, 3 occ
-0x0400                       ID         RO    [1:0] slice_id, [11:8] NUM_CLASSES, [23:16] BINS
+0x0400                       ID         RO    [1:0] slice_id, [11:8] NUM_CLASSES, [23:16] BINS,
+                                              [27:24] VERSION (section 7.6)
 0x0401                       CONTROL    RW    [0] enable, [1] outlier_enable
 0x0402                       STATUS     W1C   section 7.3
 0x0403                       BW_SHIFT   RW    [4:0] bandwidth bin exponent
@@ -430,7 +431,7 @@ Bit    Name            Set when
 2      UNMATCHED_WR    a write completion finds its tag's valid bit clear
 3      OUTLIER_LOST    an outlier record is dropped because the queue is full
 4      SUMMARY_LOST    a window ends while the previous summary is still being sent
-11:8   OVERFLOW[3:0]   a counter of bank 0 to 3 wraps from 0xFFFFFFFF to 0
+11:8   OVERFLOW[3:0]   a counter of bank 0 to 3 wraps from 0xFFFFFFFF to 0 (section 7.6 for the late change)
 15:12  SATURATED[3:0]  reserved for the late change, reads 0 (section 7.6)
 =====  ==============  ================================================================
 
@@ -486,8 +487,13 @@ Bit  Name          Set when
 
 The ECO configuration of the slice changes the latency bins and makes the
 counters saturate. The frozen configuration keeps sections 3.1, 7.3 and 8.2
-as written. The addresses, the fields and the ID register are the same in
-both, so the configuration is not visible in the register map.
+as written. The addresses are the same in both. ID bits 27:24 (VERSION) read
+1 in the ECO configuration and 0 in the frozen configuration, where they are
+not listed. NUM_CLASSES and BINS read the same in both, but a latency counter
+stands for different latencies. With BINS 42, class 0 and SHIFT 0, a latency
+of 30 is counted in counter 30 of the frozen configuration and in counter 21
+of the ECO configuration, which holds the latencies 21 to 31. Software
+therefore reads VERSION before it interprets a latency histogram.
 
 A counted completion of class *c* increments counter ``c x BINS + bin`` of
 its direction's latency bank. With ``s = latency >> SHIFT[c]`` and
@@ -510,14 +516,26 @@ Bit    Name            Set when
 
 The increment that reaches 0xFFFFFFFF sets neither bit. The bits are set at
 the edge after the write of the dropped increment (E6 for a latency
-increment). Software reads STATUS, then reads the counters of each bank whose
-SATURATED bit is set and takes every counter at 0xFFFFFFFF with a READ_CLEAR,
-and then writes 1 to the SATURATED and OVERFLOW bits that it read as 1. A
-counter that keeps receiving increments at 0xFFFFFFFF sets its bank's bits
-again in each such cycle.
+increment). A counter that keeps receiving increments at 0xFFFFFFFF sets its
+bank's bits again in each such cycle. Software clears saturation in the order
+below.
+
+1. Read STATUS.
+2. Write 1 to the SATURATED and OVERFLOW bits that were read as 1.
+3. In each bank whose SATURATED bit was read as 1, READ every counter and
+   READ_CLEAR each counter that reads 0xFFFFFFFF.
+
+An access answered ``BUSY`` has no effect and is issued again until it is
+answered ``OK``. A counter that has dropped an increment stays at 0xFFFFFFFF
+until a READ_CLEAR or a core reset, so a drop before the clearing write is
+found by the scan, and a drop in the cycle of the write or later sets the bits
+again for the next pass. The reverse order, scan before clear, can leave a
+counter at 0xFFFFFFFF with its bits clear (specification section 15.3). A
+READ_CLEAR that returns 0xFFFFFFFF gives a lower bound of the count.
 
 The outcomes where a saturating or dropped increment meets another operation
-of its bank are listed below.
+of its bank are listed below. A free slot is a cycle in which no increment
+enters the bank.
 
 .. list-table::
    :header-rows: 1
@@ -525,34 +543,38 @@ of its bank are listed below.
 
    * - Case
      - Outcome
-   * - two increments of one counter at 0xFFFFFFFE in consecutive slots
+   * - two increments of one counter at 0xFFFFFFFE in consecutive cycles
      - the first makes the counter 0xFFFFFFFF, the second takes that word
        from the forwarding register of the last write and is dropped,
        counter 0xFFFFFFFF, SATURATED and OVERFLOW set once
-   * - the same at two-slot distance
+   * - the same at two-cycle distance
      - the same, the second takes the word from the forwarding register of
        the write before
-   * - increments of one counter at 0xFFFFFFFF in every slot
+   * - the same at a distance of three or more cycles
+     - the same, the second takes the word from the macro
+   * - increments of one counter at 0xFFFFFFFF in every cycle
      - every one dropped, counter 0xFFFFFFFF, SATURATED and OVERFLOW set
        in every cycle, a clearing write has no lasting effect
    * - increment of counter *2k* at 0xFFFFFFFF, counter *2k + 1* at any value
      - *2k* keeps 0xFFFFFFFF, *2k + 1* is written back unchanged, and the
        same with the halves swapped
    * - increments of counter *2k* at 0xFFFFFFFF and *2k + 1* at 0xFFFFFFFE in
-       consecutive slots, in either order
+       consecutive cycles, in either order
      - both end at 0xFFFFFFFF, only the increment of *2k* is dropped,
        SATURATED and OVERFLOW set once
    * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFE in
-       consecutive slots, or at two-slot spacing
+       consecutive cycles, or at two-cycle distance
      - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, no status
    * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFF in
-       consecutive slots, or at two-slot spacing
+       consecutive cycles, or at two-cycle distance
      - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, SATURATED and
        OVERFLOW set by the first increment
    * - READ of a counter at 0xFFFFFFFF
      - returns 0xFFFFFFFF, counter and status unchanged
-   * - READ_CLEAR answered ``BUSY`` after 4,096 cycles without a slot
-     - no clear, the counter keeps its value and goes on saturating
+   * - READ or READ_CLEAR answered ``BUSY`` after 4,096 cycles without a
+       free slot
+     - no clear, the counter keeps its value and goes on saturating, and
+       software issues the access again
    * - clearing write to SATURATED in the cycle in which a dropped increment
        sets it
      - bit stays set
@@ -563,8 +585,8 @@ of its bank are listed below.
      - SATURATED and OVERFLOW cleared, an increment not yet written is lost,
        the sweep clears every counter
    * - ring reset
-     - counters and STATUS unchanged, a READ_CLEAR waiting for a slot is
-       removed without a clear
+     - counters and STATUS unchanged, a READ_CLEAR waiting for a free slot
+       is removed without a clear
 
 8 Requests That Meet
 ====================

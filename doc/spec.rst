@@ -1410,7 +1410,10 @@ frozen slice is built to take it. The provisions are listed below.
 ===================  ==========================================================================
 Provision            Frozen slice
 ===================  ==========================================================================
-status bit           SATURATED[3:0] in STATUS bits 15:12 is reserved and reads 0
+status bits          SATURATED[3:0] in STATUS bits 15:12 is reserved and reads 0
+status flip-flops    the four bits are held in the scan flip-flops ``u_csr.status_bits[12]_reg``
+                     to ``u_csr.status_bits[15]_reg``, with their clear logic and their
+                     read-multiplexer inputs
 saturation           the increment stage already detects an all-ones counter for ``OVERFLOW``,
                      so saturating is one gate on the increment enable of each half
 power-of-two bins    E3 registers the scaled latency, so a leading-one detector and the clamp
@@ -1418,29 +1421,58 @@ power-of-two bins    E3 registers the scaled latency, so a leading-one detector 
 setup slack          at least 100 ps at SS on the E3 to E4 stage and on the increment loop,
                      repaired from placement on
 latency              a completion is in its counter at E5, one edge inside the limit of six
-spare cells          312 cells, 1% of the slice, in six groups of 52 at the centres of the two
-                     binning units and the four banks, each group 10 inverters, 10 NAND2,
-                     10 NOR2, 8 AO22 (multiplexers with an inverter), 6 XOR2 and 8 flip-flops,
-                     every input tied low
+spare cells          312 cells in six groups of 52, placed after global placement at the
+                     centres of ``u_lat_bin_rd``, ``u_lat_bin_wr`` and the four ``u_hist_*``
+                     banks
 ===================  ==========================================================================
+
+Every spare group holds the cells listed below. Each group is placed at the
+centre of its unit's placed cells. Every input, the flip-flops' clock and data
+included, is tied low through one ``TIELOx1`` for every four spares, and every
+output is left open. The spare gates and ties are marked dont_touch, so repair
+neither removes nor resizes them. The spare flip-flops are plain flip-flops in
+no scan chain and no clock tree.
+
+================  =========  =========  ====================================
+Cell              Group      Slice      Use
+================  =========  =========  ====================================
+``INVx2``         10         60         inverter
+``NAND2x1``       10         60         NAND
+``NOR2x1``        10         60         NOR
+``AO22x1``        8          48         multiplexer, with an inverter
+``XOR2x1``        6          36         XOR
+``DFFHQNx1``      8          48         flip-flop, not a scan flip-flop
+``TIELOx1``       13         78         drives the inputs of four spares
+total             65         390
+================  =========  =========  ====================================
+
+The spare cells and their ties count in the routed utilization, which the
+floorplan check holds at 54.0% for the frozen slice and for the ECO slice
+alike. R10 was built before the spares were placed and reads 53.8% routed.
+The figure of the slice rebuilt with them is given in the run record of that
+pass.
 
 The setup reserve is asked for in the flow's own constraints, which set a
 setup uncertainty of 135 ps (the clock's 35 ps and the reserve) on the read
 and write clocks of the four histogram macros and on the forwarding
-registers of the last write. Placement, clock-tree and routed repair then
-aim at it, and the ECO stage adds its extraction margin on top. The
-late-change check times the E3 to E4 stage into the macros' read address and
-the increment loop from the macros' read clock and the two forwarding
-registers to the macros' write data and the last write's register, and
-requires 100 ps on each. The spare flip-flops have their clock tied low, so
-they are in no scan chain and no clock tree until a change uses them.
+registers of the last write (``last_data``). Placement, clock-tree and routed
+repair then aim at it. The late-change check times the E3 to E4 stage into
+the macros' read address, and the increment loop from the macros' read clock
+and the two forwarding registers (``last_data`` and ``prior_data``) to the
+macros' write data and mask and to the ``last_data`` inputs. It requires
+100 ps at SS on each and fails below, and the frozen slice is not signed off
+while either figure is short. R10 kept 556.5 ps on the E3 to E4 stage and
+24.6 ps on the loop. The figures of the rebuilt slice are given in the run
+record of that pass.
 
-The counter addresses, the bins per class and the register map stay as they
-are. The frozen RTL and scripts are not edited. The change is a patch applied
-to a copy and a script run on the signed-off database, with separate sign-off
-configurations for the slice and the top at the same limits. It passes when it
-meets those limits, when its slice abstract matches the frozen one, and when
-flat timing holds with the new slice in all four placements.
+The counter addresses, the bins per class and every register address stay as
+they are. The only field that the change adds is VERSION in the ID register,
+which reads 0 in the frozen slice (section 15.3). The frozen RTL and scripts
+are not edited. The change is a patch applied to a copy and a script run on
+the signed-off database, with separate sign-off configurations for the slice
+and the top at the same limits. It passes when it meets those limits, when
+its slice abstract matches the frozen one, and when flat timing holds with
+the new slice in all four placements.
 
 15 Late Change
 ==============
@@ -1452,15 +1484,16 @@ slice, on the signed-off database. The frozen configuration keeps sections 4
 to 8 as written, and the rules of this section apply to the ECO
 configuration only. The outline, the pins, the top, the pipeline edges of
 section 4.4, the six-cycle latency, the counter addresses, the bins per class
-and the register map are the same in both.
+and the register addresses are the same in both. The VERSION field of ID tells
+the two configurations apart (section 15.3).
 
 15.1 Latency bins
 -----------------
 
 The bin depends only on BINS and on the scaled latency ``s``, so software
-derives it from the ID register and the class's SHIFT. SHIFT is applied
-first, as in the frozen slice, and the leading-one detector works on ``s``,
-which E3 registers. With ``F = floor(BINS / 2)`` the bin is given below.
+derives it from BINS and VERSION in the ID register and from the class's
+SHIFT. SHIFT is applied first, as in the frozen slice, and the leading-one
+detector works on ``s``, which E3 registers. With ``F = floor(BINS / 2)`` the bin is given below.
 
 ::
 
@@ -1477,10 +1510,10 @@ of 21). The clamp to ``BINS - 1`` is applied to the bin after the mapping and
 before the class offset is added. It cannot be left out, because the leading
 one of ``s`` can stand at more positions than there are upper bins (28
 positions for 21 bins at BINS 42), and a larger bin would reach a counter of
-the next class or, past index 255, wrap into class 0. The mapping is added in
-the binning unit alone. The bandwidth and occupancy bins keep the linear clamp
-of section 4.5, and the counter index that they share with the latency banks
-is not changed.
+the next class or, past index 255, wrap into class 0. The mapping is added to
+the two binning units alone. The bandwidth and occupancy bins are formed in
+``class_count`` with the linear clamp of section 4.5, by logic of their own
+that the change does not touch, so the sample banks keep their linear bins.
 
 The bin map for every accepted class count is listed below. The top bin takes
 every scaled value from its lower edge to 2^32 - 1. The last column gives the
@@ -1572,23 +1605,55 @@ clear has no lasting effect until that counter is cleared.
 15.3 Software
 -------------
 
+Software tells the two configurations apart by the VERSION field of ID (bits
+27:24), which reads 1 in the ECO configuration. In the frozen slice these bits
+are not listed and read 0. NUM_CLASSES and BINS read the same in both, but a
+latency counter stands for different latencies. With BINS 42, class 0 and
+SHIFT 0, a latency of 30 is counted in counter 30 of the frozen slice and in
+counter 21 of the ECO configuration, where counter 21 holds the latencies 21
+to 31. Software therefore reads VERSION before it interprets a latency
+histogram, and applies section 15.1 when it reads 1 and section 4.3 when it
+reads 0.
+
 Software clears saturation in the order below.
 
 1. Read STATUS.
-2. For each bank whose SATURATED bit is set, read the counters and READ_CLEAR
-   every counter that reads 0xFFFFFFFF.
-3. Write 1 to the SATURATED and OVERFLOW bits that were read as 1.
+2. Write 1 to the SATURATED and OVERFLOW bits that were read as 1.
+3. In each bank whose SATURATED bit was read as 1, READ every counter and
+   READ_CLEAR each counter that reads 0xFFFFFFFF.
 
-A counter that reaches 0xFFFFFFFF after it was read in step 2 keeps that
-value, and its next increment sets SATURATED again, so the next pass finds it.
-A READ_CLEAR that returns 0xFFFFFFFF gives a lower bound of the count.
+An access answered ``BUSY`` has no effect, and software issues it again until
+it is answered ``OK``. While the bank takes an increment in every cycle no
+free slot comes, so the pass waits until the stream pauses. A core reset
+during the pass clears every counter and the SATURATED and OVERFLOW bits,
+which ends it.
+
+In this order no counter that has dropped an increment is missed. A dropped
+increment leaves its counter at 0xFFFFFFFF, and only a READ_CLEAR or a core
+reset moves it from there. A drop before the clearing write of step 2 is
+therefore found by the scan of step 3, and a drop in the cycle of that write
+or later sets the bits again for the next pass. A drop in a bank whose bit was
+read as 0 leaves that bit set, because step 2 does not write it. For example, bank 0 holds
+counter 5 at 0xFFFFFFFF after a drop (STATUS 0x1101) and counter 7 at
+0xFFFFFFFE, and two increments of counter 7 arrive during the pass. If they
+arrive before step 2, the scan finds counter 7 at 0xFFFFFFFF and clears it.
+If they arrive after the scan has read counter 7, the second one is dropped
+and sets SATURATED[0] and OVERFLOW[0] again. With the scan before the clearing
+write, the same increments between the scan and the write would leave counter
+7 at 0xFFFFFFFF with STATUS at 0x0001, and no later pass would look at bank 0
+until counter 7 is hit again.
+
+A READ_CLEAR that returns 0xFFFFFFFF gives a lower bound of the count. An
+increment dropped between the READ and the READ_CLEAR of one counter sets the
+bits again, so the next pass can find SATURATED set and no counter at
+0xFFFFFFFF.
 
 15.4 Operations that meet a saturating increment
 ------------------------------------------------
 
 The outcomes where a saturating or dropped increment meets another operation
-of its bank are listed below. A slot is a cycle in which an operation enters
-the bank (section 4.6).
+of its bank are listed below. A free slot is a cycle in which no increment
+enters the bank (section 4.6).
 
 .. list-table::
    :header-rows: 1
@@ -1596,34 +1661,38 @@ the bank (section 4.6).
 
    * - Case
      - Outcome
-   * - two increments of one counter at 0xFFFFFFFE in consecutive slots
+   * - two increments of one counter at 0xFFFFFFFE in consecutive cycles
      - the first makes the counter 0xFFFFFFFF, the second takes that word
        from the forwarding register of the last write and is dropped,
        counter 0xFFFFFFFF, SATURATED and OVERFLOW set once
-   * - the same at two-slot distance
+   * - the same at two-cycle distance
      - the same, the second takes the word from the forwarding register of
        the write before
-   * - increments of one counter at 0xFFFFFFFF in every slot
+   * - the same at a distance of three or more cycles
+     - the same, the second takes the word from the macro
+   * - increments of one counter at 0xFFFFFFFF in every cycle
      - every one dropped, counter 0xFFFFFFFF, SATURATED and OVERFLOW set
        in every cycle, a clearing write has no lasting effect
    * - increment of counter *2k* at 0xFFFFFFFF, counter *2k + 1* at any value
      - *2k* keeps 0xFFFFFFFF, *2k + 1* is written back unchanged, and the
        same with the halves swapped
    * - increments of counter *2k* at 0xFFFFFFFF and *2k + 1* at 0xFFFFFFFE in
-       consecutive slots, in either order
+       consecutive cycles, in either order
      - both end at 0xFFFFFFFF, only the increment of *2k* is dropped,
        SATURATED and OVERFLOW set once
    * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFE in
-       consecutive slots, or at two-slot spacing
+       consecutive cycles, or at two-cycle distance
      - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, no status
    * - increment, READ_CLEAR, increment of one counter at 0xFFFFFFFF in
-       consecutive slots, or at two-slot spacing
+       consecutive cycles, or at two-cycle distance
      - READ_CLEAR returns 0xFFFFFFFF, counter ends at 1, SATURATED and
        OVERFLOW set by the first increment
    * - READ of a counter at 0xFFFFFFFF
      - returns 0xFFFFFFFF, counter and status unchanged
-   * - READ_CLEAR answered ``BUSY`` after 4,096 cycles without a slot
-     - no clear, the counter keeps its value and goes on saturating
+   * - READ or READ_CLEAR answered ``BUSY`` after 4,096 cycles without a
+       free slot
+     - no clear, the counter keeps its value and goes on saturating, and
+       software issues the access again (section 15.3)
    * - clearing write to SATURATED in the cycle in which a dropped increment
        sets it
      - bit stays set
@@ -1634,75 +1703,116 @@ the bank (section 4.6).
      - SATURATED and OVERFLOW cleared, an increment not yet written is lost,
        the sweep clears every counter
    * - ring reset
-     - counters and STATUS unchanged, a READ_CLEAR waiting for a slot is
-       removed without a clear
+     - counters and STATUS unchanged, a READ_CLEAR waiting for a free slot
+       is removed without a clear
 
 15.5 Implementation on the Signed-off Slice
 -------------------------------------------
 
-The change is made on the signed-off slice's routed database. The logic that
-it adds is listed below. The figures are estimates at BINS 42, with the kit's
-LVT cell areas (about 0.087 um² for a two-input gate).
+The change is made on the routed database of the signed-off frozen slice,
+which carries the spare cells of section 14. The logic that it adds is listed
+below with the place of its cells. The figures are estimates at BINS 42, with
+the kit's LVT cell areas (about 0.087 um² for a two-input gate).
 
-==================  ==============================================================  =====  ========
-Unit                Added logic                                                     Cells  Area
-==================  ==============================================================  =====  ========
-``lat_bin`` (x2)    top-bin detect of ``s[31:24]``, compare ``s < 21``,             80     7.0 um²
-                    leading-one encoder of ``s[23:4]`` giving bins 21 to 40, bin
-                    select into the present ``c x BINS + bin`` adder
-``hist_bank`` (x4)  increment enable of each half gated by the all-ones detect,     4      0.4 um²
-                    and its select buffer
-``csr``             set input of SATURATED[3:0] from the banks' present all-ones    8      0.7 um²
-                    pulses
-slice               total                                                           184    16 um²
-==================  ==============================================================  =====  ========
+==================  =====================================================  =====  =======  ==========================================
+Unit                Added logic                                            Cells  Area     Placed
+==================  =====================================================  =====  =======  ==========================================
+``lat_bin`` (x2)    top-bin detect of ``s[31:24]``, compare ``s < 21``,    80     7.0 um²  spare gates of the unit's group first, the
+                    leading-one encoder of ``s[23:4]`` giving bins 21 to                   rest as new cells inside the unit's area
+                    40, bin select into the present ``c x BINS + bin``
+                    adder
+``hist_bank`` (x4)  increment enable of each half gated by the all-ones    4      0.4 um²  new cells beside the select drivers of
+                    detect, and its select buffer                                          each half
+``csr``             set input of SATURATED[3:0] from the banks' present    9      0.8 um²  new cells beside the status flip-flops
+                    all-ones pulses, VERSION bit of ID                                     and the read multiplexer
+slice               total                                                  185    16 um²
+==================  =====================================================  =====  =======  ==========================================
 
 Saturation disables the increment of the half being incremented when that
 counter is all ones, so the present select of each half writes back the
-counter as read. No flip-flop is added. The SATURATED bits already exist in
-R10's final netlist as the scan flip-flops ``u_csr.status_bits[15:12]``, with
-their clear logic and their read-mux inputs, because synthesis does not reduce
-a register that only holds its own value to a constant. The change adds their
-set input, which takes the pulse that already sets OVERFLOW. The scan chains,
-the clock tree and the reset tree therefore stay as signed off.
+counter as read. No flip-flop is added. SATURATED is held in the four
+flip-flops of section 14, which already have their clear logic and
+read-multiplexer inputs, and the change adds their set input, which takes the
+pulse that already sets OVERFLOW. The scan chains, the clock tree and the
+reset tree therefore stay as signed off. The four flip-flops are there
+because synthesis keeps a register that only holds or clears its own value,
+and not because the frozen RTL needs them. The ECO script therefore checks
+``u_csr.status_bits[12]_reg`` to ``u_csr.status_bits[15]_reg`` by name, as
+scan flip-flops on ``clk``, and stops with an error if one is missing. The
+change would then need new flip-flops in a scan chain and the clock tree,
+which this section does not provide for.
 
-The floorplan check allows 54.0% utilization. R10 uses 6,794.9 um² of its
-12,631.9 um² core (53.8%), which leaves 26.3 um², and the change takes about
-16 um², so the ECO slice ends at about 53.9%. The 312 spare cells of section
-14 would take about 44 um² of the same margin. The change does not use them,
-because a binning unit needs more gates than a spare group holds, the bank's
-enable gates must stand beside the present select drivers inside the loop,
-and the spare flip-flops are not scan flip-flops. R10 holds no spare cells.
+The spare cells serve where their position and types fit. The binning
+units' logic lies in the E3 to E4 stage, which has slack to spare, so it is
+mapped onto the spare gate types (inverter, NAND2, NOR2, AO22 and XOR2) and
+takes the 44 gates of its own unit's group first. Cells beyond the group's
+count of a type are new cells inside the unit's area. A spare that is taken
+keeps its place and its master, and its inputs move from the tie net to the
+new nets. The bank's gates are in the increment loop, so they are new cells
+placed beside the select drivers that they feed, where they add the least
+wire to the loop. The spare group at the bank's centre is not used for them.
+``csr`` has no spare group, and its gates are new cells beside the status
+flip-flops and the read multiplexer. No spare flip-flop is used.
+
+The floorplan check allows 54.0% utilization of the routed slice. The spare
+cells and their ties are counted in it from the frozen slice on. The ECO's
+new cells add to it, a spare gate that the change takes adds nothing, and the
+cells that the ECO removes give area back. The ECO slice is held to the same
+54.0%, and the figures of the rebuilt frozen slice and of the ECO slice are
+given in their run records.
 
 The E3 to E4 stage gains the detector and the bin select, about seven gate
 levels (estimate), against 556.5 ps of slack on R10. In the increment loop the
 all-ones node of the incrementer's prefix tree now also drives the two
 increment enables, and each enable selects 32 bits. That adds one gate and a
 buffered 32-load net after the latest signal of the loop, about 40 to 60 ps at
-SS (estimate). The frozen slice therefore keeps the 100 ps of section 14 on
-the loop, measured by the late-change check from the macros' read clock and
-the forwarding registers to the macros' write data and the last write's
-register, and the ECO stage repairs the ECO slice with its 15 ps extraction
-margin on top of sign-off's limit. Setup repair toward the reserve in the
-frozen slice changes only cells of the banks and the binning units, because a
-repair that reaches the port registers moves the boundary arcs of the slice's
-timing views, with which the top is signed off. A trial repair on R10 that was
-not kept moved the arcs of nine tap inputs by up to 8 ps.
+SS (estimate). The loop therefore needs the 100 ps of section 14, as the
+late-change check measures it. R10 kept 24.6 ps, and the figure of the
+rebuilt slice is given in the run record of that pass. The ECO's own repair
+works with a 15 ps extraction margin on top of sign-off's limit. It may size
+the new cells and buffer the new nets, but it never moves, resizes or buffers
+a present cell, so the margin for the change must be in the frozen slice
+before the ECO starts. Setup repair toward the reserve in the frozen slice
+changes only cells of the banks and the binning units, because a repair that
+reaches the port registers moves the boundary arcs of the slice's timing
+views, with which the top is signed off. A trial repair on R10 that was not
+kept moved the arcs of nine tap inputs by up to 8 ps.
 
 The ECO builds the change in the steps below.
 
-1. The patched RTL is synthesized. The cells of the changed logic (the bin
-   select of each binning unit, the increment enables of each bank and the
-   SATURATED set inputs) are taken from that netlist into the signed-off
-   database, connected to the nets of the present cells, and equivalence
-   proves the result against the patched RTL.
-2. Fill cells are removed only where the new cells go: beside the present
-   increment-enable drivers of each bank, and inside the area of each
-   binning unit.
-3. The new cells are placed and legalized with every present cell fixed.
-4. Only the new and changed nets are routed. Antenna repair, fill,
-   extraction and the views follow as in the frozen flow.
+1. The script opens the signed-off database and checks the four SATURATED
+   flip-flops by name. It stops if one is missing.
+2. The patched RTL is synthesized. The cells of the changed logic (the bin
+   select of each binning unit, the increment enables of each bank, the
+   SATURATED set inputs and the VERSION bit) are taken from that netlist into
+   the signed-off database and connected to the nets of the present cells.
+   The binning units' part is mapped onto spare gates as described above.
+3. Present cells whose outputs lose every load are removed. These are the
+   cells of the frozen bin clamp of each binning unit that the new bin select
+   replaces, and each tie cell whose four spares were all taken.
+4. Fill cells are removed only where new cells go: inside the area of each
+   binning unit, beside the select drivers of each bank's halves, and beside
+   the status flip-flops and read multiplexer of ``csr``.
+5. The new cells are placed and legalized with every present cell fixed, the
+   spare cells included.
+6. Only the new and changed nets are routed. Antenna repair, fill,
+   extraction and the views follow as in the frozen flow, and sign-off's
+   equivalence check proves the result against the patched RTL.
 
 The ECO's sign-off configuration compares the result with the frozen slice's
-final database: pins, pin order and outline equal, and placement equal except
-the new cells, which it lists with this reason.
+final database. Pins, pin order and outline must be equal, and placement must
+be equal except for the cells listed below, which the configuration names
+with their reason.
+
+=================  ===============================================================
+Exception          Reason
+=================  ===============================================================
+new cells          logic of the change, placed in removed fill
+removed cells      frozen clamp cells and tie cells left without a load (step 3)
+antenna diodes     inserted by the ECO's antenna repair on the new and changed nets
+fill cells         removed for the new cells and inserted again after routing
+=================  ===============================================================
+
+A spare that is taken keeps its place and master and changes only its
+connections, and no flip-flop is added, so the clock tree and the scan chains
+need no exception.

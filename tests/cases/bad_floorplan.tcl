@@ -24,6 +24,7 @@ place_pin -pin_name tap_ar_valid -layer M5 -pin_size {0.024 0.240} \
 
 set spare [$block findInst spare_bank_bw_0]
 if {$spare eq "NULL"} { error "no spare_bank_bw_0 in $::env(INPUT_ODB)" }
+$spare setDoNotTouch 0
 foreach iterm [$spare getITerms] {
     if {[$iterm isInputSignal]} { $iterm disconnect }
 }
