@@ -169,7 +169,9 @@ proc hang_on_register_tree {pairs clock_of_net master} {
 # pass keeps every buffer, since removing one undoes a hold repair, and its
 # Vt swaps leave a few hold misses for a last hold pass. Hold keeps a margin for the difference between a level's
 # own timing and flat timing, and for the typical-only macro views.
-proc repair_after_tree {setup_margin hold_margin} {
+# The global router must know of the mending cells' nets: after a global
+# route, pass mend 0 and call mend_and_size inside an incremental route.
+proc repair_after_tree {setup_margin hold_margin {mend 1}} {
     apply_cell_policy setup
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
     apply_cell_policy hold
@@ -178,6 +180,12 @@ proc repair_after_tree {setup_margin hold_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
     apply_cell_policy hold
     repair_timing -hold -hold_margin $hold_margin
+    apply_cell_policy repair
+    if {$mend} { mend_and_size $setup_margin $hold_margin }
+}
+
+proc mend_and_size {setup_margin hold_margin} {
+    apply_cell_policy hold
     mend_hold $hold_margin $setup_margin
     apply_cell_policy setup
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_buffering

@@ -31,8 +31,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_after_tree $setup_margin_route_ps $hold_margin_ps
+repair_after_tree $setup_margin_route_ps $hold_margin_ps 0
 global_route -start_incremental
+mend_and_size $setup_margin_route_ps $hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_timing.rpt
 global_connect
