@@ -1322,8 +1322,11 @@ slice  M5       vertical straps, joined to the macros' M4 supply pins
 slice  M6       horizontal straps, which are the slice supply pins
 top    M1       rails along the rows of the spine
 top    M5, M6   straps over the spine, as in the slice
-top    M7       vertical straps over the slices, joined to the slices' M6 pins
-top    M8, M9   mesh, fed at the bump points
+top    M7       vertical straps about 10.9 um apart, a VDD and VSS pair on the centre line
+                of each slice column, joined to the slices' M6 pins
+top    M8       horizontal straps 2.0 um wide every 5.4 um, which carry the supply from
+                the M9 straps under the pads across the slices
+top    M9       vertical straps 1.6 um wide every 10.8 um, fed at the bump points
 =====  =======  ===================================================================
 
 12.2 Supply feed
@@ -1367,6 +1370,15 @@ estimates, because the macro power is a given figure and the macro Liberty is
 typical only. Each level is checked against its share by the sign-off IR run
 (the top with its bump points as power sources), and the project adds the two
 levels' drops per rail.
+
+The top's IR analysis draws each slice's current at the midpoint of each of
+its M6 pins, so a strap pair of M7 is placed on each slice column's centre
+line. Over the slices only M8 carries the supply sideways from the M9 straps
+under the pads, and it set most of the top's drop. On the first routed top
+(R11), with M8 at 1.6 um every 21.6 um, the worst node dropped 26.1 mV
+(3.73%), of which 16 mV lay on M8 and 6 mV on the M6 pin between the nearest
+M7 strap and the pin's midpoint. The same routed top with the grid above read
+8.3 mV (1.19%) on both rails in the sign-off IR run.
 
 13 Link Buffer Depth
 ====================

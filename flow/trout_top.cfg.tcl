@@ -84,11 +84,16 @@ set tap_row_min_width   0.540
 # slice was most of the drop at the row ends. M9 pairs every 10.8 um put
 # both rails under every 16 um bump pad of the SoC's array, wherever the
 # pad falls; at 21.6 um a third of the VSS pads covered no VSS strap.
+# Over the slices M8 alone carries the supply sideways from the M9 straps
+# under the pads, so its pairs are at the layer's 2.0 um maximum width every
+# 5.4 um. At 1.6 um every 21.6 um (R11) it took 16 of the 26 mV of drop.
+# The M7 pitch is nominal, since top_pdn.tcl stretches it and sets the
+# offset from the slice positions.
 set rail_width          0.018
 set strap_m5            {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
 set strap_m6            {width 0.288 spacing 0.096 pitch 5.400 offset 1.350}
-set strap_m7            {width 0.544 spacing 0.128 pitch 10.800 offset 2.700}
-set strap_m8            {width 1.600 spacing 0.400 pitch 21.600 offset 5.400}
+set strap_m7            {width 0.544 spacing 0.128 pitch 10.800}
+set strap_m8            {width 2.000 spacing 0.400 pitch 5.400 offset 2.700}
 set strap_m9            {width 1.600 spacing 0.400 pitch 10.800 offset 5.400}
 
 # Via arrays at the pitches the kit's spacing rules need (the pdngen default
