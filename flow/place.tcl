@@ -60,10 +60,13 @@ if {$repair_setup} {
 
 # Each timestamp bit reaches one pin on the inner edge of every slice, about
 # 230 um of wire, whose own RC gave 350 ps of slew at SS on one driver. Every
-# bit gets a root buffer at the spine centre and a leaf buffer beside each
+# bit gets a root buffer on the spine's centre row, in line with its driver
+# so that the roots stay off the clock trunk, and a leaf buffer beside each
 # slice pin, so that a slice pin has a net of its own and no wire runs more
-# than about 100 um from its driver. The buffers are not dont_touch: repair
-# only resizes or adds to them, and these paths keep hundreds of ps of slack.
+# than about 100 um from its driver. Beside u_slice1 the trace buffers leave
+# no room, and the legalizer puts those leaves at the macros' west edge. The
+# buffers are not dont_touch: later repair only resizes or adds to them, and
+# these paths keep over 700 ps of setup slack.
 if {[info exists ts_tree_pins]} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -100,11 +103,16 @@ if {[info exists ts_tree_pins]} {
     set ts_report {}
     dict for {net_name iterms} $pins_of_net {
         set base [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $net_name] _]
+        set net [$block findNet $net_name]
+        set root_x $centre_x
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set root_x [lindex [$iterm getAvgXY] 1] }
+        }
         set root [odb::dbInst_create $block $root_master ts_root_$base]
         set trunk [odb::dbNet_create $block ts_root_${base}_net]
-        [$root findITerm A] connect [$block findNet $net_name]
+        [$root findITerm A] connect $net
         [$root findITerm Y] connect $trunk
-        $root setLocation $centre_x $centre_y
+        $root setLocation $root_x $centre_y
         $root setPlacementStatus PLACED
 
         foreach iterm $iterms {

@@ -116,21 +116,54 @@ dict for {net_name clock} $clock_of_net {
     dict set centre_nets $clock $net
     dict set heads $clock spine $tree_loads
 
-    # Each pair of slices has a driver at the centre and a branch buffer
-    # level with their pins, so that the centre net stays short and each
-    # branch's long wire has a buffer of its own.
+    # Each pair of slices has a driver at the centre, and each slice a branch
+    # buffer on the centre line level with its pin and a buffer beside the
+    # pin. The global router takes a net that ends on a slice clock pin for a
+    # leaf and gives it the signal layers, and it took the shared branch to
+    # u_slice3 down to M2 (6 ps late), so the long wires now end on buffers
+    # and keep to the clock layers. Beside u_slice1 the trace buffers leave
+    # no room, so its pin buffer is legalized onto the centre line and its
+    # stub crosses the macro, where only M5 and up are free.
     set pairs {north {u_slice0 u_slice1} south {u_slice2 u_slice3}}
     set inputs {}
+    set width [um [$trunk_master getWidth]]
+    set height [um [$trunk_master getHeight]]
     dict for {side slices} $pairs {
         set pins {}
         foreach pair $slice_clocks {
             lassign $pair iterm original
             if {$original eq $net_name && [[$iterm getInst] getName] in $slices} { lappend pins $iterm }
         }
-        lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
         set drive [place_buffer ${clock}_drive_$side $trunk_master $x $centre_y $net]
-        set branch [place_buffer ${clock}_branch_$side $trunk_master $x [um $pin_y] $drive]
-        foreach iterm $pins { $iterm connect $branch }
+
+        # Up or down the centre line in steps, as the trunk
+        lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+        set direction [expr {[um $pin_y] > $centre_y ? 1 : -1}]
+        set index 0
+        for {set y [expr {$centre_y + $direction * $trunk_step_um}]} \
+                {$direction * ([um $pin_y] - $y) > $trunk_step_um / 2.0} \
+                {set y [expr {$y + $direction * $trunk_step_um}]} {
+            set drive [place_buffer ${clock}_drive_${side}_$index $trunk_master $x $y $drive]
+            incr index
+        }
+
+        foreach iterm $pins {
+            set slice [$iterm getInst]
+            set name [$slice getName]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set box [$slice getBBox]
+            set gap [expr {$slice_halo + $height}]
+            if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+                set branch_x $x
+                set buffer_x [expr {[um [$box xMin]] - $gap - $width}]
+            } else {
+                set branch_x [expr {$x - $width}]
+                set buffer_x [expr {[um [$box xMax]] + $gap}]
+            }
+            set buffer_y [expr {[um $pin_y] - $height / 2}]
+            set branch [place_buffer ${clock}_branch_$name $trunk_master $branch_x $buffer_y $drive]
+            $iterm connect [place_buffer ${clock}_pin_$name $trunk_master $buffer_x $buffer_y $branch]
+        }
         lappend inputs [[$block findInst ${clock}_drive_$side] findITerm A]
     }
     dict set heads $clock slices $inputs
@@ -173,9 +206,9 @@ proc view_insertion {pin} {
 # spine's at the mean over its own registers. The spine's registers are
 # delayed to the slices', or, where they are already later, the slices'
 # branches are.
-proc pin_arrival {pin clock} {
+proc pin_arrival {pin clock {corner ss}} {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [sta::time_sta_ui [dict get $arrivals $clock ss]]
+    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
 }
 
 # The spine's mean comes first, because it brings the timing up to date,
@@ -218,6 +251,82 @@ foreach clock [dict keys $heads] {
         $clock $inserted $slices $spine $gap]
 }
 global_connect
+detailed_placement
+
+# =============================================================================
+# Trim of the slice pins on the global route
+# =============================================================================
+
+# The four branches of a clock are equal by construction, but the router's
+# jogs and the stub over the trace buffers to u_slice1 leave a few ps
+# between the slice pins, which the placement estimate does not see. With
+# the design routed globally, every pin buffer is tried at each size of the
+# trim list. A pin buffer drives its slice pin alone, so the slices do not
+# interact, and each slice then keeps the size that brings the four pins
+# closest at SS and FF together.
+set_routing_layers -signal [join $route_layers_signal -] -clock [join $route_layers_clock -]
+set_global_routing_layer_adjustment [join $route_layers_signal -] $route_adjustment
+global_route
+
+set trim_pins {}
+foreach pair $slice_clocks {
+    lassign $pair iterm original
+    set clock [dict get $clock_of_net $original]
+    set slice [[$iterm getInst] getName]
+    dict set trim_pins $clock $slice [list $slice/[[$iterm getMTerm] getName] [$block findInst ${clock}_pin_$slice]]
+}
+
+# Arrival of every slice pin with every pin buffer at each size
+set trial {}
+foreach size $pin_trim_buffers {
+    dict for {clock slices} $trim_pins {
+        dict for {slice entry} $slices { [lindex $entry 1] swapMaster [[ord::get_db] findMaster $size] }
+    }
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+    dict for {clock slices} $trim_pins {
+        dict for {slice entry} $slices {
+            foreach corner {ss ff} {
+                dict set trial $clock $slice $size $corner [pin_arrival [sta::find_pin [lindex $entry 0]] $clock $corner]
+            }
+        }
+    }
+}
+
+# The widest of the SS and FF spreads of one choice of sizes
+proc trim_spread {times slices choice} {
+    set spread 0.0
+    foreach corner {ss ff} {
+        set values [lmap slice $slices size $choice {dict get $times $slice $size $corner}]
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+    }
+    return $spread
+}
+
+dict for {clock slices} $trim_pins {
+    set names [lsort [dict keys $slices]]
+    set times [dict get $trial $clock]
+    set choices [list {}]
+    foreach slice $names {
+        set longer {}
+        foreach choice $choices {
+            foreach size $pin_trim_buffers { lappend longer [concat $choice [list $size]] }
+        }
+        set choices $longer
+    }
+    set first [lrepeat [llength $names] [lindex $pin_trim_buffers 0]]
+    set best $first
+    foreach choice $choices {
+        if {[trim_spread $times $names $choice] < [trim_spread $times $names $best] - 0.05} { set best $choice }
+    }
+    foreach slice $names size $best {
+        [lindex [dict get $slices $slice] 1] swapMaster [[ord::get_db] findMaster $size]
+        lappend trunk_report [format "%-9s %-9s %-22s ss %6.1f  ff %6.1f ps" $clock $slice $size \
+            [dict get $times $slice $size ss] [dict get $times $slice $size ff]]
+    }
+    lappend trunk_report [format "%-9s slice pins within %.1f ps at SS and FF on the global route, %.1f ps untrimmed" \
+        $clock [trim_spread $times $names $best] [trim_spread $times $names $first]]
+}
 detailed_placement
 estimate_parasitics -placement
 write_report 4_1_tree.txt [join [concat [list [clock_tree_report] ""] $trunk_report [list ""] $ram_report] "\n"]

@@ -130,6 +130,12 @@ set scan_chain_ring     7
 set ring_clock          ring_clk
 set core_clock          clk
 
+# Timestamp buffer tree: a root at the spine centre and a leaf at each slice
+# pin. BUFx8 drives the root's four branches at about 130 ps of slew at SS.
+set ts_tree_pins        ts_*
+set ts_root_buffer      BUFx8_ASAP7_75t_L
+set ts_leaf_buffer      BUFx2_ASAP7_75t_L
+
 # =============================================================================
 # Clock tree
 # =============================================================================
@@ -149,6 +155,15 @@ set clock_slew_limit_ps   60
 set trunk_buffer          BUFx12f_ASAP7_75t_L
 set trunk_step_um         40
 set balance_buffer        BUFx4_ASAP7_75t_L
+
+# Sizes tried for the buffer at each slice clock pin on the global route.
+# Against BUFx12f they add 1.7 to 8 ps at SS, and the FF share differs by
+# size (BUFx6f adds 2.9 ps at SS and 0.5 ps at FF, BUFx24 5.7 and 4.2), so
+# SS and FF can be matched together.
+set pin_trim_buffers {
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L  BUFx24_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
+}
 
 # Hold keeps 10 ps of margin. Flat timing of the first routed top with the
 # slices' netlists and parasitics (R9 with R7) read hold into the slices
