@@ -652,6 +652,14 @@ the core reset. While ``CONTROL.timebase_enable`` is 1 it raises
 one cycle every SAMPLE_CYCLES cycles. The three outputs reach the four slices
 through the same number of register stages.
 
+Each timestamp bit is distributed by a buffer tree, not by one net to all
+four slices. A root buffer (BUFx8) on the spine's centre row drives a leaf
+buffer (BUFx2) beside each slice's pin, so that no wire runs much more than
+100 um from its driver. On the first routed top one inverter drove each bit
+over about 230 um of wire to the four slices and reached 350 ps of slew at
+SS, against the limit of 320 ps. The tree adds no register stage, so every
+slice sees the same timestamp in the same cycle as before.
+
 7 Register Ring
 ===============
 
@@ -1284,7 +1292,13 @@ The top's clock ports are at the spine's south end. A trunk runs up the spine
 to its centre, and from there four branches of equal length, about 20 um
 across and 68 um up or down, reach the four slice clock pins. The branches
 are equal by construction because of the mirror and row symmetry of section
-10.6.
+10.6. Each slice has its own branch buffer on the centre line and a buffer
+beside its clock pin, so that no long branch wire ends on a slice pin,
+which the router would take onto the signal layers. On the first routed top
+the shared south branch ran partly on M2, and ``u_slice3``'s clock pin came
+6 to 8 ps after the other three. The clock-tree stage tries several sizes of
+the four pin buffers on a global route and keeps the set whose pin arrivals
+lie closest at SS and FF.
 
 The top's own registers hang from the same centre. Their branch is delayed by
 the slices' internal insertion delay, which is read from the slice timing
