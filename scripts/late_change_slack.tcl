@@ -5,6 +5,10 @@
 source [file join [file dirname [file normalize [info script]]] .. flow session.tcl]
 source $flow_dir/backend.tcl
 open_checkpoint $::env(INPUT_ODB)
+
+# Timed in mode func: the flow's own constraints ask for the reserve by a
+# larger uncertainty at the same pins, which would hide it here.
+set flow_sdc [file join $flow_dir .. constraints ${design_top}_func.sdc]
 read_tree_constraints
 foreach corner {ss ff} { read_spef -corner $corner $::env(INPUT_SPEF) }
 
