@@ -342,6 +342,30 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
+# Leaf drivers over the clock slew limit
+# A few leaf clusters come out too long for their buffer (R13: 6 register
+# clock pins at up to 87.5 ps, beside the south pins). Each driver of such a
+# pin takes the next larger tree buffer, in up to three rounds.
+set tree_sizes $cts_buffers
+foreach round {1 2 3} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
+        if {[get_property $pin slew_max] <= $clock_slew_limit_ps} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver]} { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+    }
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+        set cell [get_cells $name]
+        set index [lsearch $tree_sizes [get_property $cell ref_name]]
+        if {$index < 0 || $index == [llength $tree_sizes] - 1} continue
+        replace_cell $cell [lindex [get_lib_cells */[lindex $tree_sizes [expr {$index + 1}]]] 0]
+        puts "clock slew: $name to [lindex $tree_sizes [expr {$index + 1}]]"
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # =============================================================================
 # Reports and checkpoint
 # =============================================================================
