@@ -342,25 +342,38 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
-# Leaf drivers over the clock slew limit
+# Leaf nets over the clock slew limit
 # A few leaf clusters come out too long for their buffer (R13: 6 register
-# clock pins at up to 87.5 ps, beside the south pins). Each driver of such a
-# pin takes the next larger tree buffer, in up to three rounds.
-set tree_sizes $cts_buffers
+# clock pins at up to 87.5 ps beside the south pins, 77.5 ps with BUFx12f).
+# The pins of such a net that miss the limit get a buffer of their own at
+# their centre, in up to three rounds.
+set split_count 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach round {1 2 3} {
-    set drivers {}
+    set groups {}
     foreach pin [get_pins -hierarchical -filter "is_clock==1"] {
         if {[get_property $pin slew_max] <= $clock_slew_limit_ps} continue
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        if {[llength $driver]} { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
-    if {![dict size $drivers]} break
-    foreach name [dict keys $drivers] {
-        set cell [get_cells $name]
-        set index [lsearch $tree_sizes [get_property $cell ref_name]]
-        if {$index < 0 || $index == [llength $tree_sizes] - 1} continue
-        replace_cell $cell [lindex [get_lib_cells */[lindex $tree_sizes [expr {$index + 1}]]] 0]
-        puts "clock slew: $name to [lindex $tree_sizes [expr {$index + 1}]]"
+    if {![dict size $groups]} break
+    dict for {net_name pin_names} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach name $pin_names {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $pin_names]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $cts_buffers 0]] 0] \
+            -load_pins [get_pins $pin_names] -buffer_name clk_split_$split_count \
+            -net_name clk_split_net_$split_count \
+            -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        puts "clock slew: $count pins of $net_name on a buffer of their own"
+        # A timing update between insert_buffer and the next parasitics
+        # estimate avoids EST-0104.
+        get_property [get_pins [lindex $pin_names 0]] slew_max
+        incr split_count
     }
     detailed_placement
     estimate_parasitics -placement
