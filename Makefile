@@ -16,10 +16,9 @@ KLAYOUT       ?= klayout
 PYTHON        ?= python3
 SIGNOFF       ?= signoff
 
-# Threads of the clock tree, routing and final stages, and cores of a
-# sign-off run. Placement keeps the thread count of its configuration.
+# Threads of the clock tree, routing and final stages. Placement keeps the
+# thread count of its configuration.
 FLOW_THREADS  ?= 8
-SIGNOFF_JOBS  ?= 8
 
 # Yosys's ABC hangs where TMPDIR is long.
 export TMPDIR := /tmp
@@ -65,8 +64,8 @@ TOOL_VERSIONS   := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/
 # content changes, so a touched but unchanged file rebuilds nothing.
 define content_hash
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.$$$$.new
+	@if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # $(1) level, $(2) stage, $(3) environment, $(4) command
@@ -496,12 +495,6 @@ check-floorplan-final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	$(call openroad_stage,trout_top,check_floorplan_final,scripts/check_floorplan.tcl,$(TOP)/6_final.odb)
 	@cat $(TOP)/check_floorplan_6_final.txt
 
-# Every level is built to GDS and views first. Each sign-off run and each
-# own check runs to its end, and the target fails if any of them failed. The
-# IR sum reads the two sign-off reports, so it runs after them.
-SIGNOFF_CHECKS := check-eco check-floorplan-final check-late-change check-reset-x \
-                  check-scan-shift-final check-latency-final flat-timing check-ir-sum
-
 # Setup slack at SS on the E3 to E4 stage and on the increment loop of the
 # routed slice, which the late change needs (at least 100 ps each).
 check-late-change: $(SLICE)/6_final.odb $(SLICE)/6_final.spef
@@ -509,6 +502,16 @@ check-late-change: $(SLICE)/6_final.odb $(SLICE)/6_final.spef
 	$(call run_stage,trout_slice,late_change_slack,STAGE_DIR=$(BUILD_ROOT)/checks/late_change \
 	    INPUT_ODB=$(SLICE)/6_final.odb INPUT_SPEF=$(SLICE)/6_final.spef,$(OPENROAD) -no_init -exit scripts/late_change_slack.tcl)
 	@cat $(BUILD_ROOT)/checks/late_change/late_change_slack.txt
+
+# The check must fail a slice that keeps less than it is asked for, here
+# 1,000 ps.
+test-late-change: $(SLICE)/6_final.odb $(SLICE)/6_final.spef
+	@mkdir -p $(BUILD_ROOT)/checks/late_change_bad
+	@if STAGE_DIR=$(BUILD_ROOT)/checks/late_change_bad LEVEL_CFG=flow/trout_slice.cfg.tcl SLACK_LIMIT_PS=1000 \
+	    INPUT_ODB=$(SLICE)/6_final.odb INPUT_SPEF=$(SLICE)/6_final.spef \
+	    $(OPENROAD) -no_init -exit scripts/late_change_slack.tcl > $(BUILD_ROOT)/checks/late_change_bad/run.log 2>&1; then \
+	    echo "check-late-change passed a limit of 1,000 ps"; exit 1; fi
+	@grep "^FAIL" $(BUILD_ROOT)/checks/late_change_bad/late_change_slack.txt
 
 # The ECO stage makes the threshold-voltage swaps that setup needs on each
 # routed level; the check fails where the routed setup slack after them is
@@ -548,21 +551,14 @@ test-bump-sources: $(TOP)/2_3_pdn.odb
 	    echo "check-bump-sources passed a moved feed point"; exit 1; fi
 	@grep "do not match" $(BUILD_ROOT)/checks/bump_sources_bad/check.log
 
-signoff: gds views
-	@failed=""; \
-	$(SIGNOFF) run signoff/trout_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_slice \
-	    || failed="$$failed trout_slice"; \
-	if $(MAKE) --no-print-directory check-bump-sources; then \
-	    $(SIGNOFF) run signoff/trout_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/trout_top \
-	        || failed="$$failed trout_top"; \
-	else failed="$$failed check-bump-sources trout_top"; fi; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and own check passed"
+# Both levels to GDS and views, both sign-off runs with --record and every
+# own check. The slice's sign-off and checks run beside the top's build, and
+# the checks across both levels beside the top's sign-off; the IR sum reads
+# both reports, so it runs last. Wall times go to build/signoff_all/times.txt.
+signoff:
+	bash scripts/signoff_all.sh
 
-.PHONY: check-eco check-late-change check-floorplan-final bump-sources check-bump-sources test-bump-sources signoff
+.PHONY: check-eco check-late-change test-late-change check-floorplan-final bump-sources check-bump-sources test-bump-sources signoff
 
 # Ring and dual-clock FIFO unit benches, with the real synchronizer and with
 # one that resolves late, so that levels leave a reset in different cycles.

@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# signoff_all.sh : both levels to GDS, sign-off and own checks
+# -----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD_ROOT:-$PWD/build}
+log_dir=$build/signoff_all
+mkdir -p "$log_dir"
+times=$log_dir/times.txt
+: > "$times"
+
+# Thread counts of the parts that run side by side, within 15 cores.
+slice_threads=${SLICE_THREADS:-14}
+top_threads=${TOP_THREADS:-10}
+slice_signoff_jobs=${SLICE_SIGNOFF_JOBS:-4}
+top_signoff_jobs=${TOP_SIGNOFF_JOBS:-8}
+
+# Each part runs to its end and leaves its status and wall time.
+part() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "signoff: $name started at $(date -u +%H:%M:%S)"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        echo "$name pass $((SECONDS - started))" >> "$times"
+        echo "signoff: $name passed ($((SECONDS - started)) s)"
+    else
+        echo "$name FAIL $((SECONDS - started))" >> "$times"
+        echo "signoff: $name FAILED ($((SECONDS - started)) s); last lines of $log_dir/$name.log:"
+        tail -n 20 "$log_dir/$name.log"
+    fi
+}
+
+passed() { grep -q "^$1 pass " "$times"; }
+
+# A sign-off run passes only on SIGNOFF PASS; OPEN and PARTIAL exit 0 too.
+signoff_pass() {
+    local output
+    output=$(mktemp)
+    signoff run "$@" > "$output" 2>&1
+    cat "$output"
+    grep -q '^SIGNOFF PASS' "$output"
+    local verdict=$?
+    rm -f "$output"
+    return $verdict
+}
+
+# =============================================================================
+# Slice
+# =============================================================================
+
+started=$SECONDS
+part slice_build make slice-gds slice-views FLOW_THREADS="$slice_threads"
+if ! passed slice_build; then
+    echo "signoff: the slice did not build, so nothing else runs"
+    exit 1
+fi
+
+# =============================================================================
+# Slice sign-off and checks beside the top's build
+# =============================================================================
+
+(
+    part slice_signoff signoff_pass signoff/trout_slice.toml -j "$slice_signoff_jobs" --record \
+        --out "$build/signoff/trout_slice"
+    part late_change make check-late-change
+    part latency_final make check-latency-final
+    part scan_shift_slice make check-scan-shift-final-slice
+) &
+slice_lane=$!
+
+part top_build make top-gds top-views FLOW_THREADS="$top_threads"
+
+# =============================================================================
+# Top sign-off and the checks across both levels
+# =============================================================================
+
+if passed top_build; then
+    (
+        part flat_timing make flat-timing FLAT_JOBS=3
+        part scan_shift_top make check-scan-shift-final-top
+        part floorplan_final make check-floorplan-final
+        part eco make check-eco
+        part reset_x make check-reset-x
+    ) &
+    check_lane=$!
+
+    part bump_sources make check-bump-sources
+    wait "$slice_lane"
+    if passed bump_sources; then
+        part top_signoff signoff_pass signoff/trout_top.toml -j "$top_signoff_jobs" --record \
+            --out "$build/signoff/trout_top"
+    fi
+    wait "$check_lane"
+    part ir_sum make check-ir-sum
+else
+    wait "$slice_lane"
+fi
+
+# =============================================================================
+# Summary
+# =============================================================================
+
+echo
+echo "signoff: wall time of each part (s)"
+column -t "$times"
+echo "signoff: $((SECONDS - started)) s in all"
+failed=$(awk '$2 != "pass" { print $1 }' "$times" | tr '\n' ' ')
+for needed in slice_build slice_signoff top_build top_signoff late_change latency_final scan_shift_slice \
+              flat_timing scan_shift_top floorplan_final eco reset_x bump_sources ir_sum; do
+    grep -q "^$needed " "$times" || failed="$failed $needed(not run)"
+done
+if [ -n "${failed// /}" ]; then
+    echo "signoff: failed: $failed"
+    exit 1
+fi
+echo "signoff: every level and own check passed"
