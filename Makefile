@@ -64,8 +64,8 @@ TOOL_VERSIONS   := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/
 # content changes, so a touched but unchanged file rebuilds nothing.
 define content_hash
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
+	@new=$@.$$$$.new; { echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # $(1) level, $(2) stage, $(3) environment, $(4) command
