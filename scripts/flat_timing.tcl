@@ -158,6 +158,19 @@ proc bounded {name} {
     return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }
 
+# The spare flip-flops of the slices have their clock tied low, so the timer
+# lists their clock pins as unclocked. A pin driven by a tie cell is tied.
+proc tied {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+    }
+    return 0
+}
+
 proc check_constraints {} {
     set text [text_of {check_setup -verbose}]
     set handle [open $::out_dir/check_setup.txt w]
@@ -165,6 +178,7 @@ proc check_constraints {} {
     close $handle
     set kind ""
     set bounded 0
+    set tied 0
     set open {}
     foreach line [split $text "\n"] {
         if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} continue
@@ -174,11 +188,13 @@ proc check_constraints {} {
         }
         if {[regexp {unconstrained endpoint|missing set_input_delay} $kind] && [bounded $name]} {
             incr bounded
+        } elseif {[regexp {unclocked} $kind] && [tied $name]} {
+            incr tied
         } else {
             lappend open "$kind: $name"
         }
     }
-    lappend ::results check_setup_bounded $bounded check_setup_open [llength $open]
+    lappend ::results check_setup_bounded $bounded check_setup_tied $tied check_setup_open [llength $open]
 
     # Clock gates whose CLK to GCLK arc the timer cuts under case analysis pass
     # only the falling edge, which leaves their registers untimed.
