@@ -27,12 +27,14 @@ R8    slice, M2 rails, M5 every 2.7 um   detailed     --         --          -- 
 R9    top on R7's views                  GDS          +27.5      0.0         -6.4       0         0      47.7% outside slices
 R10   slice at the 54% outline           GDS, views   +15.2      0.0         +3.3       0         0      53.8% of 12,632 um2
 R11   top on R10's views, 54% outline    GDS, views   +28.7      0.0         -4.5       0         0      42.4% outside slices
+R12   slice, -20 ps input hold, spares   GDS, views   +15.4      0.0         -10.7      0         0      54.3% of 12,632 um2
+R13   top on R12's views, new grid       GDS          +51.4      0.0         +7.2       0         0      42.6% outside slices
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
 wires, which sign-off found open. The records are ``sizing.rst`` (R1, R2),
 ``placement.rst`` (R3 to R6), ``first_pass.rst`` (R7 to R9) and
-``second_pass.rst`` (R10, R11). R10's figures are after its ECO stage's
+``second_pass.rst`` (R10, R11) and ``third_pass.rst`` (R12, R13). R10's figures are after its ECO stage's
 104 threshold-voltage swaps (-3.0 ps before them).
 The excerpts ``place_trout_slice.txt`` and ``place_trout_top.txt`` and the
 pictures ``place_trout_slice.png`` and ``place_trout_top.png`` are from R4 and

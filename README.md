@@ -12,28 +12,29 @@ slices, one register stage in each.
 
 ![Routed top: four slices around the spine](runs/final_trout_top.png)
 
-The routed top of run R11 (`runs/runs.rst`): the four slices in grey, the
+The routed top of run R13 (`runs/runs.rst`): the four slices in grey, the
 spine between them with its trace buffer macros in the north, and the M8 and
 M9 supply mesh over the whole die.
 
 ## Status
 
-The slice is **signed off**; the cluster is **not**. The committed flow has
-taken both levels from RTL to GDS and views by `make`, at the 54% outline: the
-slice first (R10), then the top on R10's routed views (R11). The slice's whole
-`signoff` run on R10 ends `SIGNOFF PASS` with 28 checks passed. The top's
-sign-off on R11, in the runs listed in `runs/signoff_trout_top.txt`, which
-together ran every check, misses three: IR drop (3.73% on VDD and 3.41% on VSS
-against its 2.5%), hold at FF (-3.3 ps on 17 tap inputs into `u_slice3`) and
-slew at SS (6 pins, the drivers of the `slice_time` bus). Every miss stands in
-`signoff/pending` with its figure and cause, and the list below names the
-rest.
+Neither level is signed off in this pass. The closure pass rebuilt both
+levels by `make`: the slice R12 and the top R13 on R12's views
+(`runs/third_pass.rst`). The slice's whole `signoff` run on R12 passed 27
+checks and failed two on its bus inputs, hold at FF (-12.5 ps on 4 bus
+registers) and slew at SS (2 pins up to 395.6 ps), where R10 had passed
+every check (`runs/signoff_trout_slice.txt`). R12 keeps the late-change
+reserve (117.4 ps on the increment loop), places the spare cells, and its
+views now carry derated checks. The top R13 was signed off in part (`--only
+ir,slack,electrical,clocks,grid,routing`, `runs/signoff_trout_top.txt`):
+its IR drop fell from 3.73% to 1.19% with the new grid, hold is met on the
+derated views, and one scan input misses the slew limit (404.5 ps against
+320 ps). Its DRC, LVS, function and gate-level checks were not run on R13.
 
-`make signoff` has not been run from a clean checkout in one piece: the
-runs above were made stage by stage from this checkout, and R11's routed
-database (`5_2_route.odb`) was deleted by a second `make` started by
-mistake, after the later stages had been built from it
-(`runs/second_pass.rst`, section 3).
+`make signoff` now runs its parts side by side (`scripts/signoff_all.sh`),
+but it has not been run from a clean checkout in one piece. Every miss
+stands in `signoff/pending` with its figure and cause, and the list below
+names the rest.
 
 ## RTL freeze
 
@@ -69,24 +70,24 @@ outline; the slice's sign-off is the whole run at 4e197ce's sources
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +10.2 ps; top +28.7 ps | `signoff` on R10 and R11 |
-| Hold, signed off | 0 ps | slice +2.6 ps at FF; top -3.3 ps at FF on 17 tap inputs into `u_slice3` (open) | same runs |
-| Flat timing, four placements | no negative slack | `func`: setup +15.7 ps at SS; hold -6.9 ps at SS on 73 endpoints and -18.2 ps at FF on 380, from top inputs into the slices (open); `shift` now timed: the same hold misses (open); slices' clock 21.8 ps (SS) and 18.7 ps (FF) from the top's own, against 30 ps | `make flat-timing` on R11 with R10 (`runs/flat_timing_r11.txt`) |
-| Slice size | about 26,000 cells | 25,555 logic cells at synthesis; 31,258 routed | R10 |
-| Top's own size | about 14,000 cells | 17,716 logic cells at synthesis; 26,961 routed with taps, tree and repair | R11 |
-| SLVT share | at most 25% of cells | slice 1.0% (315 cells), top 7 cells | R10, R11 |
+| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +16.4 ps; top met (slack check) | `signoff` on R12 and R13 (`runs/signoff_trout_*.txt`) |
+| Hold, signed off | 0 ps | slice -12.5 ps at FF on 4 bus registers (open); top met on the derated slice views | same runs |
+| Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +22.5 ps at SS, hold +15.9 ps at SS and 0.0 ps at FF; the four slice clock pins within 1.2 ps at SS | `make flat-timing` on R13 with R12 (`runs/flat_timing_r13.txt`) |
+| Slice size | about 26,000 cells | 25,555 logic cells at synthesis; 31,443 routed, and 312 spare cells with 78 ties apart from them | R12 |
+| Top's own size | about 14,000 cells | 17,716 logic cells at synthesis; 27,207 routed with taps, tree, timestamp tree and repair | R13 |
+| SLVT share | at most 25% of cells | slice 2.5% (793 cells), top 15 cells | R12, R13 |
 | Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10 |
-| Slice utilization | 54% | 53.8% routed | R10 |
-| Channels between slices | at most 12 um | 3.51 um | R11 |
+| Slice utilization | 54% | 54.3% routed with the spare cells, about 53.9% without them (open) | R12 |
+| Channels between slices | at most 12 um | 3.51 um | R11, R13 |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R10 and at 499d04b |
 | Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R10 (in CI since 82ce2da) |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.42%; top 3.73% on VDD and 3.41% on VSS (open); sum 4.16% and 3.77% (open) | `signoff` ir on R10 and R11, `make check-ir-sum` |
-| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 556.5 ps and 24.6 ps (open) | `make check-late-change` on R10 |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.45% and 0.41%; top 1.19% on both rails; sum 1.64% (VDD) and 1.60% (VSS) | `signoff` ir on R12 and R13, `scripts/ir_sum.tcl` on both reports |
+| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 573.4 ps and 117.4 ps, the loop timed through the forwarding registers too | `make check-late-change` on R12 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage on R10 and over 2a5d4d0 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff` mutants, same runs |
 | Bench run time | all runs under 40 s | slice 3.2 s, top 19.9 s of simulation | same runs |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
-| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R10 and R11 (`runs/scan_shift_r11.txt`) | `scan_shift_sim` on R10 and R11 |
+| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R10 and R11 (`runs/scan_shift_r11.txt`) |
 | Power, workload | none stated | slice 51.1 mW at TT; top 217.9 mW with each slice at its own 51.06 mW | `signoff` power on R10 and R11 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
@@ -105,13 +106,13 @@ the kit is copied into the repository.
 
 | Command | Effect |
 |---|---|
-| `make ci` | the landing checks (the test command): function, coverage and mutants at both levels, the slice flow through placement with its checks, early sign-off of both levels, the reset and latency simulations, and the bad inputs of the own checks |
+| `make ci` | the landing checks (the test command), in parallel lanes within `CI_CORES` (default 15): function, coverage and mutants at both levels, the slice flow through placement with its checks, early sign-off of both levels, the reset and latency simulations, the unit benches, and the bad inputs of the own checks |
 | `make gds`, `make views` | both levels to GDS and views, into `build/trout_slice` and `build/trout_top` |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level in `build/handoff/LEVEL/` |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the routed floorplan, reset, scan, latency, flat timing and IR sum checks |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs with `--record`, and the routed floorplan, reset, scan, latency, late-change, ECO, flat timing and IR sum checks, the slice's sign-off beside the top's build (wall times in `build/signoff_all/times.txt`) |
 | `make flat-timing` | flat timing of the cluster with each slice copy's parasitics, at SS and FF, in `func` and `shift` |
 | `make check-floorplan-final`, `make check-latency`, `make check-ir-sum` | routed utilization, outline, channels, SLVT share and scan; the six-cycle latency; the IR sum of both levels |
-| `make check-late-change`, `make check-eco` | the slack kept for the late change on the routed slice; the routed setup slack of each level after the ECO stage's threshold-voltage swaps |
+| `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); the routed setup slack of each level after the ECO stage's threshold-voltage swaps |
 | `make bump-sources`, `make check-bump-sources` | write the top's IR feed points under the bump pads into its sign-off configuration from its power grid; check that the committed points match the grid (run by `make signoff` before the top's sign-off) |
 | `make check-reset-x`, `make check-scan-shift-final` | the four-state reset and the scan shift simulations |
 | `make test-bench-cases` | each planted RTL bug of `tests/cases` must fail its bench |
@@ -137,26 +138,21 @@ when the content of its inputs changes. `build/` is not committed.
 
 ## Open items
 
-- Top IR drop on R11: 3.73% on VDD and 3.41% on VSS against 2.5%, worst
-  inside the slices farthest from the pads; the sum over both levels is
-  4.16% and 3.77% against 3% (`make check-ir-sum`).
-- Top hold at FF on R11: -3.3 ps on 17 tap inputs into `u_slice3`, and 6
-  slew misses at SS on the drivers of the `slice_time` bus to all four
-  slices. The ECO stage adds no buffers.
-- Flat timing of R11 with R10: hold misses on paths from the top's tap
-  inputs into the slices, -6.9 ps at SS (73 endpoints) and -18.2 ps at FF
-  (380), in `func` and `shift` alike (`u_slice3`, whose clock comes 7 ps
-  after the other slices', has the worst). The top's own sign-off on the
-  slice views reads the same paths about 15 ps better.
-- The late change: the increment loop keeps 24.6 ps at SS on R10 against
-  100 ps. An ECO that keeps 100 ps at the histogram SRAMs' clock pins gave
-  117.1 ps in a trial, but it changes the slice's views, so it waits for
-  the next pass of both levels (`runs/second_pass.rst`, section 2).
-- The ECO stage makes threshold-voltage swaps only; hold, slew and load
-  misses on a routed level need buffers, which it does not add.
-- R11's routed database `5_2_route.odb` was deleted (see Status), so a
-  `make` of the top redoes its detailed route; `make signoff` from a clean
-  checkout has not been run in one piece.
+- Slice R12: hold at FF -12.5 ps on 4 bus registers (`bus_in[234]` to
+  `bus_out[234]_reg`) and slew at SS on 2 bus register inputs (395.6 ps
+  against 320 ps), where port buffers drive the 70 um bus wires that the
+  detailed route made longer or faster than the global route's estimate.
+  Top R13: one scan input at 404.5 ps of slew. The ECO stage makes
+  threshold-voltage swaps only; a stage that adds buffers on the routed
+  database was tried on R11's top and crashed in OpenROAD after its route
+  (`runs/third_pass.rst`, section 4), so it is not in the flow.
+- Slice utilization 54.3% routed against 54.0%, from the 312 spare cells
+  that the outline of R7 did not hold.
+- Top R13 was signed off only for ir, slack, electrical, clocks, grid and
+  routing; its DRC, LVS, function and gate-level checks were not run.
+- `make signoff` has not been run from a clean checkout in one piece. R12's
+  stages were marked current (`make -t`) after a later commit changed only
+  the top's part of `flow/place.tcl`.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
   sign-off sampled on R10; their cause in the router is not removed.
