@@ -132,8 +132,10 @@ The findings are listed below.
        routed slice (``make check-late-change``). On R10 the E3 to E4 stage
        keeps 556.5 ps and the increment loop 24.6 ps; an ECO trial that
        keeps 100 ps at the histogram SRAMs gave 117.1 ps
-       (``runs/second_pass.rst``).
-     - run, open
+       (``runs/second_pass.rst``). The flow now asks for the reserve from
+       placement on, and R12 keeps 573.4 ps and 117.4 ps
+       (``runs/third_pass.rst``).
+     - tested
    * - DR-8
      - high
      - An outline sized from the first placed area at 54% (3,281 um² of
@@ -167,8 +169,11 @@ The findings are listed below.
        drops 0.42%. The top R11, fed at the
        bump points of its 10.8 um M9 pairs, drops 3.73% (VDD) and 3.41%
        (VSS) against 2.5%, and the sum is 4.16% and 3.77%
-       (``runs/second_pass.rst``).
-     - run, open
+       (``runs/second_pass.rst``). With M8 pairs of 2.0 um every 5.4 um and
+       M7 pairs centred on the slice columns, the top R13 drops 1.19% on
+       both rails, the slice R12 0.45% and 0.41%, and the sum is 1.64% and
+       1.60% (``runs/third_pass.rst``).
+     - tested
    * - R2-1
      - high
      - ``ring_rst_n`` rises close to a ``ring_clk`` edge. The root's
