@@ -194,3 +194,28 @@ four places. Its first sessions failed the constraint check on the 192
 spare flip-flop clock pins, which are tied low; the script now counts a
 pin driven by a tie cell as tied. ``make check-ir-sum`` on the two reports
 passed (``tclsh scripts/ir_sum.tcl`` with the R12 and R13 reports).
+
+6 Top IR drop by layer
+======================
+
+The drop of R11's worst nodes was traced from the feed point to the slice
+with the sign-off IR run's resistances, feed points and powers, in an
+OpenROAD power-grid analysis of a copy whose node voltages reproduced the
+sign-off figures (26.14 mV and 23.90 mV). The analysis scripts are not part
+of the repository. Drops in mV from the nearest feed point are listed
+below.
+
+========================  =====  ========  ========  ========  ===========  ==========
+Worst node                M9     M8 above  M7 at V6  M6 at V6  M6 midpoint  cell rail
+========================  =====  ========  ========  ========  ===========  ==========
+VDD, u_slice1, R11        15.0   16.1      19.4      19.9      26.1         29.1
+VSS, u_slice2, R11        13.5   13.1      14.6      15.6      23.9         26.4
+VDD, new grid on R11      5.1    5.3       6.5       7.2       8.3          11.3
+========================  =====  ========  ========  ========  ===========  ==========
+
+Along the path of the largest current, M8 took 15.7 mV (VDD) of the drop,
+running 8 to 17 um sideways from the fed M9 strap, and the M6 pin from the
+nearest M7 crossing to its midpoint another 6 to 8 mV. The vias took under
+1 mV each. On R11's routed top, M8 pairs of 2.0 um every 10.8 um gave
+2.44%/2.12%, M8 every 5.4 um 1.77%/1.73%, and with the M7 pairs moved onto
+the slice columns' centre lines 1.19%/1.19%, the grid R13 was built with.
