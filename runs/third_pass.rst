@@ -185,7 +185,7 @@ slew misses at SS                   6 (timestamp)       1 (a scan input)
 flat hold, func, SS / FF            -6.9 / -18.2 ps     +15.9 / 0.0 ps
 flat setup, func, SS                +15.7 ps            +22.5 ps
 slice clk pins, SS                  226.5 to 233.0 ps   221.8 to 223.0 ps
-slices' mean clk less top's, SS    +13 to +22 ps       -3.3 to -2.2 ps
+slices' mean clk less top's, SS     +13 to +22 ps       -3.3 to -2.2 ps
 ==================================  ==================  ==================
 
 Flat timing (``make flat-timing``, ``runs/flat_timing_r13.txt``) passed in
