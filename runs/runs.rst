@@ -27,14 +27,27 @@ R8    slice, M2 rails, M5 every 2.7 um   detailed     --         --          -- 
 R9    top on R7's views                  GDS          +27.5      0.0         -6.4       0         0      47.7% outside slices
 R10   slice at the 54% outline           GDS, views   +15.2      0.0         +3.3       0         0      53.8% of 12,632 um2
 R11   top on R10's views, 54% outline    GDS, views   +28.7      0.0         -4.5       0         0      42.4% outside slices
+R12a  slice, -30 ps input hold           global rt.   -2.1       -3.8        -18.7      0         --     stopped
+R12b  slice, mending outside the route   global rt.   --         --          --         --        --     crashed (signal 11)
 R12   slice, -20 ps input hold, spares   GDS, views   +15.4      0.0         -10.7      0         0      54.3% of 12,632 um2
+R13a  top, first clock tree              clock tree   +20.4      0.0         +9.9       --        --     stopped: clock slew
+R13b  top, larger leaf buffers           clock tree   --         --          --         --        --     stopped: clock slew
 R13   top on R12's views, new grid       GDS          +51.4      0.0         +7.2       0         0      42.6% outside slices
+G1    grid candidates on R11's top       IR only      --         --          --         --        --     1.19% with the grid
+E1    buffer ECO trial on R11's top      ECO route    --         --          --         --        0      crashed, no database
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
 wires, which sign-off found open. The records are ``sizing.rst`` (R1, R2),
 ``placement.rst`` (R3 to R6), ``first_pass.rst`` (R7 to R9) and
-``second_pass.rst`` (R10, R11) and ``third_pass.rst`` (R12, R13). R10's figures are after its ECO stage's
+``second_pass.rst`` (R10, R11) and ``third_pass.rst`` (R12, R13 and the
+runs that led to them). R12a was stopped at global route with 180 tap
+inputs missing hold at FF, and R12b crashed in its routing stage; R13a and
+R13b stopped on their own clock slew check (87.5 and 77.5 ps against
+60 ps). G1 is the set of grids judged by sign-off's IR check on R11's
+routed top, and E1 the buffer-adding ECO stage tried on R11's top, which
+routed its 824 changed nets without a marker and then crashed in OpenROAD
+before writing its database. R10's figures are after its ECO stage's
 104 threshold-voltage swaps (-3.0 ps before them).
 The excerpts ``place_trout_slice.txt`` and ``place_trout_top.txt`` and the
 pictures ``place_trout_slice.png`` and ``place_trout_top.png`` are from R4 and

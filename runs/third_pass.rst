@@ -219,3 +219,14 @@ nearest M7 crossing to its midpoint another 6 to 8 mV. The vias took under
 1 mV each. On R11's routed top, M8 pairs of 2.0 um every 10.8 um gave
 2.44%/2.12%, M8 every 5.4 um 1.77%/1.73%, and with the M7 pairs moved onto
 the slice columns' centre lines 1.19%/1.19%, the grid R13 was built with.
+
+7 Floorplan and scan checks
+===========================
+
+``scripts/check_floorplan.tcl`` on the final databases
+(``runs/check_floorplan_r12_r13.txt``): the top R13 passes every item (42.6%
+outside the slices, channels 3.510 um, 8 chains holding all 6,571 scan
+flops). The slice R12 passes every item but utilization (54.3% against
+54.0%), including the spare cells (312 of 312, every input tied) and its
+8 chains. The scan shift and latency simulations and the four-state reset
+simulation were not run on R12 and R13.
