@@ -62,11 +62,15 @@ The top keeps its margins, spine width (39.960 um) and channel
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it
-(`runs/runs.rst`, `runs/second_pass.rst`) and the commit it was made at or
-over. R10 and R11 are the slice and the top of the committed flow at the 54%
-outline; the slice's sign-off is the whole run at 4e197ce's sources
-(`runs/signoff_trout_slice.txt`), the top's are the runs listed in
-`runs/signoff_trout_top.txt`.
+(`runs/runs.rst`, `runs/second_pass.rst`, `runs/third_pass.rst`). R12 is the
+slice of this pass, built at the sources of 425e28a to 968ab28 (its stages
+from placement on; views at 968ab28), and R13 the top on R12's views, built
+at 161bbf8. The slice's whole sign-off of R12 and the top's partial one of
+R13 are in `runs/signoff_trout_slice.txt` and `runs/signoff_trout_top.txt`,
+flat timing in `runs/flat_timing_r13.txt`, and the floorplan checks in
+`runs/check_floorplan_r12_r13.txt`. Rows that name R10 or R11 were not run
+again on R12 and R13: R10 was built at 499d04b's sources (its sign-off at
+4e197ce), R11 at 2a5d4d0.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -76,19 +80,19 @@ outline; the slice's sign-off is the whole run at 4e197ce's sources
 | Slice size | about 26,000 cells | 25,555 logic cells at synthesis; 31,443 routed, and 312 spare cells with 78 ties apart from them | R12 |
 | Top's own size | about 14,000 cells | 17,716 logic cells at synthesis; 27,207 routed with taps, tree, timestamp tree and repair | R13 |
 | SLVT share | at most 25% of cells | slice 2.5% (793 cells), top 15 cells | R12, R13 |
-| Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10 |
+| Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10, R12 |
 | Slice utilization | 54% | 54.3% routed with the spare cells, about 53.9% without them (open) | R12 |
 | Channels between slices | at most 12 um | 3.51 um | R11, R13 |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R10 and at 499d04b |
 | Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R10 (in CI since 82ce2da) |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.45% and 0.41%; top 1.19% on both rails; sum 1.64% (VDD) and 1.60% (VSS) | `signoff` ir on R12 and R13, `scripts/ir_sum.tcl` on both reports |
 | Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 573.4 ps and 117.4 ps, the loop timed through the forwarding registers too | `make check-late-change` on R12 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage on R10 and over 2a5d4d0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff` mutants, same runs |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage on R12 and over 2a5d4d0 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff` mutants on R12 and over 2a5d4d0 |
 | Bench run time | all runs under 40 s | slice 3.2 s, top 19.9 s of simulation | same runs |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
 | Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R10 and R11 (`runs/scan_shift_r11.txt`) |
-| Power, workload | none stated | slice 51.1 mW at TT; top 217.9 mW with each slice at its own 51.06 mW | `signoff` power on R10 and R11 |
+| Power, workload | none stated | slice 51.2 mW at TT (R12); top 217.9 mW with each slice at its own 51.06 mW (R11; not run on R13) | `signoff` power on R12 and R11 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
 is judged by the `signoff` clocks check (60 ps at TT) and reported by the
