@@ -89,7 +89,7 @@ again on R12 and R13: R10 was built at 499d04b's sources (its sign-off at
 | Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 573.4 ps and 117.4 ps, the loop timed through the forwarding registers too | `make check-late-change` on R12 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage on R12 and over 2a5d4d0 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff` mutants on R12 and over 2a5d4d0 |
-| Bench run time | all runs under 40 s | slice 3.2 s, top 19.9 s of simulation | same runs |
+| Bench run time | all runs under 40 s | slice 2.4 s (R12), top 19.9 s of simulation (over 2a5d4d0) | same runs |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
 | Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R10 and R11 (`runs/scan_shift_r11.txt`) |
 | Power, workload | none stated | slice 51.2 mW at TT (R12); top 217.9 mW with each slice at its own 51.06 mW (R11; not run on R13) | `signoff` power on R12 and R11 |
