@@ -342,25 +342,9 @@ $(TOP)/views/trout_top_tt.lib: $(TOP)/hash/7_views
 # Hand-off views
 # =============================================================================
 
-# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of a
-# routed level, gathered in one folder for integration.
-HANDOFF := $(BUILD_ROOT)/handoff
-
-$(HANDOFF)/trout_slice: $(SLICE)/6_final.gds $(SLICE_VIEWS)
-	@rm -rf $@ && mkdir -p $@
-	cp $(SLICE)/6_final.gds $@/trout_slice.gds
-	cp $(SLICE)/views/trout_slice.{lef,v,sdc} $(SLICE)/views/trout_slice_{ss,ff,tt}.{lib,spef} $@/
-
-$(HANDOFF)/trout_top: $(TOP)/6_final.gds top-views
-	@rm -rf $@ && mkdir -p $@
-	cp $(TOP)/6_final.gds $@/trout_top.gds
-	cp $(TOP)/views/trout_top.{lef,v,sdc} $(TOP)/views/trout_top_{ss,ff,tt}.{lib,spef} $@/
-
-slice-handoff: $(HANDOFF)/trout_slice
-top-handoff:   $(HANDOFF)/trout_top
-handoff:       slice-handoff top-handoff
-
-.PHONY: slice-handoff top-handoff handoff
+# GDS, abstract, Liberty by corner, netlist, parasitics and stand-alone
+# constraints of each routed level, for the frozen design and the ECO, are
+# gathered for integration by the rules of flow/handoff.mk.
 
 # =============================================================================
 # Checks
@@ -588,3 +572,9 @@ include flow/checks_d.mk
 
 # Flat timing of the cluster across both levels
 include flow/checks.mk
+
+# Late change, its bench and ECO, and the hand-off checks
+include flow/late_change.mk
+include flow/late_bench.mk
+include flow/late_eco.mk
+include flow/handoff.mk
