@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# late_bench.mk : patched testbench of the late change
+# -----------------------------------------------------------------------------
+
+LATE_BENCH_PATCH := eco/late_change_tb.patch
+LATE_BENCH_JSON  := $(LATE)/trout_slice_bench.json
+BENCH_TREE       := $(sort $(shell find tb model -type f))
+
+late-tb: $(LATE_BENCH_JSON)
+
+.PHONY: late-tb
+
+# =============================================================================
+# Patched bench
+# =============================================================================
+
+$(LATE)/hash/tb: $(BENCH_TREE) $(LATE_BENCH_PATCH) FORCE
+	$(content_hash)
+
+# The bench and the model are copied afresh and patched. The design file is
+# that of the patched RTL, with the patched bench and its runs. The late runs
+# require VERSION 1, so that they fail on a slice without the change.
+$(LATE_BENCH_JSON): $(LATE)/hash/tb $(LATE_JSON)
+	@echo "[late] bench"
+	@rm -rf $(LATE)/tb $(LATE)/model
+	@cp -r tb $(LATE)/tb
+	@cp -r model $(LATE)/model
+	@patch -s -p1 -d $(LATE) --no-backup-if-mismatch < $(LATE_BENCH_PATCH) \
+	    || { echo "$(LATE_BENCH_PATCH) does not apply"; exit 1; }
+	@$(PYTHON) -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); \
+	    bench = design["bench"]; \
+	    bench["files"] = [sys.argv[2] + "/" + path for path in bench["files"]]; \
+	    bench["plusargs"] = ["+test=workload", "+test=hazards", "+test=busy", "+test=classes", \
+	                         "+test=links", "+test=resets", "+test=reset_phases", "+test=second_access", \
+	                         "+test=registers,late_registers +version=1", "+test=late_bins +version=1", \
+	                         "+test=late_saturation +version=1", "+test=late_status +version=1"]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(LATE_JSON) $(LATE) $@
