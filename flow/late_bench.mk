@@ -36,3 +36,14 @@ $(LATE_BENCH_JSON): $(LATE)/hash/tb $(LATE_JSON)
 	                         "+test=registers,late_registers +version=1", "+test=late_bins +version=1", \
 	                         "+test=late_saturation +version=1", "+test=late_status +version=1"]; \
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(LATE_JSON) $(LATE) $@
+
+# =============================================================================
+# Bench cases
+# =============================================================================
+
+# The late-change bench must catch each bug planted by a late_* patch in
+# tests/cases, applied to a copy of the patched RTL.
+test-late-bench-cases: $(LATE_JSON) $(LATE_BENCH_JSON)
+	bash scripts/late_bench_cases.sh
+
+.PHONY: test-late-bench-cases
