@@ -219,11 +219,16 @@ $(SLICE)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE
 $(SLICE)/5_2_route.odb: $(SLICE)/hash/5_2_route
 	$(call openroad_stage,trout_slice,5_2_route,flow/droute.tcl,$(SLICE)/5_1_grt.odb,$(BACKEND_ENV))
 
-$(SLICE)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) $(SLICE)/5_2_route.odb FORCE
+$(SLICE)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl flow/eco_buffers.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_SDC) \
+                       $(SLICE)/5_2_route.odb FORCE
 	$(content_hash)
 $(SLICE)/5_2_eco.odb: $(SLICE)/hash/5_2_eco
 	$(call openroad_stage,trout_slice,5_2_eco,flow/eco.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
 	$(call openroad_stage,trout_slice,5_2_eco_apply,flow/eco_apply.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
+	$(call openroad_stage,trout_slice,5_2_eco_buffers_1,flow/eco_buffers.tcl,$(SLICE)/5_2_eco_swap.odb,$(BACKEND_ENV) \
+	    INPUT_SPEF=$(SLICE)/5_2_eco_after.spef ECO_TAG=5_2_eco_buffers_1 OUTPUT_ODB=5_2_eco_round1.odb)
+	$(call openroad_stage,trout_slice,5_2_eco_buffers_2,flow/eco_buffers.tcl,$(SLICE)/5_2_eco_round1.odb,$(BACKEND_ENV) \
+	    INPUT_SPEF=$(SLICE)/5_2_eco_buffers_1.spef ECO_TAG=5_2_eco_buffers_2 OUTPUT_ODB=5_2_eco.odb)
 
 $(SLICE)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE)/5_2_eco.odb FORCE
 	$(content_hash)
@@ -306,11 +311,16 @@ $(TOP)/hash/5_2_route: flow/droute.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_1_
 $(TOP)/5_2_route.odb: $(TOP)/hash/5_2_route
 	$(call openroad_stage,trout_top,5_2_route,flow/droute.tcl,$(TOP)/5_1_grt.odb,$(BACKEND_ENV))
 
-$(TOP)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) $(TOP)/5_2_route.odb FORCE
+$(TOP)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl flow/eco_buffers.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP_SDC) \
+                       $(TOP)/5_2_route.odb FORCE
 	$(content_hash)
 $(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
 	$(call openroad_stage,trout_top,5_2_eco,flow/eco.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
 	$(call openroad_stage,trout_top,5_2_eco_apply,flow/eco_apply.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
+	$(call openroad_stage,trout_top,5_2_eco_buffers_1,flow/eco_buffers.tcl,$(TOP)/5_2_eco_swap.odb,$(BACKEND_ENV) \
+	    INPUT_SPEF=$(TOP)/5_2_eco_after.spef ECO_TAG=5_2_eco_buffers_1 OUTPUT_ODB=5_2_eco_round1.odb)
+	$(call openroad_stage,trout_top,5_2_eco_buffers_2,flow/eco_buffers.tcl,$(TOP)/5_2_eco_round1.odb,$(BACKEND_ENV) \
+	    INPUT_SPEF=$(TOP)/5_2_eco_buffers_1.spef ECO_TAG=5_2_eco_buffers_2 OUTPUT_ODB=5_2_eco.odb)
 
 $(TOP)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_2_eco.odb FORCE
 	$(content_hash)
@@ -498,13 +508,20 @@ test-late-change: $(SLICE)/6_final.odb $(SLICE)/6_final.spef
 	@grep "^FAIL" $(BUILD_ROOT)/checks/late_change_bad/late_change_slack.txt
 
 # The ECO stage makes the threshold-voltage swaps that setup needs on each
-# routed level; the check fails where the routed setup slack after them is
-# still negative at a corner, or a report line is missing.
+# routed level, then adds the buffers and delay cells that routed slew and
+# hold need. The check fails where the routed setup slack after the swaps is
+# negative at a corner, where setup or hold after the buffers is negative or
+# a slew or load miss is left, or where a report line is missing.
 check-eco: $(SLICE)/5_2_eco.odb $(TOP)/5_2_eco.odb
-	@for level in $(SLICE) $(TOP); do cat $$level/5_2_eco.txt $$level/5_2_eco_applied.txt; \
+	@for level in $(SLICE) $(TOP); do cat $$level/5_2_eco.txt $$level/5_2_eco_applied.txt $$level/5_2_eco_buffers_2.txt; \
 	    awk '$$2 == "setup" && $$3 == "worst" { n++; if ($$4 < 0) bad++ } \
 	        END { if (n < 1 || bad) { print "check-eco: setup after the swaps misses or is not reported"; exit 1 } }' \
-	        $$level/5_2_eco_applied.txt; done
+	        $$level/5_2_eco_applied.txt; \
+	    awk '/^after/ { after = 1 } !after { next } \
+	        $$2 ~ /^(setup|hold)$$/ && $$3 == "worst" { n++; if ($$4 < 0) bad++ } \
+	        /^slew and load misses/ { m++; if ($$5 != 0) bad++ } \
+	        END { if (n != 4 || m != 1 || bad) { print "check-eco: timing after the buffers misses or is not reported"; exit 1 } }' \
+	        $$level/5_2_eco_buffers_2.txt; done
 
 # The top's IR feed points under the bump pads, written into its sign-off
 # configuration from its power grid (bump-sources), and checked against the

@@ -64,7 +64,7 @@ if {[llength $unwired] > 0} {
 # patches (min-area and end-of-line pieces): written after it, the first
 # ECO database lost them, and sign-off's routing check found 14,164 M2
 # min-area markers on R10 where the router had left none.
-write_db $stage_dir/5_2_eco.odb
+write_db $stage_dir/5_2_eco_swap.odb
 
 # =============================================================================
 # Routed timing after the swaps
