@@ -1,3 +1,58 @@
 # -----------------------------------------------------------------------------
 # late_eco.mk : late change as an ECO on the routed slice
 # -----------------------------------------------------------------------------
+
+LATE_ECO_DIR   := $(BUILD_ROOT)/late/trout_slice
+ECO_THREADS    ?= 4
+LATE_ECO_VIEWS := $(LATE_ECO_DIR)/views/trout_slice.lef $(LATE_ECO_DIR)/views/trout_slice_ss.lib \
+                  $(LATE_ECO_DIR)/views/trout_slice_ff.lib $(LATE_ECO_DIR)/views/trout_slice_tt.lib
+
+# The ECO stages run with the slice's own settings, so LEVEL_CFG is given
+# again after the folder name.
+LATE_ECO_ENV   := LEVEL_CFG=$(SLICE_CFG) FLOW_THREADS=$(ECO_THREADS) ECO_THREADS=$(ECO_THREADS)
+
+late-eco:   $(LATE_ECO_DIR)/6_final.odb
+late-gds:   $(LATE_ECO_DIR)/6_final.gds
+late-views: $(LATE_ECO_VIEWS)
+
+.PHONY: late-eco late-gds late-views
+
+# =============================================================================
+# ECO database
+# =============================================================================
+
+# The signed-off slice's routed database and parasitics, and the netlist of
+# the patched RTL.
+$(LATE_ECO_DIR)/hash/6_final: flow/late_eco.tcl scripts/late_eco_cones.py $(BACKEND_SCRIPTS) $(SLICE_CFG) \
+                              $(SLICE_SDC) $(SLICE)/6_final.odb $(SLICE)/6_final.spef $(LATE_ECO_DIR)/1_synth.v FORCE
+	$(content_hash)
+$(LATE_ECO_DIR)/6_final.odb $(LATE_ECO_DIR)/6_final.def $(LATE_ECO_DIR)/6_final.v \
+$(LATE_ECO_DIR)/6_final.spef &: $(LATE_ECO_DIR)/hash/6_final
+	$(call run_stage,late/trout_slice,6_final,$(LATE_ECO_ENV) FROZEN_ODB=$(SLICE)/6_final.odb \
+	    FROZEN_SPEF=$(SLICE)/6_final.spef LATE_NETLIST=$(LATE_ECO_DIR)/1_synth.v PYTHON=$(PYTHON), \
+	    $(OPENROAD) -no_init -exit flow/late_eco.tcl)
+	@cat $(LATE_ECO_DIR)/eco_report.txt
+
+# =============================================================================
+# GDS and views
+# =============================================================================
+
+$(LATE_ECO_DIR)/hash/6_gds: flow/gds.py $(LATE_ECO_DIR)/6_final.def $(KIT_GDS) FORCE
+	$(content_hash)
+$(LATE_ECO_DIR)/6_final.gds: $(LATE_ECO_DIR)/hash/6_gds
+	$(call run_stage,late/trout_slice,6_gds,,$(KLAYOUT) -zz -rd design=trout_slice \
+	    -rd def_file=$(LATE_ECO_DIR)/6_final.def \
+	    -rd lef_files="$(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef" -rd gds_files="$(KIT_GDS)" \
+	    -rd block_gds="" -rd allow_empty="$(GDS_EMPTY)" -rd out_file=$(LATE_ECO_DIR)/6_final.gds \
+	    -r flow/gds.py)
+
+# Each corner's view is written in a session of its own.
+$(LATE_ECO_DIR)/hash/7_views: flow/views.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE_VIEWS_SDC) \
+                              $(LATE_ECO_DIR)/6_final.odb $(LATE_ECO_DIR)/6_final.spef $(LATE_ECO_DIR)/6_final.v FORCE
+	$(content_hash)
+$(LATE_ECO_DIR)/views/trout_slice.lef $(LATE_ECO_DIR)/views/trout_slice_ss.lib &: $(LATE_ECO_DIR)/hash/7_views
+	$(call openroad_stage,late/trout_slice,7_views_ss,flow/views.tcl,$(LATE_ECO_DIR)/6_final.odb,$(LATE_ECO_ENV) VIEW_CORNER=ss)
+$(LATE_ECO_DIR)/views/trout_slice_ff.lib: $(LATE_ECO_DIR)/hash/7_views
+	$(call openroad_stage,late/trout_slice,7_views_ff,flow/views.tcl,$(LATE_ECO_DIR)/6_final.odb,$(LATE_ECO_ENV) VIEW_CORNER=ff)
+$(LATE_ECO_DIR)/views/trout_slice_tt.lib: $(LATE_ECO_DIR)/hash/7_views
+	$(call openroad_stage,late/trout_slice,7_views_tt,flow/views.tcl,$(LATE_ECO_DIR)/6_final.odb,$(LATE_ECO_ENV) VIEW_CORNER=tt)

@@ -1,0 +1,629 @@
+# -----------------------------------------------------------------------------
+# late_eco.tcl : late change as an ECO on the routed slice
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] session.tcl]
+source $flow_dir/backend.tcl
+if {[info exists ::env(ECO_THREADS)]} { set_thread_count $::env(ECO_THREADS) }
+set start_time [clock seconds]
+file mkdir $stage_dir
+
+open_checkpoint $::env(FROZEN_ODB)
+read_tree_constraints
+foreach corner {ss ff} { read_spef -corner $corner $::env(FROZEN_SPEF) }
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set timing_before [timing_summary]
+
+proc elapsed {} { return [format "%.1f min" [expr {([clock seconds] - $::start_time) / 60.0}]] }
+
+# =============================================================================
+# SATURATED flip-flops
+# =============================================================================
+
+# The change takes the four reserved STATUS flip-flops as they are, in their
+# scan chain and on the core clock tree. Without them it would need new
+# flip-flops, which this ECO does not provide for.
+foreach bit {12 13 14 15} {
+    set name "u_csr.status_bits\\\[$bit\\\]_reg"
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "ECO: flip-flop u_csr.status_bits\[$bit\]_reg is missing" }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        error "ECO: u_csr.status_bits\[$bit\]_reg is [[$inst getMaster] getName], not a scan flip-flop"
+    }
+    set clocks [get_property [get_pins -of_objects [get_cells $name] -filter "name==CLK"] clocks]
+    if {[lsearch -exact [get_name $clocks] $core_clock] < 0} {
+        error "ECO: u_csr.status_bits\[$bit\]_reg is not clocked by $core_clock"
+    }
+}
+
+# =============================================================================
+# Changed cones
+# =============================================================================
+
+# The scan outputs are driven by the chains stitched after placement, which
+# the resynthesized netlist does not have.
+set stitched_ports {scan_out*}
+
+# Connectivity of the database for the cone compare. Fill and taps carry no
+# signal and are left out.
+set dump_path $stage_dir/eco_frozen_netlist.txt
+set handle [open $dump_path w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    lassign [$inst getLocation] x y
+    puts $handle "I\t[$inst getName]\t[$master getName]\t$x\t$y"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        set direction [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+        puts $handle "T\t[$inst getName]\t[[$iterm getMTerm] getName]\t$direction\t$net_name"
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+    puts $handle "B\t[$bterm getName]\t$direction\t[$net getName]"
+}
+close $handle
+
+# The patched netlist is read by Yosys with the kit's cells as black boxes,
+# which gives every pin its direction.
+set yosys_script $stage_dir/eco_patched.ys
+set handle [open $yosys_script w]
+foreach lib [corner_libraries ss {LVT RVT SLVT}] { puts $handle "read_liberty -lib $lib" }
+foreach name $macro_names { puts $handle "read_liberty -lib [dict get $macro_libs $name]" }
+puts $handle "read_verilog $::env(LATE_NETLIST)"
+puts $handle "hierarchy -top $design_top"
+puts $handle "write_json $stage_dir/eco_patched.json"
+close $handle
+exec yosys -q -s $yosys_script > $stage_dir/eco_patched_yosys.log 2>@1
+
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+set cones_script [file join $flow_dir .. scripts late_eco_cones.py]
+if {[catch {exec $python $cones_script $dump_path $stage_dir/eco_patched.json \
+                $stage_dir/eco_patch.txt $stage_dir/eco_cones.txt $stitched_ports 2>@1} message]} {
+    error "ECO: cone compare failed: $message"
+}
+puts "cone compare done at [elapsed]"
+
+# =============================================================================
+# Netlist edits
+# =============================================================================
+
+set_routing_layers -signal [join $route_layers_signal -] -clock [join $route_layers_clock -]
+set_global_routing_layer_adjustment [join $route_layers_signal -] $route_adjustment
+global_route -start_incremental
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "ECO: no net $name" }
+    return $net
+}
+
+proc find_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "ECO: [$inst getName] has no pin $pin" }
+    return $iterm
+}
+
+set handle [open $stage_dir/eco_patch.txt]
+set patch [split [string trim [read $handle]] "\n"]
+close $handle
+
+set touched   {}
+set new_cells {}
+set spares    {}
+set freed     {}
+foreach line $patch {
+    set fields [split $line "\t"]
+    switch [lindex $fields 0] {
+        N {
+            set name [lindex $fields 1]
+            if {[$block findNet $name] ne "NULL"} { error "ECO: net $name exists" }
+            odb::dbNet_create $block $name
+        }
+        C {
+            lassign $fields tag name master_name
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "ECO: no master $master_name" }
+            if {[$block findInst $name] ne "NULL"} { error "ECO: instance $name exists" }
+            set inst [odb::dbInst_create $block $master $name]
+            foreach {pin net_name} [lrange $fields 3 end] {
+                set net [find_net $net_name]
+                [find_iterm $inst $pin] connect $net
+                dict set touched $net_name 1
+            }
+            lappend new_cells $inst
+        }
+        S {
+            # A taken spare leaves its tie net, keeps its place and master,
+            # and becomes ordinary logic that repair may size again.
+            lassign $fields tag name master_name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "ECO: no spare $name" }
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+                lappend freed [[$iterm getNet] getName]
+                $iterm disconnect
+            }
+            foreach {pin net_name} [lrange $fields 3 end] {
+                [find_iterm $inst $pin] connect [find_net $net_name]
+                dict set touched $net_name 1
+            }
+            lappend spares $inst
+        }
+        R {
+            lassign $fields tag inst_name pin old_name net_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { error "ECO: no instance $inst_name" }
+            set iterm [find_iterm $inst $pin]
+            if {[[$iterm getNet] getName] ne $old_name} { error "ECO: $inst_name/$pin is not on $old_name" }
+            $iterm disconnect
+            $iterm connect [find_net $net_name]
+            lappend freed $old_name
+            dict set touched $old_name 1
+            dict set touched $net_name 1
+        }
+        default { error "ECO: unknown patch line: $line" }
+    }
+}
+
+# =============================================================================
+# Cells left without loads
+# =============================================================================
+
+# Cells whose outputs lost every load are taken out, back through their
+# cones, and so is each tie whose spares were all taken. Flip-flops, clock
+# gates, macros and the untaken spares stay.
+proc removable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    if {[regexp {^spare_\w+_\d+$} [$inst getName]]} { return 0 }
+    if {[string match ICG* [$master getName]]} { return 0 }
+    return 1
+}
+
+proc net_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Nets left without pins are destroyed once the global router has taken
+# the edits, which it tracks by net.
+set removed {}
+set empty_nets {}
+set worklist [lsort -unique $freed]
+while {[llength $worklist]} {
+    set worklist [lassign $worklist net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [net_loads $net]} continue
+    set driver [net_driver $net]
+    if {$driver ne "" && [removable $driver]} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend worklist [[$iterm getNet] getName]
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+        lappend removed "[$driver getName] [[$driver getMaster] getName]"
+        $driver setDoNotTouch 0
+        odb::dbInst_destroy $driver
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched $net_name
+        lappend empty_nets $net_name
+    }
+}
+puts "netlist edits done at [elapsed]: [llength $new_cells] new cells, [llength $spares] spares, [llength $removed] removed"
+
+# =============================================================================
+# Placement of the new cells
+# =============================================================================
+
+# Each new cell starts at the mean of the cells that it connects to, new
+# cells counted at their own start, so a chain of new cells settles between
+# its ends.
+proc connected_places {inst places} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} continue
+            set name [$neighbour getName]
+            if {[dict exists $places $name]} {
+                lassign [dict get $places $name] x y
+            } elseif {[$neighbour getPlacementStatus] in {NONE UNPLACED}} {
+                continue
+            } else {
+                set box [$neighbour getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {!$count} { return {} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set places {}
+foreach round {1 2 3 4 5 6} {
+    foreach inst $new_cells {
+        set place [connected_places $inst $places]
+        if {[llength $place]} { dict set places [$inst getName] $place }
+    }
+}
+
+# Fill is taken out in a window around each start, which is widened where
+# the legalizer finds no room. Windows are sorted by row, so that each fill
+# cell is compared with the windows of its own row alone.
+proc clear_fill {places margin} {
+    set row_height [[lindex [$::block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set windows {}
+    dict for {name place} $places {
+        lassign $place x y
+        set x0 [expr {$x - $margin}]
+        set x1 [expr {$x + $margin}]
+        set y0 [expr {$y - $margin / 4}]
+        set y1 [expr {$y + $margin / 4}]
+        for {set row [expr {int($y0 / $row_height)}]} {$row <= int($y1 / $row_height)} {incr row} {
+            dict lappend windows $row [list $x0 $y0 $x1 $y1]
+        }
+    }
+    set removed 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        set row [expr {int(([$box yMin] + [$box yMax]) / 2 / $row_height)}]
+        if {![dict exists $windows $row]} continue
+        foreach window [dict get $windows $row] {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
+}
+
+set is_new {}
+foreach inst $new_cells { dict set is_new $inst 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+
+set fill_removed 0
+set placed 0
+foreach margin_um {1 2 4 8} {
+    set margin [expr {round($margin_um * $dbu)}]
+    incr fill_removed [clear_fill $places $margin]
+    foreach inst $new_cells {
+        lassign [dict get $places [$inst getName]] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+    }
+    if {![catch {detailed_placement -max_displacement [list [expr {4 * $margin_um}] [expr {$margin_um}]]} message]} {
+        set placed 1
+        break
+    }
+    puts "legalization with $margin_um um of cleared fill failed: $message"
+}
+
+if {!$placed} { error "ECO: the new cells found no legal place" }
+
+# =============================================================================
+# Sizing of the new cells
+# =============================================================================
+
+# The new cells come from synthesis at the smallest sizes, and one of them
+# drives the 32 bits of a bank half. Setup repair may change their Vt and
+# size and nothing else: every present cell and net is dont_touch for it, so
+# no present cell changes and no buffer is added, and the resized cells are
+# legalized again with the present cells still locked.
+set marked_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend marked_cells $inst
+}
+set marked_nets {}
+foreach net [$block getNets] {
+    if {[string match eco_net_* [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend marked_nets $net
+}
+estimate_parasitics -placement
+apply_cell_policy setup
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+apply_cell_policy repair
+foreach inst $marked_cells { $inst setDoNotTouch 0 }
+foreach net $marked_nets { $net setDoNotTouch 0 }
+detailed_placement -max_displacement {8 2}
+
+# Every present cell is released again, so that later repair may move it.
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set displacement {}
+foreach inst $new_cells {
+    lassign [dict get $places [$inst getName]] x y
+    set box [$inst getBBox]
+    lappend displacement [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+}
+puts "placement done at [elapsed]: $fill_removed fill cells removed"
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# The nets whose pins changed lose their wires and are routed again from
+# new guides.
+set rerouted {}
+foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend rerouted $net_name
+}
+global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion.rpt
+foreach net_name [lsort -unique $empty_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+write_db $stage_dir/eco_placed.odb
+puts "global route done at [elapsed]"
+
+# The detailed router takes up every net that has guides, and on the routed
+# slice a plain run cost as much as the slice's own route. Every other
+# signal net is therefore held: its wire is set aside and its shapes stand
+# in as special wires, which the router keeps as they are. The wires are
+# put back once the new and changed nets are routed.
+proc hold_net {net} {
+    set wire [$net getWire]
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set shapes {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [$shape getBox]
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+                lappend shapes [list via $via [$shape getViaXY] $layer $rect]
+            } else {
+                set layer [$shape getTechLayer]
+                lappend shapes [list segment $layer $rect [$layer getName] $rect]
+            }
+        }
+    }
+    foreach shape $shapes {
+        lassign $shape type object place layer_name rect
+        if {[lsearch -exact $::cleared_layers $layer_name] >= 0 && [over_new_cell $rect]} { return "" }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        lassign $shape type object place
+        odb::dbSBox_create $swire $object {*}$place NONE
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    return $wire
+}
+
+proc release_net {net wire} {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    $wire attach $net
+}
+
+# The router stops on the guides of a special net, so they are cleared and
+# kept in a file for a plain route.
+write_guides $stage_dir/eco_route.guide
+# A net with wires on the lower layers over a new cell or a taken spare is
+# routed again as well, since a held shape there could block or short the
+# cell's pins.
+set cleared_layers {M1 M2}
+set cleared_margin 0
+set cleared_boxes {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [concat $new_cells $spares] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $cleared_margin}]
+    set y0 [expr {[$box yMin] - $cleared_margin}]
+    set x1 [expr {[$box xMax] + $cleared_margin}]
+    set y1 [expr {[$box yMax] + $cleared_margin}]
+    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+        dict lappend cleared_boxes $row [list $x0 $y0 $x1 $y1]
+    }
+}
+
+proc over_new_cell {rect} {
+    lassign $rect x0 y0 x1 y1
+    for {set row [expr {$y0 / $::row_height}]} {$row <= $y1 / $::row_height} {incr row} {
+        if {![dict exists $::cleared_boxes $row]} continue
+        foreach box [dict get $::cleared_boxes $row] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} { return 1 }
+        }
+    }
+    return 0
+}
+
+set held_wires {}
+set neighbours {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    set wire [hold_net $net]
+    if {$wire eq ""} {
+        odb::dbWire_destroy [$net getWire]
+        lappend neighbours [$net getName]
+        lappend rerouted [$net getName]
+    } else {
+        dict set held_wires $net $wire
+    }
+}
+set held_count [dict size $held_wires]
+puts "$held_count nets held, [llength $neighbours] beside the new cells routed again, at [elapsed]"
+
+set route_args [list \
+    -output_drc           $stage_dir/eco_route_drc.rpt \
+    -output_maze          $stage_dir/eco_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+
+# Where the route with held nets fails, every net is released and the
+# router runs on the whole slice, as in the frozen flow. A pin that it finds
+# no access point for (DRT-1231) can sit on a net that was not touched:
+# those nets lose their wires too, and the route is run again.
+set plain_route ""
+set retried {}
+if {[catch {detailed_route {*}$route_args} message]} {
+    set plain_route $message
+    puts "route with held nets failed ($message), every net is routed"
+    dict for {net wire} $held_wires { release_net $net $wire }
+    set held_wires {}
+    set held_count 0
+    read_guides $stage_dir/eco_route.guide
+    if {[catch {detailed_route {*}$route_args} message]} {
+        if {![string match *DRT-1231* $message]} { error $message }
+        foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/()]+)} $message] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend retried [$net getName]
+        }
+        if {![llength $retried]} { error $message }
+        puts "DRT-1231: [llength $retried] nets lose their wires and are routed again"
+        detailed_route {*}$route_args
+    }
+}
+dict for {net wire} $held_wires { release_net $net $wire }
+puts "detailed route done at [elapsed]"
+
+set markers 0
+if {[file exists $stage_dir/eco_route_drc.rpt]} {
+    set handle [open $stage_dir/eco_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+if {[llength $open_nets]} { error "ECO: [llength $open_nets] nets have no wires: [lrange $open_nets 0 4]" }
+
+# The kit carries no antenna rules, so the check is for the record and a
+# violation stops the run.
+set antenna_count [check_antennas -report_file $stage_dir/eco_antennas.rpt]
+if {$antenna_count} { error "ECO: $antenna_count nets break the antenna rules" }
+
+# =============================================================================
+# Fill and final database
+# =============================================================================
+
+filler_placement -prefix ECO_FILLER_ $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches from the database.
+write_db  $stage_dir/6_final.odb
+write_def $stage_dir/6_final.def
+set physical_only {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} { lappend physical_only [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_only $stage_dir/6_final.v
+
+# =============================================================================
+# Extraction and timing
+# =============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $stage_dir/6_final.spef
+foreach corner {ss ff} { read_spef -corner $corner $stage_dir/6_final.spef }
+set timing_after [timing_summary]
+
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 > $stage_dir/6_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 > $stage_dir/6_hold_ff.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 -digits 1 > $stage_dir/6_hold_ss.rpt
+report_checks -path_delay max -scenes ff -group_path_count 5 -digits 1 > $stage_dir/6_setup_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/6_electrical.rpt
+write_report 6_area.txt [area_report]
+
+# New cells' worst slack, setup at SS and hold at FF.
+set worst_new_setup ""
+set worst_new_hold ""
+foreach inst [concat $new_cells $spares] {
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$worst_new_setup eq "" || $setup < $worst_new_setup} { set worst_new_setup $setup }
+        if {$worst_new_hold eq "" || $hold < $worst_new_hold} { set worst_new_hold $hold }
+    }
+}
+
+set handle [open $stage_dir/eco_cones.txt]
+set cones [string trimright [read $handle]]
+close $handle
+set lines [list \
+    "timing of the frozen slice, its own SPEF:" $timing_before "" \
+    "timing of the ECO slice, extracted:" $timing_after "" \
+    [format "%-24s%6d" "new cells" [llength $new_cells]] \
+    [format "%-24s%6d" "spares taken" [llength $spares]] \
+    [format "%-24s%6d" "cells removed" [llength $removed]] \
+    [format "%-24s%6d" "fill cells removed" $fill_removed] \
+    [format "%-24s%6d" "nets rerouted" [llength $rerouted]] \
+    [format "%-24s%6d" "  beside new cells" [llength $neighbours]] \
+    [format "%-24s%6d" "  for pin access" [llength $retried]] \
+    [format "%-24s%6d" "nets held in the route" $held_count] \
+    [format "%-24s%6d" "router markers" $markers] \
+    [format "%-24s%6d" "antenna violations" $antenna_count] \
+    [format "%-24s%9.2f um" "largest legalizer move" [tcl::mathfunc::max 0 {*}$displacement]] \
+    [format "%-24s%9.1f ps" "new cells, worst setup" $worst_new_setup] \
+    [format "%-24s%9.1f ps" "new cells, worst hold" $worst_new_hold] \
+    [format "%-24s%9s" "run time" [elapsed]] "" \
+    $cones "" "cells removed:"]
+if {$plain_route ne ""} { set lines [linsert $lines 2 "route with held nets failed: $plain_route" ""] }
+foreach entry $removed { lappend lines "  $entry" }
+write_report eco_report.txt [join $lines "\n"]
