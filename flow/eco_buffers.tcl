@@ -199,12 +199,32 @@ set route_args [list \
     -verbose 1]
 
 # A pin without an access point (DRT-1231) can sit on a net that was not
-# touched. Those nets lose their wires and the route is run once more.
+# touched. Those nets lose their wires and the route is run again, at most
+# twice. The error carries only its code, so the pins are read from the
+# stage's own log, where the Makefile writes it (R15's top stopped so on
+# two scan inputs in the route's third pass).
+proc access_point_pins {} {
+    set log [file join $::stage_dir logs $::tag.log]
+    if {![file readable $log]} { return {} }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins [string map {\\ {}} $pin]
+    }
+    return [lsort -unique $pins]
+}
+
 set stripped 0
+set route_rounds 0
 if {[llength $added] + [llength $resized] + $rerouted} {
-    if {[catch {detailed_route {*}$route_args} message]} {
-        if {![string match *DRT-1231* $message]} { error $message }
-        foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/()]+)} $message] {
+    while {[catch {detailed_route {*}$route_args} message]} {
+        incr route_rounds
+        if {![string match *DRT-1231* $message] || $route_rounds > 2} { error $message }
+        set count $stripped
+        foreach pin [access_point_pins] {
+            if {![regexp {^(.*)/([^/]+)$} $pin match inst_name pin_name]} continue
             set inst [$block findInst $inst_name]
             if {$inst eq "NULL"} continue
             set net [[$inst findITerm $pin_name] getNet]
@@ -212,9 +232,8 @@ if {[llength $added] + [llength $resized] + $rerouted} {
             odb::dbWire_destroy [$net getWire]
             incr stripped
         }
-        if {!$stripped} { error $message }
-        puts "DRT-1231: $stripped nets lose their wires and are routed again"
-        detailed_route {*}$route_args
+        if {$stripped == $count} { error "$message: no pin of the log could be freed" }
+        puts "DRT-1231: [expr {$stripped - $count}] nets lose their wires and are routed again"
     }
 }
 
