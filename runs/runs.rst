@@ -35,13 +35,21 @@ R13b  top, larger leaf buffers           clock tree   --         --          -- 
 R13   top on R12's views, new grid       GDS          +51.4      0.0         +7.2       0         0      42.6% outside slices
 G1    grid candidates on R11's top       IR only      --         --          --         --        --     1.19% with the grid
 E1    buffer ECO trial on R11's top      ECO route    --         --          --         --        0      crashed, no database
+E2    R12, routed ECO, 3 ps hold margin  ECO route    +15.1      0.0         -0.1       --        0      22 cells added
+E3    E2, 10 ps behind slew buffers      ECO route    +15.1      0.0         -0.1       --        0      27 cells added
+E3b   E3 at 25 ps, SRAMs included        ECO repair   --         --          --         --        --     stopped: 111 buffers
+R14   R12 with the routed ECO stage      GDS, views   +15.1      0.0         +3.9       --        0      54.3% of 12,632 um2
+R14b  R14, one more round, SDC fixed     GDS, views   +15.1      0.0         +3.0       --        0      54.3% of 12,632 um2
+R15   R13 with the routed ECO stage      ECO route    --         --          --         --        --     stopped: DRT-1231
+L1    late-change ECO on R12's copy      ECO route    --         --          --         --        8      stopped, no database
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
 wires, which sign-off found open. The records are ``sizing.rst`` (R1, R2),
 ``placement.rst`` (R3 to R6), ``first_pass.rst`` (R7 to R9) and
-``second_pass.rst`` (R10, R11) and ``third_pass.rst`` (R12, R13 and the
-runs that led to them). R12a was stopped at global route with 180 tap
+``second_pass.rst`` (R10, R11), ``third_pass.rst`` (R12, R13 and the
+runs that led to them) and ``fourth_pass.rst`` (the routed ECO stage, E2
+to R15, and the late-change ECO trial L1). R12a was stopped at global route with 180 tap
 inputs missing hold at FF, and R12b crashed in its routing stage; R13a and
 R13b stopped on their own clock slew check (87.5 and 77.5 ps against
 60 ps). G1 is the set of grids judged by sign-off's IR check on R11's

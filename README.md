@@ -18,23 +18,42 @@ M9 supply mesh over the whole die.
 
 ## Status
 
-Neither level is signed off in this pass. The closure pass rebuilt both
-levels by `make`: the slice R12 and the top R13 on R12's views
-(`runs/third_pass.rst`). The slice's whole `signoff` run on R12 passed 27
-checks and failed two on its bus inputs, hold at FF (-12.5 ps on 4 bus
-registers) and slew at SS (2 pins up to 395.6 ps), where R10 had passed
-every check (`runs/signoff_trout_slice.txt`). R12 keeps the late-change
-reserve (117.4 ps on the increment loop), places the spare cells, and its
-views now carry derated checks. The top R13 was signed off in part (`--only
-ir,slack,electrical,clocks,grid,routing`, `runs/signoff_trout_top.txt`):
-its IR drop fell from 3.73% to 1.19% with the new grid, hold is met on the
-derated views, and one scan input misses the slew limit (404.5 ps against
-320 ps). Its DRC, LVS, function and gate-level checks were not run on R13.
+The slice's routed database R14b ends in SIGNOFF PASS, but it was made by
+hand from R12 and is not what `make` builds at this commit; the top is not
+signed off. This pass added an ECO stage that repairs
+routed slew and hold with new cells (`flow/eco_buffers.tcl`,
+`runs/fourth_pass.rst`). On the slice it took R12 to R14: the two slew
+misses and the four bus-register hold misses are gone, and R14's whole
+`signoff` run passed 26 checks; it then found hold at FF missed by 3.4 ps
+on five SRAM data inputs, which the flow had repaired without the clock's
+hold uncertainty (its late-change reserve replaced it; fixed in the
+slice's flow constraints). One more round of the stage with the corrected
+constraints gave R14b, whose whole `signoff` run ends in SIGNOFF PASS
+(setup +16.1 ps at SS, hold +2.0 ps, no slew miss;
+`runs/signoff_trout_slice.txt`). R14b was made by running the stage's
+commands by hand on R12.
 
-`make signoff` now runs its parts side by side (`scripts/signoff_all.sh`),
-but it has not been run from a clean checkout in one piece. Every miss
-stands in `signoff/pending` with its figure and cause, and the list below
-names the rest.
+The top's ECO round on R13 (R15) stopped in its detailed route on two scan
+inputs without a pin access point (DRT-1231), which the stage could not
+name from the error; it now reads them from its log and routes those nets
+again. R15 was run again with that change and had not finished when this
+pass ended, so the top's one slew miss (a scan input at 404.5 ps) is still
+open and R13 is the top of record. Flat timing of R13 with R14b in all
+four places passes in `func` and `shift` at SS and FF
+(`runs/flat_timing_r14b.txt`).
+
+The late change has its RTL and bench patches (`eco/`), whose bench passes
+on the patched RTL and catches seven planted bugs, the abstract and arc
+comparisons, the stand-alone hand-off constraints and the integration
+notes. Its ECO script does not converge yet: on a copy of R12 its route
+stopped at 8 router markers, and the increment loop missed setup by 34 to
+64 ps on placement estimates (`runs/fourth_pass.rst`, section 3).
+
+`make signoff` has not been run from a clean checkout in one piece. The
+flow's constraints changed after R14, so `make` now rebuilds the slice
+from global placement and the top after it. Every miss stands in
+`signoff/pending` with its figure and cause, and the list below names the
+rest.
 
 ## RTL freeze
 
@@ -62,37 +81,38 @@ The top keeps its margins, spine width (39.960 um) and channel
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it
-(`runs/runs.rst`, `runs/second_pass.rst`, `runs/third_pass.rst`). R12 is the
-slice of this pass, built at the sources of 425e28a to 968ab28 (its stages
-from placement on; views at 968ab28), and R13 the top on R12's views, built
-at 161bbf8. The slice's whole sign-off of R12 and the top's partial one of
-R13 are in `runs/signoff_trout_slice.txt` and `runs/signoff_trout_top.txt`,
-flat timing in `runs/flat_timing_r13.txt`, and the floorplan checks in
-`runs/check_floorplan_r12_r13.txt`. Rows that name R10 or R11 were not run
-again on R12 and R13: R10 was built at 499d04b's sources (its sign-off at
-4e197ce), R11 at 2a5d4d0.
+(`runs/runs.rst` and the records it lists). R14b is the slice of record:
+R12 (built at the sources of 425e28a to 968ab28) after the routed ECO
+stage of 6483ac6's `flow/eco_buffers.tcl` with the flow constraints of
+9b68b60, run by hand with the Makefile's commands. R13 is the top of
+record, built at 161bbf8 on R12's views. The slice's whole sign-off of
+R14b and the top's partial one of R13 are in `runs/signoff_trout_slice.txt`
+and `runs/signoff_trout_top.txt`, flat timing in
+`runs/flat_timing_r14b.txt`. Rows that name R10 or R11 were not run again:
+R10 was built at 499d04b's sources (its sign-off at 4e197ce), R11 at
+2a5d4d0.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +16.4 ps; top met (slack check) | `signoff` on R12 and R13 (`runs/signoff_trout_*.txt`) |
-| Hold, signed off | 0 ps | slice -12.5 ps at FF on 4 bus registers (open); top met on the derated slice views | same runs |
-| Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +22.5 ps at SS, hold +15.9 ps at SS and 0.0 ps at FF; the four slice clock pins within 1.2 ps at SS | `make flat-timing` on R13 with R12 (`runs/flat_timing_r13.txt`) |
-| Slice size | about 26,000 cells | 25,555 logic cells at synthesis; 31,443 routed, and 312 spare cells with 78 ties apart from them | R12 |
+| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +16.1 ps; top met (slack check) | `signoff` on R14b and R13 (`runs/signoff_trout_*.txt`) |
+| Hold, signed off | 0 ps | slice +2.0 ps; top met on R12's derated slice views | same runs |
+| Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +22.5 ps at SS, hold +15.9 ps at SS and +3.0 ps at FF; the four slices' mean clock arrivals within 1.2 ps at SS | `make -f flow/checks.mk flat-timing` on R13 with R14b (`runs/flat_timing_r14b.txt`) |
+| Slice size | about 26,000 cells | 25,565 logic cells at synthesis; 31,875 routed, 312 spare cells and 78 ties among them | R14b |
 | Top's own size | about 14,000 cells | 17,716 logic cells at synthesis; 27,207 routed with taps, tree, timestamp tree and repair | R13 |
-| SLVT share | at most 25% of cells | slice 2.5% (793 cells), top 15 cells | R12, R13 |
+| SLVT share | at most 25% of cells | slice 2.5% (793 cells), top 15 cells | R14b, R13 |
 | Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10, R12 |
-| Slice utilization | 54% | 54.3% routed with the spare cells, about 53.9% without them (open) | R12 |
+| Slice utilization | 54% | 54.3% routed with the spare cells, about 53.9% without them (open) | R14b |
 | Channels between slices | at most 12 um | 3.51 um | R11, R13 |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R10 and at 499d04b |
-| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R10 (in CI since 82ce2da) |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.45% and 0.41%; top 1.19% on both rails; sum 1.64% (VDD) and 1.60% (VSS) | `signoff` ir on R12 and R13, `scripts/ir_sum.tcl` on both reports |
-| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 573.4 ps and 117.4 ps, the loop timed through the forwarding registers too | `make check-late-change` on R12 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3% | `signoff` coverage on R12 and over 2a5d4d0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff` mutants on R12 and over 2a5d4d0 |
+| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `scripts/latency_sim.tcl` on R14b's netlist (in CI since 82ce2da) |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.45% and 0.41%; top 1.19% on both rails; sum 1.64% (VDD) and 1.60% (VSS) | `signoff` ir on R14b and R13, `scripts/ir_sum.tcl` on the R12 and R13 reports |
+| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 573.3 ps and 117.4 ps, the loop timed through the forwarding registers too | `scripts/late_change_slack.tcl` on R14b |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% and 100% | `signoff` coverage on R14b, over 2a5d4d0, and of `signoff/trout_slice_eco.toml` at 03813cf |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R14b, over 2a5d4d0, and of the ECO configuration at 03813cf |
 | Bench run time | all runs under 40 s | slice 2.4 s (R12), top 19.9 s of simulation (over 2a5d4d0) | same runs |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
-| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R10 and R11 (`runs/scan_shift_r11.txt`) |
-| Power, workload | none stated | slice 51.2 mW at TT (R12); top 217.9 mW with each slice at its own 51.06 mW (R11; not run on R13) | `signoff` power on R12 and R11 |
+| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R14b (slice) and R11 (top, `runs/scan_shift_r11.txt`) |
+| Power, workload | none stated | slice 51.2 mW at TT (R14b); top 217.9 mW with each slice at its own 51.06 mW (R11; not run on R13) | `signoff` power on R14b and R11 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
 is judged by the `signoff` clocks check (60 ps at TT) and reported by the
@@ -112,11 +132,15 @@ the kit is copied into the repository.
 |---|---|
 | `make ci` | the landing checks (the test command), in parallel lanes within `CI_CORES` (default 15): function, coverage and mutants at both levels, the slice flow through placement with its checks, early sign-off of both levels, the reset and latency simulations, the unit benches, and the bad inputs of the own checks |
 | `make gds`, `make views` | both levels to GDS and views, into `build/trout_slice` and `build/trout_top` |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level in `build/handoff/LEVEL/` |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone SDC by mode and corner of each level in `build/handoff/LEVEL/`, and of the ECO slice in `build/handoff/eco/` where it has been built |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs with `--record`, and the routed floorplan, reset, scan, latency, late-change, ECO, flat timing and IR sum checks, the slice's sign-off beside the top's build (wall times in `build/signoff_all/times.txt`) |
 | `make flat-timing` | flat timing of the cluster with each slice copy's parasitics, at SS and FF, in `func` and `shift` |
 | `make check-floorplan-final`, `make check-latency`, `make check-ir-sum` | routed utilization, outline, channels, SLVT share and scan; the six-cycle latency; the IR sum of both levels |
-| `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); the routed setup slack of each level after the ECO stage's threshold-voltage swaps |
+| `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); each level's routed timing after the ECO stage's threshold-voltage swaps and its slew and hold repair |
+| `make late-rtl`, `make late-synth`, `make late-tb` | the RTL and bench patches of the late change (`eco/`) applied to copies under `build/late`, and the patched slice synthesized |
+| `make test-late-bench-cases` | each planted bug of `tests/cases/late_*.patch` must fail the late-change bench (`signoff/trout_slice_eco.toml`) |
+| `make late-eco`, `make late-gds`, `make late-views` | the late change as an ECO on the routed slice (`flow/late_eco.tcl`, not yet converging), its GDS and views |
+| `make check-abstract`, `make test-abstract`, `make check-lib-arcs`, `make test-lib-arcs` | the ECO slice's LEF and Liberty boundary arcs against the frozen slice's, and their bad inputs (a moved pin, a moved arc) |
 | `make bump-sources`, `make check-bump-sources` | write the top's IR feed points under the bump pads into its sign-off configuration from its power grid; check that the committed points match the grid (run by `make signoff` before the top's sign-off) |
 | `make check-reset-x`, `make check-scan-shift-final` | the four-state reset and the scan shift simulations |
 | `make test-bench-cases` | each planted RTL bug of `tests/cases` must fail its bench |
@@ -139,24 +163,29 @@ when the content of its inputs changes. `build/` is not committed.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table and records of the runs, report excerpts and pictures |
 | `tests/` | inputs of the own checks, including the bad inputs they must reject |
+| `eco/` | the late change as patches of the frozen RTL and bench |
 
 ## Open items
 
-- Slice R12: hold at FF -12.5 ps on 4 bus registers (`bus_in[234]` to
-  `bus_out[234]_reg`) and slew at SS on 2 bus register inputs (395.6 ps
-  against 320 ps), where port buffers drive the 70 um bus wires that the
-  detailed route made longer or faster than the global route's estimate.
-  Top R13: one scan input at 404.5 ps of slew. The ECO stage makes
-  threshold-voltage swaps only; a stage that adds buffers on the routed
-  database was tried on R11's top and crashed in OpenROAD after its route
-  (`runs/third_pass.rst`, section 4), so it is not in the flow.
+- Top: one scan input misses slew at SS on R13
+  (`u_link_summary1.entry_data[492]_reg/SI`, 404.5 ps against 320 ps).
+  The routed ECO stage repairs it, but its run on R13 (R15) stopped on a
+  pin without an access point and its second run did not finish in this
+  pass. DRC, LVS, function and gate-level checks of the top were last run
+  on R11.
 - Slice utilization 54.3% routed against 54.0%, from the 312 spare cells
   that the outline of R7 did not hold.
-- Top R13 was signed off only for ir, slack, electrical, clocks, grid and
-  routing; its DRC, LVS, function and gate-level checks were not run.
-- `make signoff` has not been run from a clean checkout in one piece. R12's
-  stages were marked current (`make -t`) after a later commit changed only
-  the top's part of `flow/place.tcl`.
+- The routed ECO stage's detailed route takes about 50 minutes a round on
+  the slice and about an hour on the top, most of it a first pass over
+  the whole die, although only 27 to 49 nets lose their wires.
+- `make signoff` has not been run from a clean checkout in one piece, and
+  R14, R14b and R15 were made by running the ECO stage's commands by hand
+  on R12 and R13, because the slice's views change with it and `make`
+  would have rebuilt the top from its floorplan.
+- The late change: no ECO database yet (route stopped at 8 markers, the
+  increment loop short by 34 to 64 ps on estimates); the ECO
+  configurations' layout part, `signoff/trout_top_eco.toml`, flat timing
+  with the ECO slice and release 1.0 are not done.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
   sign-off sampled on R10; their cause in the router is not removed.
