@@ -215,8 +215,15 @@ The error carries only its code, so the stage found no pin to free and
 stopped. It now reads the pins from its own log, strips their nets' wires
 and routes again, at most twice. The round was started again with that
 change, at low priority beside the slice's sign-off, and had not finished
-its first routing pass when this pass ended, so R13 remains the top of
-record and its scan-input slew miss stays in ``signoff/pending``.
+its first routing pass when it was stopped before the session ended
+(60% of the pass, 406 violations, after 44 minutes), so R13 remains the
+top of record and its scan-input slew miss stays in ``signoff/pending``.
+
+The stage's reports of R14, R14b, E2 and R15 are in
+``runs/eco_stage_r14b_r15.txt``, the verdict lines of R14's sign-off in
+``runs/signoff_trout_slice_r14.txt``, R14b's floorplan check in
+``runs/check_floorplan_r14b.txt``, and the layout of R14b in
+``runs/final_trout_slice.png``.
 
 6 Not run
 =========
