@@ -1440,8 +1440,8 @@ status bits          SATURATED[3:0] in STATUS bits 15:12 is reserved and reads 0
 status flip-flops    the four bits are held in the scan flip-flops ``u_csr.status_bits[12]_reg``
                      to ``u_csr.status_bits[15]_reg``, with their clear logic and their
                      read-multiplexer inputs
-saturation           the increment stage already detects an all-ones counter for ``OVERFLOW``,
-                     so saturating is one gate on the increment enable of each half
+saturation           the incrementer's prefix tree gives every bit its carry, and a suffix tree
+                     beside it (the AND of the bits above) lets each result bit saturate alone
 power-of-two bins    E3 registers the scaled latency, so a leading-one detector and the clamp
                      after it fit in the E3 to E4 stage
 setup slack          at least 100 ps at SS on the E3 to E4 stage and on the increment loop,
@@ -1737,8 +1737,10 @@ enters the bank (section 4.6).
 
 The change is made on the routed database of the signed-off frozen slice,
 which carries the spare cells of section 14. The logic that it adds is listed
-below with the place of its cells. The figures are estimates at BINS 42, with
-the kit's LVT cell areas (about 0.087 um² for a two-input gate).
+below with the place of its cells. The figures of the binning units and
+``csr`` are estimates at BINS 42, with the kit's LVT cell areas (about
+0.087 um² for a two-input gate). Those of the banks and the total are from
+synthesis of the patched RTL at NUM_CLASSES 6, against the frozen netlist.
 
 ==================  =====================================================  =====  =======  ==========================================
 Unit                Added logic                                            Cells  Area     Placed
@@ -1747,16 +1749,17 @@ Unit                Added logic                                            Cells
                     leading-one encoder of ``s[23:4]`` giving bins 21 to                   rest as new cells inside the unit's area
                     40, bin select into the present ``c x BINS + bin``
                     adder
-``hist_bank`` (x4)  increment enable of each half gated by the all-ones    4      0.4 um²  new cells beside the select drivers of
-                    detect, and its select buffer                                          each half
+``hist_bank`` (x4)  suffix AND tree of the selected counter and a          476    31 um²   new cells beside each bank's incrementer
+                    saturating select of each result bit
 ``csr``             set input of SATURATED[3:0] from the banks' present    9      0.8 um²  new cells beside the status flip-flops
                     all-ones pulses, VERSION bit of ID                                     and the read multiplexer
-slice               total                                                  185    16 um²
+slice               total against the frozen netlist (synthesized)         599    48 um²
 ==================  =====================================================  =====  =======  ==========================================
 
-Saturation disables the increment of the half being incremented when that
-counter is all ones, so the present select of each half writes back the
-counter as read. No flip-flop is added. SATURATED is held in the four
+Each result bit of the incrementer stays set when every bit of the counter
+above it is set, so a counter at all ones is written back as all ones, the
+value that it holds. The increment enables of the halves are unchanged. No
+flip-flop is added. SATURATED is held in the four
 flip-flops of section 14, which already have their clear logic and
 read-multiplexer inputs, and the change adds their set input, which takes the
 pulse that already sets OVERFLOW. The scan chains, the clock tree and the
@@ -1775,8 +1778,8 @@ takes the 44 gates of its own unit's group first. Cells beyond the group's
 count of a type are new cells inside the unit's area. A spare that is taken
 keeps its place and its master, and its inputs move from the tie net to the
 new nets. The bank's gates are in the increment loop, so they are new cells
-placed beside the select drivers that they feed, where they add the least
-wire to the loop. The spare group at the bank's centre is not used for them.
+placed beside the incrementer cells that they extend, where they add the
+least wire to the loop. The spare group at the bank's centre is not used for them.
 ``csr`` has no spare group, and its gates are new cells beside the status
 flip-flops and the read multiplexer. No spare flip-flop is used.
 
@@ -1788,11 +1791,15 @@ cells that the ECO removes give area back. The ECO slice is held to the same
 given in their run records.
 
 The E3 to E4 stage gains the detector and the bin select, about seven gate
-levels (estimate), against 556.5 ps of slack on R10. In the increment loop the
-all-ones node of the incrementer's prefix tree now also drives the two
-increment enables, and each enable selects 32 bits. That adds one gate and a
-buffered 32-load net after the latest signal of the loop, about 40 to 60 ps at
-SS (estimate). The loop therefore needs the 100 ps of section 14, as the
+levels (estimate), against 556.5 ps of slack on R10. In the increment loop an
+enable gated by the all-ones node of the incrementer's prefix tree would put
+one gate and a 32-load select net after the latest signal of the loop. A
+first form of the patch did so, and on placement estimates its loop missed
+setup by 34 to 64 ps (trial L1). Each result bit is therefore formed from its
+carry and the suffix AND of the bits above it, two trees of log depth side by
+side. Timed at SS without wires, the worst bank's loop keeps 402.0 ps with
+this form, against 201.5 ps in the frozen netlist and -4.1 ps with gated
+enables. The loop is still held to the 100 ps of section 14, as the
 late-change check measures it. R10 kept 24.6 ps, and the figure of the
 rebuilt slice is given in the run record of that pass. The ECO's own repair
 works with a 15 ps extraction margin on top of sign-off's limit. It may size
@@ -1809,7 +1816,7 @@ The ECO builds the change in the steps below.
 1. The script opens the signed-off database and checks the four SATURATED
    flip-flops by name. It stops if one is missing.
 2. The patched RTL is synthesized. The cells of the changed logic (the bin
-   select of each binning unit, the increment enables of each bank, the
+   select of each binning unit, the result bits of each bank's incrementer, the
    SATURATED set inputs and the VERSION bit) are taken from that netlist into
    the signed-off database and connected to the nets of the present cells.
    The binning units' part is mapped onto spare gates as described above.
@@ -1817,7 +1824,7 @@ The ECO builds the change in the steps below.
    cells of the frozen bin clamp of each binning unit that the new bin select
    replaces, and each tie cell whose four spares were all taken.
 4. Fill cells are removed only where new cells go: inside the area of each
-   binning unit, beside the select drivers of each bank's halves, and beside
+   binning unit, beside each bank's incrementer, and beside
    the status flip-flops and read multiplexer of ``csr``.
 5. The new cells are placed and legalized with every present cell fixed, the
    spare cells included.

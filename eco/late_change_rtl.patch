@@ -1,22 +1,46 @@
 diff -ruN a/rtl/slice/hist_bank.sv b/rtl/slice/hist_bank.sv
---- a/rtl/slice/hist_bank.sv	2026-12-26 12:22:31.758951347 +0000
-+++ b/rtl/slice/hist_bank.sv	2026-12-26 12:22:49.464234367 +0000
-@@ -215,9 +215,12 @@
+--- a/rtl/slice/hist_bank.sv	2026-12-26 18:16:19.777900195 +0000
++++ b/rtl/slice/hist_bank.sv	2026-12-26 18:16:33.612691974 +0000
+@@ -192,6 +192,9 @@
+ 
+   logic [COUNT_WIDTH-1:0] selected;
+   logic [COUNT_WIDTH-1:0] low_ones;
++  logic [COUNT_WIDTH-1:0] high_ones;
++  logic [COUNT_WIDTH-1:0] carry_in;
++  logic [COUNT_WIDTH-1:0] above;
+   logic [COUNT_WIDTH-1:0] incremented;
+   logic [COUNT_WIDTH-1:0] new_lower;
+   logic [COUNT_WIDTH-1:0] new_upper;
+@@ -215,7 +218,28 @@
      end
    end
  
 -  assign incremented     = selected ^ {low_ones[COUNT_WIDTH-2:0], 1'b1};
--  assign increment_lower = slot_increment && !slot_half;
--  assign increment_upper = slot_increment && slot_half;
-+  assign incremented = selected ^ {low_ones[COUNT_WIDTH-2:0], 1'b1};
++  // Bit i of high_ones ends as the AND of bits 31 down to i
++  always_comb begin
++    high_ones = selected;
++    for (int level = 0; level < PREFIX_LEVELS; level++) begin
++      for (int i = 0; i < COUNT_WIDTH - 1; i++) begin
++        if (i + (1 << level) < COUNT_WIDTH)
++          high_ones[i] = high_ones[i] & high_ones[i + (1 << level)];
++      end
++    end
++  end
 +
-+  // An increment that finds its counter at all ones is dropped, so the half
-+  // is written back as read. The overflow pulse reports the drop.
-+  assign increment_lower = slot_increment && !slot_half && !low_ones[COUNT_WIDTH-1];
-+  assign increment_upper = slot_increment && slot_half && !low_ones[COUNT_WIDTH-1];
++  // Saturating increment, bit by bit
++  assign carry_in = {low_ones[COUNT_WIDTH-2:0], 1'b1};
++  assign above    = {1'b1, high_ones[COUNT_WIDTH-1:1]};
++
++  // A bit with a carry in stays set when every bit above it is set, so a
++  // counter at all ones is written back as all ones, as a dropped increment
++  // leaves it. The all-ones detect is kept out of the write enables, because
++  // it is the last node of the prefix tree and would drive the 32 selects of
++  // a half inside the one-cycle loop.
++  assign incremented = (carry_in & (~selected | above)) | (~carry_in & selected);
++
+   assign increment_lower = slot_increment && !slot_half;
+   assign increment_upper = slot_increment && slot_half;
  
-   assign new_lower  = slot_clear_lower ? '0 : increment_lower ? incremented : current_word[COUNT_WIDTH-1:0];
-   assign new_upper  = slot_clear_upper ? '0 : increment_upper ? incremented : current_word[WORD_WIDTH-1:COUNT_WIDTH];
 diff -ruN a/rtl/slice/lat_bin.sv b/rtl/slice/lat_bin.sv
 --- a/rtl/slice/lat_bin.sv	2026-12-26 12:22:31.759008416 +0000
 +++ b/rtl/slice/lat_bin.sv	2026-12-26 12:34:43.519475790 +0000
