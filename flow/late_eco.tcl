@@ -337,11 +337,11 @@ if {!$placed} { error "ECO: the new cells found no legal place" }
 # Sizing of the new cells
 # =============================================================================
 
-# The new cells come from synthesis at the smallest sizes, and one of them
-# drives the 32 bits of a bank half. Setup repair may change their Vt and
-# size and nothing else: every present cell and net is dont_touch for it, so
-# no present cell changes and no buffer is added, and the resized cells are
-# legalized again with the present cells still locked.
+# The new cells come from synthesis at the smallest sizes, and those of the
+# banks sit in the one-cycle increment loop. Setup repair may change their
+# Vt and size and nothing else: every present cell and net is dont_touch for
+# it, so no present cell changes and no buffer is added, and the resized
+# cells are legalized again with the present cells still locked.
 set marked_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $is_new $inst] || [$inst isDoNotTouch]} continue
@@ -397,124 +397,31 @@ foreach net_name [lsort -unique $empty_nets] {
 write_db $stage_dir/eco_placed.odb
 puts "global route done at [elapsed]"
 
-# The detailed router takes up every net that has guides, and on the routed
-# slice a plain run cost as much as the slice's own route. Every other
-# signal net is therefore held: its wire is set aside and its shapes stand
-# in as special wires, which the router keeps as they are. The wires are
-# put back once the new and changed nets are routed.
-proc hold_net {net} {
-    set wire [$net getWire]
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set shapes {}
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            set box [$shape getBox]
-            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                set layer [[$via getBottomLayer] getName]
-                lappend shapes [list via $via [$shape getViaXY] $layer $rect]
-            } else {
-                set layer [$shape getTechLayer]
-                lappend shapes [list segment $layer $rect [$layer getName] $rect]
-            }
-        }
-    }
-    foreach shape $shapes {
-        lassign $shape type object place layer_name rect
-        if {[lsearch -exact $::cleared_layers $layer_name] >= 0 && [over_new_cell $rect]} { return "" }
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-        lassign $shape type object place
-        odb::dbSBox_create $swire $object {*}$place NONE
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    return $wire
-}
-
-proc release_net {net wire} {
-    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-    $net clearSpecial
-    $wire attach $net
-}
-
-# The router stops on the guides of a special net, so they are cleared and
-# kept in a file for a plain route.
-write_guides $stage_dir/eco_route.guide
-# A net with wires on the lower layers over a new cell or a taken spare is
-# routed again as well, since a held shape there could block or short the
-# cell's pins.
-set cleared_layers {M1 M2}
-set cleared_margin 0
-set cleared_boxes {}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst [concat $new_cells $spares] {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $cleared_margin}]
-    set y0 [expr {[$box yMin] - $cleared_margin}]
-    set x1 [expr {[$box xMax] + $cleared_margin}]
-    set y1 [expr {[$box yMax] + $cleared_margin}]
-    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
-        dict lappend cleared_boxes $row [list $x0 $y0 $x1 $y1]
-    }
-}
-
-proc over_new_cell {rect} {
-    lassign $rect x0 y0 x1 y1
-    for {set row [expr {$y0 / $::row_height}]} {$row <= $y1 / $::row_height} {incr row} {
-        if {![dict exists $::cleared_boxes $row]} continue
-        foreach box [dict get $::cleared_boxes $row] {
-            lassign $box bx0 by0 bx1 by1
-            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} { return 1 }
-        }
-    }
-    return 0
-}
-
-set held_wires {}
-set neighbours {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    set wire [hold_net $net]
-    if {$wire eq ""} {
-        odb::dbWire_destroy [$net getWire]
-        lappend neighbours [$net getName]
-        lappend rerouted [$net getName]
-    } else {
-        dict set held_wires $net $wire
-    }
-}
-set held_count [dict size $held_wires]
-puts "$held_count nets held, [llength $neighbours] beside the new cells routed again, at [elapsed]"
-
 set route_args [list \
     -output_drc           $stage_dir/eco_route_drc.rpt \
     -output_maze          $stage_dir/eco_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1]
 
-# Where the route with held nets fails, every net is released and the
-# router runs on the whole slice, as in the frozen flow. A pin that it finds
-# no access point for (DRT-1231) can sit on a net that was not touched:
-# those nets lose their wires too, and the route is run again.
+# The new and changed nets are routed with every other net held. Where
+# markers are left, every net is released and the router runs on the whole
+# slice, as in the frozen flow. A pin that it finds no access point for
+# (DRT-1231) can sit on a net that was not touched: those nets lose their
+# wires too, and the route is run again.
+source $flow_dir/held_route.tcl
 set plain_route ""
 set retried {}
-if {[catch {detailed_route {*}$route_args} message]} {
-    set plain_route $message
-    puts "route with held nets failed ($message), every net is routed"
-    dict for {net wire} $held_wires { release_net $net $wire }
-    set held_wires {}
-    set held_count 0
-    read_guides $stage_dir/eco_route.guide
+set held_freed 0
+if {[catch {held_route::route $block [concat $new_cells $spares] $route_args \
+                $stage_dir/eco_route_drc.rpt $stage_dir 6} result]} {
+    set plain_route $result
+} else {
+    lassign $result held_markers held_freed
+    if {$held_markers} { set plain_route "$held_markers markers left" }
+}
+if {$plain_route ne ""} {
+    puts "route with held nets: $plain_route, every net is routed"
+    read_guides $stage_dir/held_route_all.guide
     if {[catch {detailed_route {*}$route_args} message]} {
         if {![string match *DRT-1231* $message]} { error $message }
         foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/()]+)} $message] {
@@ -530,7 +437,6 @@ if {[catch {detailed_route {*}$route_args} message]} {
         detailed_route {*}$route_args
     }
 }
-dict for {net wire} $held_wires { release_net $net $wire }
 puts "detailed route done at [elapsed]"
 
 set markers 0
@@ -614,9 +520,8 @@ set lines [list \
     [format "%-24s%6d" "cells removed" [llength $removed]] \
     [format "%-24s%6d" "fill cells removed" $fill_removed] \
     [format "%-24s%6d" "nets rerouted" [llength $rerouted]] \
-    [format "%-24s%6d" "  beside new cells" [llength $neighbours]] \
+    [format "%-24s%6d" "  held nets freed" $held_freed] \
     [format "%-24s%6d" "  for pin access" [llength $retried]] \
-    [format "%-24s%6d" "nets held in the route" $held_count] \
     [format "%-24s%6d" "router markers" $markers] \
     [format "%-24s%6d" "antenna violations" $antenna_count] \
     [format "%-24s%9.2f um" "largest legalizer move" [tcl::mathfunc::max 0 {*}$displacement]] \
@@ -624,6 +529,6 @@ set lines [list \
     [format "%-24s%9.1f ps" "new cells, worst hold" $worst_new_hold] \
     [format "%-24s%9s" "run time" [elapsed]] "" \
     $cones "" "cells removed:"]
-if {$plain_route ne ""} { set lines [linsert $lines 2 "route with held nets failed: $plain_route" ""] }
+if {$plain_route ne ""} { set lines [linsert $lines 2 "route with held nets: $plain_route, whole slice routed" ""] }
 foreach entry $removed { lappend lines "  $entry" }
 write_report eco_report.txt [join $lines "\n"]

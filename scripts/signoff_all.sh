@@ -13,8 +13,8 @@ times=$log_dir/times.txt
 
 # Thread counts of the parts that run side by side, within 15 cores.
 slice_threads=${SLICE_THREADS:-14}
-top_threads=${TOP_THREADS:-10}
-slice_signoff_jobs=${SLICE_SIGNOFF_JOBS:-4}
+top_threads=${TOP_THREADS:-12}
+slice_signoff_jobs=${SLICE_SIGNOFF_JOBS:-3}
 top_signoff_jobs=${TOP_SIGNOFF_JOBS:-8}
 
 # Each part runs to its end and leaves its status and wall time.
