@@ -528,9 +528,9 @@ check-eco: $(SLICE)/5_2_eco.odb $(TOP)/5_2_eco.odb
 # grid before the top's sign-off run (check-bump-sources), which fails where
 # the committed points no longer match.
 bump-sources: $(TOP)/2_3_pdn.odb
-	TOML_FILE=signoff/trout_top.toml INPUT_ODB=$< $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
+	TOML_FILE=signoff/trout_top.common.toml INPUT_ODB=$< $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
 
-BUMP_TOML ?= signoff/trout_top.toml
+BUMP_TOML ?= signoff/trout_top.common.toml
 
 check-bump-sources: $(TOP)/2_3_pdn.odb
 	@mkdir -p $(BUILD_ROOT)/checks/bump_sources
@@ -545,7 +545,7 @@ check-bump-sources: $(TOP)/2_3_pdn.odb
 # The check must reject a configuration with one feed point moved by 1 um.
 test-bump-sources: $(TOP)/2_3_pdn.odb
 	@mkdir -p $(BUILD_ROOT)/checks/bump_sources_bad
-	@sed -E '0,/\["M9", [0-9.]+, [0-9.]+\]/s//["M9", 1.00, 1.00]/' signoff/trout_top.toml \
+	@sed -E '0,/\["M9", [0-9.]+, [0-9.]+\]/s//["M9", 1.00, 1.00]/' signoff/trout_top.common.toml \
 	    > $(BUILD_ROOT)/checks/bump_sources_bad/trout_top.toml
 	@if $(MAKE) --no-print-directory check-bump-sources \
 	    BUMP_TOML=$(BUILD_ROOT)/checks/bump_sources_bad/trout_top.toml > $(BUILD_ROOT)/checks/bump_sources_bad/check.log 2>&1; then \

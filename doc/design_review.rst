@@ -292,13 +292,19 @@ The cases are listed below.
        on that loop at SS, and the ECO stage holds back 15 ps as extraction
        margin. A trial repair that recovered the slack moved nine tap input
        arcs by up to 8 ps.
-     - already handled, figure open
+     - fixed in the RTL patch, figure open
      - Section 14 already asks 100 ps at SS on the loop (DR-7). The flow's
        constraints set 135 ps of setup uncertainty on the histogram macros'
        clocks and the ``last_data`` registers from placement on, repair
        toward it is kept to the banks and binning units, and the late-change
        check times the loop from the macros' read clock and both forwarding
-       registers (sections 14 and 15.5). Rebuilt slice: see runs.
+       registers (sections 14 and 15.5). Rebuilt slice: see runs. The first
+       form of the patch gated the increment enables as described and missed
+       setup by 34 to 64 ps on the placed ECO (trial L1). The patch now forms
+       each result bit from its carry and the AND of the bits above it, so
+       no late signal fans out to a half. Timed at SS without wires, the
+       worst bank's loop keeps 402.0 ps, against 201.5 ps in the frozen
+       netlist and -4.1 ps with gated enables (section 15.5).
      - ``make check-late-change`` on the rebuilt slice, at least 100 ps on
        both paths. ECO bench ``+test=late_saturation``: rdlat counter 7
        preloaded 0xFFFFFFFE and two completions of latency 7, in

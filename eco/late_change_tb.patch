@@ -971,3 +971,41 @@ diff -ruN a/tb/trout_slice_tb.sv b/tb/trout_slice_tb.sv
      if (!failed) $display("BENCH PASS");
      $finish;
    endtask
+diff -ruN a/tests/latency/latency_tb.sv b/tests/latency/latency_tb.sv
+--- a/tests/latency/latency_tb.sv
++++ b/tests/latency/latency_tb.sv
+@@ -244,6 +244,7 @@
+ 
+     int    num_classes;
+     int    bin_count;
++    bit    late_change;
+ 
+     string case_names [MAX_CASES];
+     int    case_total;
+@@ -268,9 +269,18 @@
+         return case_total - 1;
+     endfunction
+ 
++    function automatic int leading_one(int value);
++        for (int k = 30; k >= 0; k--) if (value[k]) return k;
++        return -1;
++    endfunction
++
++    // With the late change (VERSION 1) the upper half of each class has one
++    // bin per octave of the scaled latency.
+     function automatic int counter_index(int class_number, int latency);
+         int bin_number;
+         bin_number = latency >> class_shift(class_number);
++        if (late_change && bin_number >= bin_count / 2)
++            bin_number = bin_count / 2 + leading_one(bin_number) - leading_one(bin_count / 2);
+         if (bin_number > bin_count - 1) bin_number = bin_count - 1;
+         return class_number * bin_count + bin_number;
+     endfunction
+@@ -620,6 +630,7 @@
+         register_read(REGISTER_ID, value);
+         num_classes = value[11:8];
+         bin_count        = value[23:16];
++        late_change      = value[27:24] == 4'd1;
+         $display("LATENCY CLASSES %0d BINS %0d", num_classes, bin_count);
+         if (num_classes < 6 || num_classes > 12 || bin_count == 0 || bin_count * num_classes > 256) begin
+             error($sformatf("ID register reads %08h", value));

@@ -4,7 +4,7 @@
 
 LATE_BENCH_PATCH := eco/late_change_tb.patch
 LATE_BENCH_JSON  := $(LATE)/trout_slice_bench.json
-BENCH_TREE       := $(sort $(shell find tb model -type f))
+BENCH_TREE       := $(sort $(shell find tb model tests/latency -type f))
 
 late-tb: $(LATE_BENCH_JSON)
 
@@ -17,14 +17,16 @@ late-tb: $(LATE_BENCH_JSON)
 $(LATE)/hash/tb: $(BENCH_TREE) $(LATE_BENCH_PATCH) FORCE
 	$(content_hash)
 
-# The bench and the model are copied afresh and patched. The design file is
-# that of the patched RTL, with the patched bench and its runs. The late runs
-# require VERSION 1, so that they fail on a slice without the change.
+# The bench, the model and the latency bench are copied afresh and patched.
+# The design file is that of the patched RTL, with the patched bench and its
+# runs. The late runs require VERSION 1, so that they fail on a slice without
+# the change.
 $(LATE_BENCH_JSON): $(LATE)/hash/tb $(LATE_JSON)
 	@echo "[late] bench"
-	@rm -rf $(LATE)/tb $(LATE)/model
+	@rm -rf $(LATE)/tb $(LATE)/model $(LATE)/tests
 	@cp -r tb $(LATE)/tb
 	@cp -r model $(LATE)/model
+	@mkdir -p $(LATE)/tests && cp -r tests/latency $(LATE)/tests/latency
 	@patch -s -p1 -d $(LATE) --no-backup-if-mismatch < $(LATE_BENCH_PATCH) \
 	    || { echo "$(LATE_BENCH_PATCH) does not apply"; exit 1; }
 	@$(PYTHON) -c 'import json, sys; \

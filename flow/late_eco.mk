@@ -11,11 +11,14 @@ LATE_ECO_VIEWS := $(LATE_ECO_DIR)/views/trout_slice.lef $(LATE_ECO_DIR)/views/tr
 # again after the folder name.
 LATE_ECO_ENV   := LEVEL_CFG=$(SLICE_CFG) FLOW_THREADS=$(ECO_THREADS) ECO_THREADS=$(ECO_THREADS)
 
-late-eco:   $(LATE_ECO_DIR)/6_final.odb
-late-gds:   $(LATE_ECO_DIR)/6_final.gds
-late-views: $(LATE_ECO_VIEWS)
+LATE_TOP_DIR   := $(BUILD_ROOT)/late/trout_top
 
-.PHONY: late-eco late-gds late-views
+late-eco:     $(LATE_ECO_DIR)/6_final.odb
+late-gds:     $(LATE_ECO_DIR)/6_final.gds
+late-views:   $(LATE_ECO_VIEWS)
+late-top-gds: $(LATE_TOP_DIR)/6_final.gds
+
+.PHONY: late-eco late-gds late-views late-top-gds
 
 # =============================================================================
 # ECO database
@@ -56,3 +59,48 @@ $(LATE_ECO_DIR)/views/trout_slice_ff.lib: $(LATE_ECO_DIR)/hash/7_views
 	$(call openroad_stage,late/trout_slice,7_views_ff,flow/views.tcl,$(LATE_ECO_DIR)/6_final.odb,$(LATE_ECO_ENV) VIEW_CORNER=ff)
 $(LATE_ECO_DIR)/views/trout_slice_tt.lib: $(LATE_ECO_DIR)/hash/7_views
 	$(call openroad_stage,late/trout_slice,7_views_tt,flow/views.tcl,$(LATE_ECO_DIR)/6_final.odb,$(LATE_ECO_ENV) VIEW_CORNER=tt)
+
+# =============================================================================
+# Top layout with the ECO slice
+# =============================================================================
+
+# The top's own database is unchanged, and its DEF is streamed again with the
+# ECO slice's GDS in the four places.
+$(LATE_TOP_DIR)/hash/6_gds: flow/gds.py $(TOP)/6_final.def $(LATE_ECO_DIR)/6_final.gds \
+                            $(LATE_ECO_DIR)/views/trout_slice.lef $(KIT_GDS) FORCE
+	$(content_hash)
+$(LATE_TOP_DIR)/6_final.gds: $(LATE_TOP_DIR)/hash/6_gds
+	$(call run_stage,late/trout_top,6_gds,,$(KLAYOUT) -zz -rd design=trout_top \
+	    -rd def_file=$(TOP)/6_final.def \
+	    -rd lef_files="$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(LATE_ECO_DIR)/views/trout_slice.lef" \
+	    -rd gds_files="$(KIT_GDS)" -rd block_gds=$(LATE_ECO_DIR)/6_final.gds -rd allow_empty="$(GDS_EMPTY)" \
+	    -rd out_file=$(LATE_TOP_DIR)/6_final.gds -r flow/gds.py)
+
+# =============================================================================
+# Checks on the ECO slice
+# =============================================================================
+
+LATE_FLAT_DIR := $(BUILD_ROOT)/checks/flat_timing_eco
+
+# Flat timing with the ECO slice's netlist and parasitics in the four places
+late-flat-timing: $(LATE_ECO_DIR)/6_final.v $(LATE_ECO_DIR)/6_final.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_NETLIST=$(LATE_ECO_DIR)/6_final.v \
+	    FLAT_SLICE_SPEF=$(LATE_ECO_DIR)/6_final.spef FLAT_DIR=$(LATE_FLAT_DIR)
+
+late-change-slack: $(LATE_ECO_DIR)/6_final.odb $(LATE_ECO_DIR)/6_final.spef
+	@mkdir -p $(BUILD_ROOT)/checks/late_change_eco
+	$(call run_stage,trout_slice,late_change_slack_eco,STAGE_DIR=$(BUILD_ROOT)/checks/late_change_eco \
+	    INPUT_ODB=$(LATE_ECO_DIR)/6_final.odb INPUT_SPEF=$(LATE_ECO_DIR)/6_final.spef,$(OPENROAD) -no_init -exit scripts/late_change_slack.tcl)
+	@cat $(BUILD_ROOT)/checks/late_change_eco/late_change_slack.txt
+
+late-latency: $(LATE_ECO_DIR)/6_final.v $(LATE_BENCH_JSON)
+	tclsh scripts/latency_sim.tcl -view netlist -netlist $< -bench $(LATE)/tests/latency/latency_tb.sv -name eco
+
+late-scan-shift: $(LATE_ECO_DIR)/6_final.v
+	tclsh scripts/scan_shift_sim.tcl -level trout_slice -stage final -netlist $< -name eco
+
+# The four-state reset simulation of the patched slice's synthesized netlist
+late-reset-x: $(LATE_ECO_DIR)/1_synth.v
+	BUILD_ROOT=$(BUILD_ROOT)/late tclsh scripts/reset_x_sim.tcl -level trout_slice -view netlist -name eco
+
+.PHONY: late-flat-timing late-change-slack late-latency late-scan-shift late-reset-x

@@ -53,6 +53,7 @@ foreach {option value} $argv {
             set views [list $value]
         }
         -netlist { set netlist [file normalize $value] }
+        -bench   { set bench [file normalize $value] }
         -patch   { set patch [file normalize $value] }
         -name    { set name $value }
         default  { fail "unknown option $option" }
