@@ -132,7 +132,7 @@ proc held_route::marker_count {report} {
 # shapes on the lowest layers over a changed cell are freed from the start,
 # since a held shape there could block a new pin. Returns the markers left
 # and the number of held nets that were freed.
-proc held_route::route {block changed_cells route_args report work_dir {passes 4}} {
+proc held_route::route {block changed_cells route_args report work_dir {passes 4} {iterations 12}} {
     set guide_file $work_dir/held_route_all.guide
     write_guides $guide_file
     read_guide_file $guide_file
@@ -175,17 +175,19 @@ proc held_route::route {block changed_cells route_args report work_dir {passes 4
     }
     puts "held route: [dict size $held] nets held, [llength $freed] beside changed cells freed"
 
-    # The router writes its access points back at the end, and with held
-    # nets it crashed there on those of the earlier route (signal 11 in
-    # dbITerm::setAccessPoint), so they are taken out first.
-    foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
 
-    # Passes: each frees the held nets that the last one's markers name
+    # Passes: each frees the held nets that the last one's markers name. A
+    # pass stops after a few router iterations, since markers against a held
+    # wire do not go away until that net is freed. The router writes its
+    # access points back at the end, and with held nets it crashed there on
+    # those of an earlier route (signal 11 in dbITerm::setAccessPoint), so
+    # they are taken out before each pass.
     set markers 0
     set freed_by_markers 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
         file delete -force $report
-        if {[catch {detailed_route {*}$route_args} message]} {
+        foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+        if {[catch {detailed_route {*}$route_args -droute_end_iter $iterations} message]} {
             dict for {name entry} $held { release {*}$entry }
             error "held route: $message"
         }

@@ -344,10 +344,40 @@ estimate_parasitics -placement
 
 # Leaf nets over the clock slew limit
 # A few leaf clusters come out too long for their buffer (R13: 6 register
-# clock pins at up to 87.5 ps beside the south pins, 77.5 ps with BUFx12f).
-# The pins of such a net that miss the limit get a buffer of their own at
-# their centre, in up to three rounds.
+# clock pins at up to 87.5 ps beside the south pins, 77.5 ps with BUFx12f;
+# R17: one leaf strung 117 um along the spine, 10 pins in two groups at up
+# to 73 ps). The pins of such a net that miss the limit are grouped by
+# place, and each group gets a buffer of its own at its centre. A buffer at
+# the centre of both groups would sit beside the leaf's own driver and
+# drive the same wire. Where a split net still misses, its buffer is made
+# larger rather than split again, which would chain buffers in the clock.
+proc pin_groups {pin_names gap} {
+    set places {}
+    foreach name $pin_names {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] x y
+        lappend places [list $name $x $y]
+    }
+    set groups {}
+    foreach place $places {
+        lassign $place name x y
+        set joined {}
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach member $group {
+                lassign $member other ox oy
+                if {abs($ox - $x) + abs($oy - $y) <= $gap} { set near 1; break }
+            }
+            if {$near} { set joined [concat $joined $group] } else { lappend rest $group }
+        }
+        lappend joined $place
+        set groups [concat $rest [list $joined]]
+    }
+    return $groups
+}
+
 set split_count 0
+set split_sizes [list {*}[lrange $cts_buffers 1 end]]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach round {1 2 3} {
     set groups {}
@@ -357,23 +387,37 @@ foreach round {1 2 3} {
     }
     if {![dict size $groups]} break
     dict for {net_name pin_names} $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach name $pin_names {
-            lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+        if {[string match clk_split_net_* $net_name]} {
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]]
+            set inst [sta::sta_to_db_inst $driver]
+            set size [lsearch -exact $split_sizes [[$inst getMaster] getName]]
+            if {$size + 1 < [llength $split_sizes]} {
+                replace_cell $driver [lindex [get_lib_cells */[lindex $split_sizes [expr {$size + 1}]]] 0]
+                puts "clock slew: [get_full_name $driver] made [lindex $split_sizes [expr {$size + 1}]]"
+            }
+            continue
         }
-        set count [llength $pin_names]
-        insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $cts_buffers 0]] 0] \
-            -load_pins [get_pins $pin_names] -buffer_name clk_split_$split_count \
-            -net_name clk_split_net_$split_count \
-            -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-        puts "clock slew: $count pins of $net_name on a buffer of their own"
-        # A timing update between insert_buffer and the next parasitics
-        # estimate avoids EST-0104.
-        get_property [get_pins [lindex $pin_names 0]] slew_max
-        incr split_count
+        foreach group [pin_groups $pin_names [expr {20 * $dbu}]] {
+            set sum_x 0.0
+            set sum_y 0.0
+            set names {}
+            foreach member $group {
+                lassign $member name x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend names $name
+            }
+            set count [llength $names]
+            insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $split_sizes 0]] 0] \
+                -load_pins [get_pins $names] -buffer_name clk_split_$split_count \
+                -net_name clk_split_net_$split_count \
+                -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+            puts "clock slew: $count pins of $net_name on a buffer of their own"
+            # A timing update between insert_buffer and the next parasitics
+            # estimate avoids EST-0104.
+            get_property [get_pins [lindex $names 0]] slew_max
+            incr split_count
+        }
     }
     detailed_placement
     estimate_parasitics -placement
