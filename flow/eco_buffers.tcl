@@ -216,30 +216,9 @@ proc access_point_pins {} {
     return [lsort -unique $pins]
 }
 
-# The changed nets are routed first with every other net held, which takes
-# minutes. Where markers are left, every net is released and the router
-# runs on the whole block.
-source $flow_dir/held_route.tcl
 set stripped 0
 set route_rounds 0
-set held_markers 0
-set held_freed 0
-set plain_route 0
 if {[llength $added] + [llength $resized] + $rerouted} {
-    set changed_cells [lsort -unique [concat $added $resized $moved]]
-    if {[catch {held_route::route $block $changed_cells $route_args $stage_dir/${tag}_drc.rpt $stage_dir} result]} {
-        puts "ECO: $result"
-        set held_markers -1
-    } else {
-        lassign $result held_markers held_freed
-    }
-    if {$held_markers} {
-        puts "ECO: the route with held nets left markers, every net is routed"
-        read_guides $stage_dir/held_route_all.guide
-        set plain_route 1
-    }
-}
-if {$plain_route} {
     while {[catch {detailed_route {*}$route_args} message]} {
         incr route_rounds
         if {![string match *DRT-1231* $message] || $route_rounds > 2} { error $message }
@@ -270,8 +249,7 @@ set route_lines [list \
     [format "cells added        %6d" [llength $added]] \
     [format "cells resized      %6d" [llength $resized]] \
     [format "cells moved        %6d" [llength $moved]] \
-    [format "nets rerouted      %6d   (%d held nets freed, %d more after DRT-1231)" $rerouted $held_freed $stripped] \
-    [format "route              %s" [expr {$plain_route ? "whole block" : "held nets"}]] \
+    [format "nets rerouted      %6d   (%d more after DRT-1231)" $rerouted $stripped] \
     [format "router markers     %6d" $markers] \
     [format "unrouted nets      %6d  %s" [llength $open_nets] [lrange $open_nets 0 4]] \
     [format "antenna violations %6d" $antennas]]

@@ -7,6 +7,10 @@
 # ECO did not touch is held: its wire is set aside and its shapes stand in as
 # special wires, which the router keeps as they are. A held net that a marker
 # names is freed and routed in the next pass, so that the router can move it.
+# The router does not judge corner spacing, end-of-line keep-out and some
+# spacing rules against held wires: R16's slice, routed so, reached 0 markers
+# and sign-off's routing check then found 140 such violations. A plain route
+# of the whole block must therefore follow this one.
 
 namespace eval held_route {
     variable guides {}

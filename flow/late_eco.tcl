@@ -403,11 +403,12 @@ set route_args [list \
     -drc_report_iter_step 5 \
     -verbose 1]
 
-# The new and changed nets are routed with every other net held. Where
-# markers are left, every net is released and the router runs on the whole
-# slice, as in the frozen flow. A pin that it finds no access point for
-# (DRT-1231) can sit on a net that was not touched: those nets lose their
-# wires too, and the route is run again.
+# The new and changed nets are first routed with every other net held,
+# which is fast, and every net is then released and the router runs on the
+# whole slice, as in the frozen flow, since it does not judge every rule
+# against held wires. A pin that it finds no access point for (DRT-1231) can
+# sit on a net that was not touched: those nets lose their wires too, and
+# the route is run again.
 source $flow_dir/held_route.tcl
 set plain_route ""
 set retried {}
@@ -417,7 +418,7 @@ if {[catch {held_route::route $block [concat $new_cells $spares] $route_args \
     set plain_route $result
 } else {
     lassign $result held_markers held_freed
-    if {$held_markers} { set plain_route "$held_markers markers left" }
+    set plain_route "$held_markers markers left"
 }
 if {$plain_route ne ""} {
     puts "route with held nets: $plain_route, every net is routed"
@@ -529,6 +530,6 @@ set lines [list \
     [format "%-24s%9.1f ps" "new cells, worst hold" $worst_new_hold] \
     [format "%-24s%9s" "run time" [elapsed]] "" \
     $cones "" "cells removed:"]
-if {$plain_route ne ""} { set lines [linsert $lines 2 "route with held nets: $plain_route, whole slice routed" ""] }
+set lines [linsert $lines 2 "route with held nets: $plain_route, then the whole slice routed" ""]
 foreach entry $removed { lappend lines "  $entry" }
 write_report eco_report.txt [join $lines "\n"]
