@@ -42,14 +42,24 @@ R14   R12 with the routed ECO stage      GDS, views   +15.1      0.0         +3.
 R14b  R14, one more round, SDC fixed     GDS, views   +15.1      0.0         +3.0       --        0      54.3% of 12,632 um2
 R15   R13 with the routed ECO stage      ECO route    --         --          --         --        --     stopped: DRT-1231
 L1    late-change ECO on R12's copy      ECO route    --         --          --         --        8      stopped, no database
+S1    make signoff at 1afe6c1            detailed     --         --          --         --        --     stopped by hand
+E4    R12, ECO round with held nets      ECO route    +10.8      0.0         +3.0       --        0      39 cells added
+R16   slice, make signoff at 2ad69ce     GDS, views   +13.0      0.0         +4.2       0         0 *    54.4% of 12,632 um2
+R17   top on R16's views, same run       clock tree   --         --          --         --        --     failed: clock slew
+R17b  R17's placement, split by place    global rt.   +25.5      0.0         +9.8       0         --     trial, not in a run
+L2    late-change ECO on R14b            ECO route    --         --          --         --        --     stopped, no database
+L3    late-change ECO on R16             ECO route    --         --          --         --        --     stopped, no database
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
 wires, which sign-off found open. The records are ``sizing.rst`` (R1, R2),
 ``placement.rst`` (R3 to R6), ``first_pass.rst`` (R7 to R9) and
 ``second_pass.rst`` (R10, R11), ``third_pass.rst`` (R12, R13 and the
-runs that led to them) and ``fourth_pass.rst`` (the routed ECO stage, E2
-to R15, and the late-change ECO trial L1). R12a was stopped at global route with 180 tap
+runs that led to them), ``fourth_pass.rst`` (the routed ECO stage, E2
+to R15, and the late-change ECO trial L1) and ``fifth_pass.rst`` (the
+first ``make signoff`` from a clean checkout, S1 to L3). In R16's DRC
+column, 0 is the router's count; sign-off found 140 routing violations
+beside the nets that its ECO round had routed with every other net held. R12a was stopped at global route with 180 tap
 inputs missing hold at FF, and R12b crashed in its routing stage; R13a and
 R13b stopped on their own clock slew check (87.5 and 77.5 ps against
 60 ps). G1 is the set of grids judged by sign-off's IR check on R11's

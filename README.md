@@ -18,42 +18,34 @@ M9 supply mesh over the whole die.
 
 ## Status
 
-The slice's routed database R14b ends in SIGNOFF PASS, but it was made by
-hand from R12 and is not what `make` builds at this commit; the top is not
-signed off. This pass added an ECO stage that repairs
-routed slew and hold with new cells (`flow/eco_buffers.tcl`,
-`runs/fourth_pass.rst`). On the slice it took R12 to R14: the two slew
-misses and the four bus-register hold misses are gone, and R14's whole
-`signoff` run passed 26 checks; it then found hold at FF missed by 3.4 ps
-on five SRAM data inputs, which the flow had repaired without the clock's
-hold uncertainty (its late-change reserve replaced it; fixed in the
-slice's flow constraints). One more round of the stage with the corrected
-constraints gave R14b, whose whole `signoff` run ends in SIGNOFF PASS
-(setup +16.1 ps at SS, hold +2.0 ps, no slew miss;
-`runs/signoff_trout_slice.txt`). R14b was made by running the stage's
-commands by hand on R12.
+Nothing is signed off at this commit from one `make signoff`. The slice's
+routed database R14b ends in SIGNOFF PASS, but it was made by hand from R12
+and is not what `make` builds now; the top is not signed off.
 
-The top's ECO round on R13 (R15) stopped in its detailed route on two scan
-inputs without a pin access point (DRT-1231), which the stage could not
-name from the error; it now reads them from its log and routes those nets
-again. R15 was run again with that change and had not finished when this
-pass ended, so the top's one slew miss (a scan input at 404.5 ps) is still
-open and R13 is the top of record. Flat timing of R13 with R14b in all
-four places passes in `func` and `shift` at SS and FF
-(`runs/flat_timing_r14b.txt`).
+`make signoff` ran from a clean clone for the first time at 2ad69ce
+(`runs/fifth_pass.rst`, `runs/make_signoff_2ad69ce.txt`). It built the
+slice R16 in 2 h 3 min, whose own checks passed (late-change slack 569.5
+and 117.8 ps, latency 5 edges, scan shift of all chains), but its sign-off
+failed routing and DRC (140 and 55 violations): that commit's ECO stage
+routed its new nets with every other net held as special wires, against
+which the router does not judge corner spacing and end-of-line rules.
+The stage is back to the plain route. The top's build on R16's views
+stopped in its clock-tree stage, whose slew repair had chained three
+buffers before 10 pins of one long leaf; the repair now splits such pins
+by place, which passed the clock-tree stage and global route on the same
+placement. Neither fix has been through a whole run.
 
-The late change has its RTL and bench patches (`eco/`), whose bench passes
-on the patched RTL and catches seven planted bugs, the abstract and arc
-comparisons, the stand-alone hand-off constraints and the integration
-notes. Its ECO script does not converge yet: on a copy of R12 its route
-stopped at 8 router markers, and the increment loop missed setup by 34 to
-64 ps on placement estimates (`runs/fourth_pass.rst`, section 3).
+The late change's RTL patch now saturates each result bit of the
+incrementer from the AND of the bits above it, which keeps the increment
+enables as frozen: timed without wires at SS its loop keeps 402.0 ps, where
+the first form missed by 34 to 64 ps on the placed ECO. Its bench, the
+seven planted bugs, the latency bench for the new bins and the reset
+simulation pass on the patched RTL and netlist. The ECO itself has no
+database yet, and `signoff/trout_top_eco.toml` (the unchanged top on the
+ECO slice) is written but not run.
 
-`make signoff` has not been run from a clean checkout in one piece. The
-flow's constraints changed after R14, so `make` now rebuilds the slice
-from global placement and the top after it. Every miss stands in
-`signoff/pending` with its figure and cause, and the list below names the
-rest.
+Every miss of the slice and top of record stands in `signoff/pending` with
+its figure and cause, and the list below names the rest.
 
 ## RTL freeze
 
@@ -139,12 +131,13 @@ the kit is copied into the repository.
 | `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); each level's routed timing after the ECO stage's threshold-voltage swaps and its slew and hold repair |
 | `make late-rtl`, `make late-synth`, `make late-tb` | the RTL and bench patches of the late change (`eco/`) applied to copies under `build/late`, and the patched slice synthesized |
 | `make test-late-bench-cases` | each planted bug of `tests/cases/late_*.patch` must fail the late-change bench (`signoff/trout_slice_eco.toml`) |
-| `make late-eco`, `make late-gds`, `make late-views` | the late change as an ECO on the routed slice (`flow/late_eco.tcl`, not yet converging), its GDS and views |
+| `make late-eco`, `make late-gds`, `make late-views`, `make late-top-gds` | the late change as an ECO on the routed slice (`flow/late_eco.tcl`), its GDS and views, and the frozen top's layout with the ECO slice's GDS |
+| `make late-flat-timing`, `make late-change-slack`, `make late-latency`, `make late-scan-shift`, `make late-reset-x` | the own checks on the ECO slice: flat timing with its netlist and parasitics in the four places, the late-change slack, the six-cycle latency (the latency bench patched for the new bins), scan shift, and the four-state reset simulation of the patched slice |
 | `make check-abstract`, `make test-abstract`, `make check-lib-arcs`, `make test-lib-arcs` | the ECO slice's LEF and Liberty boundary arcs against the frozen slice's, and their bad inputs (a moved pin, a moved arc) |
 | `make bump-sources`, `make check-bump-sources` | write the top's IR feed points under the bump pads into its sign-off configuration from its power grid; check that the committed points match the grid (run by `make signoff` before the top's sign-off) |
 | `make check-reset-x`, `make check-scan-shift-final` | the four-state reset and the scan shift simulations |
 | `make test-bench-cases` | each planted RTL bug of `tests/cases` must fail its bench |
-| `signoff run signoff/trout_slice.toml` | the sign-off of the slice (and likewise the top) |
+| `signoff run signoff/trout_slice.toml` | the sign-off of the slice (and likewise the top); `signoff/trout_slice_eco.toml` and `signoff/trout_top_eco.toml` sign off the late change, and `signoff/trout_top.common.toml` holds the top's settings that both top configurations share |
 
 Each flow stage writes a database under `build/LEVEL/` and is redone only
 when the content of its inputs changes. `build/` is not committed.
@@ -167,25 +160,26 @@ when the content of its inputs changes. `build/` is not committed.
 
 ## Open items
 
+- `make signoff` has not passed in one piece: its first run (2ad69ce)
+  failed the slice's routing and DRC checks and the top's clock-tree
+  stage, both fixed since then but not run again. On that run's times a
+  whole run with one plain ECO round at each level takes close to six
+  hours.
 - Top: one scan input misses slew at SS on R13
   (`u_link_summary1.entry_data[492]_reg/SI`, 404.5 ps against 320 ps).
-  The routed ECO stage repairs it, but its run on R13 (R15) stopped on a
-  pin without an access point and its second run did not finish in this
-  pass. DRC, LVS, function and gate-level checks of the top were last run
-  on R11.
-- Slice utilization 54.3% routed against 54.0%, from the 312 spare cells
-  that the outline of R7 did not hold.
-- The routed ECO stage's detailed route takes about 50 minutes a round on
-  the slice and about an hour on the top, most of it a first pass over
-  the whole die, although only 27 to 49 nets lose their wires.
-- `make signoff` has not been run from a clean checkout in one piece, and
-  R14, R14b and R15 were made by running the ECO stage's commands by hand
-  on R12 and R13, because the slice's views change with it and `make`
-  would have rebuilt the top from its floorplan.
-- The late change: no ECO database yet (route stopped at 8 markers, the
-  increment loop short by 34 to 64 ps on estimates); the ECO
-  configurations' layout part, `signoff/trout_top_eco.toml`, flat timing
-  with the ECO slice and release 1.0 are not done.
+  The routed ECO stage repairs such nets, but no top has been through it.
+  DRC, LVS, function and gate-level checks of the top were last run on
+  R11.
+- Slice utilization 54.3% routed on R14b and 54.4% on R16 against 54.0%,
+  from the 312 spare cells that the outline of R7 did not hold.
+- The routed ECO stage's plain detailed route takes about 50 minutes a
+  round on the slice and about an hour on the top, most of it a first
+  pass over the whole die. Routing with the other nets held took 16
+  minutes on R16 but left violations that sign-off found.
+- The late change: no ECO database yet. Its trials on R14b and R16 (L2,
+  L3) were stopped; the ECO configurations' layout part, the run of
+  `signoff/trout_top_eco.toml`, flat timing with the ECO slice and
+  release 1.0 are not done.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
   sign-off sampled on R10; their cause in the router is not removed.
