@@ -165,6 +165,12 @@ always follows it with a plain route of the whole slice. ``--record``
 wrote R16's figures into the clone's ``runs/signoff.csv``; they were not
 copied to main, whose figures stay those of R14b, since R16 did not pass.
 
+A plain route of the whole slice was then tried on R16's ECO database
+(C1, 7 threads, every net's guides read back). Its first pass took 18 min
+53 s, about what the first pass of a plain ECO round takes, and left 408
+markers, so a held pass followed by a plain one saves nothing on the
+slice. C1 was stopped before it ended.
+
 The slice lane's own checks passed on R16: ``make check-late-change``
 kept 569.5 ps on E3 to E4 and 117.8 ps on the increment loop, the
 six-cycle latency 5 edges, and scan shift all 8 chains

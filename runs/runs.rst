@@ -47,6 +47,7 @@ E4    R12, ECO round with held nets      ECO route    +10.8      0.0         +3.
 R16   slice, make signoff at 2ad69ce     GDS, views   +13.0      0.0         +4.2       0         0 *    54.4% of 12,632 um2
 R17   top on R16's views, same run       clock tree   --         --          --         --        --     failed: clock slew
 R17b  R17's placement, split by place    global rt.   +25.5      0.0         +9.8       0         --     trial, not in a run
+C1    R16's ECO, plain route after it    ECO route    --         --          --         --        408    stopped after 1st pass
 L2    late-change ECO on R14b            ECO route    --         --          --         --        --     stopped, no database
 L3    late-change ECO on R16             ECO route    --         --          --         --        --     stopped, no database
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
@@ -57,7 +58,7 @@ wires, which sign-off found open. The records are ``sizing.rst`` (R1, R2),
 ``second_pass.rst`` (R10, R11), ``third_pass.rst`` (R12, R13 and the
 runs that led to them), ``fourth_pass.rst`` (the routed ECO stage, E2
 to R15, and the late-change ECO trial L1) and ``fifth_pass.rst`` (the
-first ``make signoff`` from a clean checkout, S1 to L3). In R16's DRC
+first ``make signoff`` from a clean checkout, S1 to L3, and trial C1). In R16's DRC
 column, 0 is the router's count; sign-off found 140 routing violations
 beside the nets that its ECO round had routed with every other net held. R12a was stopped at global route with 180 tap
 inputs missing hold at FF, and R12b crashed in its routing stage; R13a and
