@@ -7,8 +7,9 @@ Make Signoff from a Clean Checkout
 =====================================
 
 R16 (slice) and R17 (top) are the first databases that ``make signoff``
-built in one piece from a clean clone of main, with ``build/`` a link to a
-new folder under ``/var/cache``. Nothing was copied in from earlier runs.
+built from a clean clone of main, with ``build/`` a link to a new, empty
+build folder outside the checkout. Nothing was copied in from earlier runs.
+The run did not end in one piece: R17 stopped in its clock-tree stage.
 The run started at 2ad69ce. A first run at 1afe6c1 (S1) was stopped by
 hand after 85 minutes, in the slice's detailed route, once the held ECO
 route below had been tried: with the plain ECO route of 1afe6c1 the whole
@@ -106,6 +107,7 @@ Its held route reached 0 markers in one pass, after 23 router iterations
 (three markers stood from the seventh to the 21st), in 16 minutes at 14
 threads with the access points computed again. The second round found
 nothing to repair. R16 holds 32,030 cells, 54.4% of the core, SLVT 2.3%.
+Its routed layout is ``runs/final_trout_slice_r16.png``.
 
 3 Top R17: clock tree stage failed
 ==================================

@@ -19,7 +19,8 @@ M9 supply mesh over the whole die.
 ## Status
 
 Nothing is signed off at this commit from one `make signoff`. The slice's
-routed database R14b ends in SIGNOFF PASS, but it was made by hand from R12
+routed database R14b ends in SIGNOFF PASS (setup +16.1 ps, hold +2.0 ps;
+`runs/signoff_trout_slice.txt`), but it was made by hand from R12
 and is not what `make` builds now; the top is not signed off.
 
 `make signoff` ran from a clean clone for the first time at 2ad69ce
@@ -33,19 +34,23 @@ The stage is back to the plain route. The top's build on R16's views
 stopped in its clock-tree stage, whose slew repair had chained three
 buffers before 10 pins of one long leaf; the repair now splits such pins
 by place, which passed the clock-tree stage and global route on the same
-placement. Neither fix has been through a whole run.
+placement (trial R17b at 601fca4: worst clock pin 50.8 ps, +25.5 ps setup
+and +9.8 ps hold at FF on the global route). Neither fix has been through a
+whole run. R16's routed layout is `runs/final_trout_slice_r16.png`.
 
 The late change's RTL patch now saturates each result bit of the
 incrementer from the AND of the bits above it, which keeps the increment
-enables as frozen: timed without wires at SS its loop keeps 402.0 ps, where
-the first form missed by 34 to 64 ps on the placed ECO. Its bench, the
+enables as frozen: timed without wires at SS its worst loop keeps
+402.0 ps (569747c, `runs/fifth_pass.rst` section 5), where the first form
+missed by 34 to 64 ps on the placed ECO (trial L1). Its bench, the
 seven planted bugs, the latency bench for the new bins and the reset
 simulation pass on the patched RTL and netlist. The ECO itself has no
 database yet, and `signoff/trout_top_eco.toml` (the unchanged top on the
 ECO slice) is written but not run.
 
-Every miss of the slice and top of record stands in `signoff/pending` with
-its figure and cause, and the list below names the rest.
+Every miss stands in `signoff/pending` with its figure, run and cause: the
+top's scan-input slew (R13), the slice's utilization (R14b, R16), and R16's
+routing and DRC violations. The list below names the rest.
 
 ## RTL freeze
 
