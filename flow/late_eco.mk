@@ -13,12 +13,17 @@ LATE_ECO_ENV   := LEVEL_CFG=$(SLICE_CFG) FLOW_THREADS=$(ECO_THREADS) ECO_THREADS
 
 LATE_TOP_DIR   := $(BUILD_ROOT)/late/trout_top
 
+# The ECO slice's sign-off configuration: signoff/trout_slice_eco.toml with
+# the cells that this ECO run removed listed as [frozen] exceptions.
+LATE_SIGNOFF_CONFIG := $(BUILD_ROOT)/late/trout_slice_eco.toml
+
 late-eco:     $(LATE_ECO_DIR)/6_final.odb
 late-gds:     $(LATE_ECO_DIR)/6_final.gds
 late-views:   $(LATE_ECO_VIEWS)
 late-top-gds: $(LATE_TOP_DIR)/6_final.gds
+late-signoff-config: $(LATE_SIGNOFF_CONFIG)
 
-.PHONY: late-eco late-gds late-views late-top-gds
+.PHONY: late-eco late-gds late-views late-top-gds late-signoff-config
 
 # =============================================================================
 # ECO database
@@ -35,6 +40,9 @@ $(LATE_ECO_DIR)/6_final.spef &: $(LATE_ECO_DIR)/hash/6_final
 	    FROZEN_SPEF=$(SLICE)/6_final.spef LATE_NETLIST=$(LATE_ECO_DIR)/1_synth.v PYTHON=$(PYTHON), \
 	    $(OPENROAD) -no_init -exit flow/late_eco.tcl)
 	@cat $(LATE_ECO_DIR)/eco_report.txt
+
+$(LATE_SIGNOFF_CONFIG): $(LATE_ECO_DIR)/6_final.odb scripts/eco_signoff_config.py signoff/trout_slice_eco.toml
+	$(PYTHON) scripts/eco_signoff_config.py $(LATE_ECO_DIR)/eco_removed.txt $@
 
 # =============================================================================
 # GDS and views

@@ -200,6 +200,7 @@ proc net_loads {net} {
 # Nets left without pins are destroyed once the global router has taken
 # the edits, which it tracks by net.
 set removed {}
+set removed_names {}
 set empty_nets {}
 set worklist [lsort -unique $freed]
 while {[llength $worklist]} {
@@ -215,6 +216,7 @@ while {[llength $worklist]} {
             }
         }
         lappend removed "[$driver getName] [[$driver getMaster] getName]"
+        lappend removed_names [$driver getName]
         $driver setDoNotTouch 0
         odb::dbInst_destroy $driver
     }
@@ -533,3 +535,9 @@ set lines [list \
 set lines [linsert $lines 2 "route with held nets: $plain_route, then the whole slice routed" ""]
 foreach entry $removed { lappend lines "  $entry" }
 write_report eco_report.txt [join $lines "\n"]
+
+# The removed cells, one name a line, for the exceptions of the ECO's
+# sign-off configuration (scripts/eco_signoff_config.py).
+set handle [open $stage_dir/eco_removed.txt w]
+foreach name $removed_names { puts $handle $name }
+close $handle

@@ -16,6 +16,8 @@ slice_threads=${SLICE_THREADS:-14}
 top_threads=${TOP_THREADS:-12}
 slice_signoff_jobs=${SLICE_SIGNOFF_JOBS:-3}
 top_signoff_jobs=${TOP_SIGNOFF_JOBS:-8}
+eco_threads=${ECO_THREADS:-4}
+eco_signoff_jobs=${ECO_SIGNOFF_JOBS:-2}
 
 # Each part runs to its end and leaves its status and wall time.
 part() {
@@ -36,10 +38,17 @@ part() {
 passed() { grep -q "^$1 pass " "$times"; }
 
 # A sign-off run passes only on SIGNOFF PASS; OPEN and PARTIAL exit 0 too.
+# A configuration with no row in signoff/pending is judged by the release
+# bars.
 signoff_pass() {
-    local output
+    local output config=$1 release=()
+    shift
+    local name
+    name=$(basename "$config" .toml)
+    grep -q "^$name:" signoff/pending || release=(--release)
+    echo "signoff run $config ${release[*]} $*"
     output=$(mktemp)
-    signoff run "$@" > "$output" 2>&1
+    signoff run "$config" "${release[@]}" "$@" > "$output" 2>&1
     cat "$output"
     grep -q '^SIGNOFF PASS' "$output"
     local verdict=$?
@@ -71,6 +80,25 @@ fi
 ) &
 slice_lane=$!
 
+# =============================================================================
+# Late change: ECO on the routed slice, its sign-off and checks
+# =============================================================================
+
+(
+    part late_eco make late-eco late-gds late-views late-signoff-config ECO_THREADS="$eco_threads"
+    if passed late_eco; then
+        part late_slice_signoff signoff_pass "$build/late/trout_slice_eco.toml" -j "$eco_signoff_jobs" --record \
+            --out "$build/signoff/trout_slice_eco"
+        part late_abstract make check-abstract
+        part late_lib_arcs make check-lib-arcs
+        part late_change_eco make late-change-slack
+        part late_latency make late-latency
+        part late_scan_shift make late-scan-shift
+        part late_reset_x make late-reset-x
+    fi
+) &
+late_lane=$!
+
 part top_build make top-gds top-views FLOW_THREADS="$top_threads"
 
 # =============================================================================
@@ -93,10 +121,20 @@ if passed top_build; then
         part top_signoff signoff_pass signoff/trout_top.toml -j "$top_signoff_jobs" --record \
             --out "$build/signoff/trout_top"
     fi
+    wait "$late_lane"
+    if passed late_eco; then
+        part late_top_gds make late-top-gds
+        part late_flat_timing make late-flat-timing FLAT_JOBS=3
+        if passed late_top_gds; then
+            part late_top_signoff signoff_pass signoff/trout_top_eco.toml -j "$top_signoff_jobs" --record \
+                --out "$build/signoff/trout_top_eco"
+        fi
+    fi
     wait "$check_lane"
     part ir_sum make check-ir-sum
 else
     wait "$slice_lane"
+    wait "$late_lane"
 fi
 
 # =============================================================================
@@ -109,7 +147,9 @@ column -t "$times"
 echo "signoff: $((SECONDS - started)) s in all"
 failed=$(awk '$2 != "pass" { print $1 }' "$times" | tr '\n' ' ')
 for needed in slice_build slice_signoff top_build top_signoff late_change latency_final scan_shift_slice \
-              flat_timing scan_shift_top floorplan_final eco reset_x bump_sources ir_sum; do
+              flat_timing scan_shift_top floorplan_final eco reset_x bump_sources ir_sum \
+              late_eco late_slice_signoff late_abstract late_lib_arcs late_change_eco late_latency \
+              late_scan_shift late_reset_x late_top_gds late_flat_timing late_top_signoff; do
     grep -q "^$needed " "$times" || failed="$failed $needed(not run)"
 done
 if [ -n "${failed// /}" ]; then
