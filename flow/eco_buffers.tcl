@@ -93,7 +93,7 @@ set pins_before [net_pins]
 
 global_route -start_incremental
 apply_cell_policy repair
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
 
 # A slew buffer's new nets are timed on a placement estimate, which read
 # the two nets of a bus register path 13 ps slower at FF than their routed

@@ -25,7 +25,7 @@ write_report 5_1_timing_routed.txt [timing_summary]
 # Each repair moves cells, so the nets that legalization touches are routed
 # again before the next estimate. Slew and load keep a margin of 10%,
 # because routed wires came out up to 4% slower than the global route's.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_design.rpt

@@ -36,7 +36,7 @@ foreach net [high_fanout_nets $fanout_limit] {
 }
 write_report 3_2_fanout_trees.txt [join $tree_report "\n"]
 
-repair_design
+repair_design {*}[wire_length_args]
 detailed_placement
 estimate_parasitics -placement
 

@@ -102,6 +102,13 @@ proc apply_cell_policy {purpose} {
 # Reports
 # =============================================================================
 
+# Arguments that cap a signal net's wire length in repair_design, where the
+# level's settings give one (max_wire_length_um).
+proc wire_length_args {} {
+    if {[info exists ::max_wire_length_um]} { return [list -max_wire_length $::max_wire_length_um] }
+    return {}
+}
+
 proc write_report {name body} {
     set path $::stage_dir/$name
     set handle [open $path w]

@@ -124,6 +124,15 @@ set routability_driven  1
 set repair_setup        1
 set setup_margin_ps     0
 set slvt_cap_pct        25
+
+# The DMA buses cross the slice from their inputs on the north edge to their
+# outputs on the south edge, and placement puts each bit's register at the
+# south, so each bit has one net of about 140 um from its port buffer to its
+# register. On R16 these read up to 214 ps of slew on the global route and
+# 399 ps routed against 320 ps, and hold at FF on the same nets moved by up
+# to 15 ps, which left the routed ECO stage a round of repair. Repair splits
+# every signal net longer than this.
+set max_wire_length_um  100
 set scan_chains_core    7
 set scan_chain_ring     7
 set ring_clock          ring_clk

@@ -121,6 +121,13 @@ set timing_driven       1
 set routability_driven  1
 set repair_setup        1
 set setup_margin_ps     0
+
+# Scan stitching joins some slice outputs to top flip-flops far away: the
+# head of chain 5 on R13 ran 175 um from u_slice3's scan_out[5] and read
+# 220 ps of slew on the global route and 404.5 ps routed, against 320 ps,
+# which left the routed ECO stage a round of repair. Repair splits every
+# signal net longer than this, as in the slice.
+set max_wire_length_um  100
 set slvt_cap_pct        25
 set fanout_limit        48
 set fanout_group        16
