@@ -405,40 +405,45 @@ set route_args [list \
     -drc_report_iter_step 5 \
     -verbose 1]
 
-# The new and changed nets are first routed with every other net held,
-# which is fast, and every net is then released and the router runs on the
-# whole slice, as in the frozen flow, since it does not judge every rule
-# against held wires. A pin that it finds no access point for (DRT-1231) can
-# sit on a net that was not touched: those nets lose their wires too, and
-# the route is run again.
-source $flow_dir/held_route.tcl
-set plain_route ""
-set retried {}
-set held_freed 0
-if {[catch {held_route::route $block [concat $new_cells $spares] $route_args \
-                $stage_dir/eco_route_drc.rpt $stage_dir 6} result]} {
-    set plain_route $result
-} else {
-    lassign $result held_markers held_freed
-    set plain_route "$held_markers markers left"
-}
-if {$plain_route ne ""} {
-    puts "route with held nets: $plain_route, every net is routed"
-    read_guides $stage_dir/held_route_all.guide
-    if {[catch {detailed_route {*}$route_args} message]} {
-        if {![string match *DRT-1231* $message]} { error $message }
-        foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/()]+)} $message] {
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} continue
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            lappend retried [$net getName]
-        }
-        if {![llength $retried]} { error $message }
-        puts "DRT-1231: [llength $retried] nets lose their wires and are routed again"
-        detailed_route {*}$route_args
+# Every net is routed by the plain router over the whole slice, as in the
+# frozen flow. A route of the new nets alone, with the others held as
+# special wires (flow/held_route.tcl), left spacing violations against the
+# held wires that the router does not judge (R16), and a plain route after
+# it took as long as one without it (trial C1). A pin without an access
+# point (DRT-1231) can sit on a net that was not touched: those nets lose
+# their wires and the route runs again, at most twice. The error carries
+# only its code, so the pins are read from the stage's log, where the
+# Makefile writes it.
+proc access_point_pins {} {
+    set log [file join $::stage_dir logs 6_final.log]
+    if {![file readable $log]} { return {} }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins [string map {\\ {}} $pin]
     }
+    return [lsort -unique $pins]
+}
+
+set retried {}
+set route_rounds 0
+while {[catch {detailed_route {*}$route_args} message]} {
+    incr route_rounds
+    if {![string match *DRT-1231* $message] || $route_rounds > 2} { error $message }
+    set count [llength $retried]
+    foreach pin [access_point_pins] {
+        if {![regexp {^(.*)/([^/]+)$} $pin match inst_name pin_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend retried [$net getName]
+    }
+    if {[llength $retried] == $count} { error "$message: no pin of the log could be freed" }
+    puts "DRT-1231: [expr {[llength $retried] - $count}] nets lose their wires and are routed again"
 }
 puts "detailed route done at [elapsed]"
 
@@ -523,7 +528,6 @@ set lines [list \
     [format "%-24s%6d" "cells removed" [llength $removed]] \
     [format "%-24s%6d" "fill cells removed" $fill_removed] \
     [format "%-24s%6d" "nets rerouted" [llength $rerouted]] \
-    [format "%-24s%6d" "  held nets freed" $held_freed] \
     [format "%-24s%6d" "  for pin access" [llength $retried]] \
     [format "%-24s%6d" "router markers" $markers] \
     [format "%-24s%6d" "antenna violations" $antenna_count] \
@@ -532,7 +536,7 @@ set lines [list \
     [format "%-24s%9.1f ps" "new cells, worst hold" $worst_new_hold] \
     [format "%-24s%9s" "run time" [elapsed]] "" \
     $cones "" "cells removed:"]
-set lines [linsert $lines 2 "route with held nets: $plain_route, then the whole slice routed" ""]
+set lines [linsert $lines 2 "route: the plain router over the whole slice, [expr {$route_rounds + 1}] run(s)" ""]
 foreach entry $removed { lappend lines "  $entry" }
 write_report eco_report.txt [join $lines "\n"]
 
