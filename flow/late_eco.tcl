@@ -315,6 +315,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 
+# Each new cell starts beside the cells that it connects to, so the new
+# cells of the banks gather at the SRAMs' data pins under the north macros.
+# There L5's route stalled at about 1,000 markers after nine passes, 292 of
+# them in one 5 um square at (60, 105) um. Each new cell keeps two sites
+# free on either side while it is legalized and sized, which spreads them
+# and leaves their pins room; the padding is taken off before the fill.
+set new_cell_objects [get_cells eco_cell_*]
+set_placement_padding -instances $new_cell_objects -left 2 -right 2
+
 set fill_removed 0
 set placed 0
 foreach margin_um {1 2 4 8} {
@@ -470,6 +479,7 @@ if {$antenna_count} { error "ECO: $antenna_count nets break the antenna rules" }
 # Fill and final database
 # =============================================================================
 
+set_placement_padding -instances $new_cell_objects -left 0 -right 0
 filler_placement -prefix ECO_FILLER_ $fill_cells
 global_connect
 check_placement -verbose
