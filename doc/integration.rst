@@ -386,8 +386,10 @@ beside it, and fails if one moved. Each rejects a copy of the frozen view
 with one pin or one setup arc moved (``make test-abstract`` and
 ``make test-lib-arcs``).
 
-The ECO has not been run. The record below names what it will hold, and
-every figure reads "not yet run" until it is.
+The ECO has no database yet: its trials on R14b made the netlist edits
+(1,394 new cells, 59 spares taken, 734 cells removed), but their routes did
+not end (``runs/sixth_pass.rst``, trials L4 to L6). The record below names
+what it will hold, and every figure reads "not yet run" until it is.
 
 =============================================================  ==============
 Item                                                           Figure
@@ -414,16 +416,19 @@ sign-off of the ECO slice and of the top on its views          not yet run
 
 The items below are open in the delivered views.
 
-- Neither level is signed off. The slice R12 misses hold at FF by 12.5 ps on
-  four bus inputs (``bus_in[234]`` to ``bus_out[234]_reg``) and the slew limit
-  at SS on two bus register inputs (395.6 ps against 320 ps). The top R13
-  misses the slew limit on one scan input (404.5 ps at SS). The top's DRC,
-  LVS, function and gate-level checks were not run on R13.
-- The slice's routed utilization is 54.3% against 54.0% (R12), from the
-  312 spare cells and their ties that the late change relies on.
-- The scan shift, latency and four-state reset simulations were not run on
-  R12 and R13. The figures of section 11 come from R7, R11 and the floorplan
-  check of R13.
+- The top is not signed off. The views named in this document are R12's
+  (slice) and R13's (top). R12 after two ECO rounds, run by hand, is R14b,
+  which ends in SIGNOFF PASS;
+  the slice R18 that ``make signoff`` built at 8684467 passed every check
+  of its sign-off but two stale open-item rows, which are removed since
+  (``runs/sixth_pass.rst``). The top R13 misses the slew limit on one scan
+  input (404.5 ps at SS), and its DRC, LVS, function and gate-level checks
+  were not run on R13.
+- The slice's routed utilization is 54.3% (R14b) and 54.4% (R18) against
+  54.0%, from the 312 spare cells and their ties that the late change
+  relies on.
+- The scan shift, latency and late-change checks ran on R18; the four-state
+  reset simulation and the top's scan shift were not run on R13.
 - DRC ran on sampled windows of the die (36 of 150 on the slice R10, 143 of
   713 on the top R11). The router's V1.M1.EN.1 markers on the clock gates'
   ``SE`` and ``ENA`` pins, seen in R7 and R9, did not appear in those

@@ -1756,6 +1756,13 @@ Unit                Added logic                                            Cells
 slice               total against the frozen netlist (synthesized)         599    48 um²
 ==================  =====================================================  =====  =======  ==========================================
 
+The ECO itself copies more: its cone compare takes every gate of a cone
+whose nets the proof finds different from the frozen ones, so the trials on
+R14b (L4 to L6, ``runs/sixth_pass.rst``) took 1,453 gates, 59 of them
+spares, added 1,394 new cells and removed 734 frozen cells, 660 cells more
+than the frozen slice. The ECO's sign-off configuration records the cells
+added and removed as goals without a bound.
+
 Each result bit of the incrementer stays set when every bit of the counter
 above it is set, so a counter at all ones is written back as all ones, the
 value that it holds. The increment enables of the halves are unchanged. No
@@ -1827,10 +1834,16 @@ The ECO builds the change in the steps below.
    binning unit, beside each bank's incrementer, and beside
    the status flip-flops and read multiplexer of ``csr``.
 5. The new cells are placed and legalized with every present cell fixed, the
-   spare cells included.
-6. Only the new and changed nets are routed. Antenna repair, fill,
-   extraction and the views follow as in the frozen flow, and sign-off's
-   equivalence check proves the result against the patched RTL.
+   spare cells included. Each new cell keeps two free sites on either side
+   while it is legalized and sized, so that the banks' new cells do not
+   crowd the SRAMs' data pins (trial L5, whose route stalled there).
+6. The nets whose pins changed lose their wires and get new global routes,
+   and the plain detailed router then runs over the whole slice, as in the
+   frozen flow: a route of the new nets alone, with the other nets held as
+   special wires, leaves spacing violations against them that the router
+   does not judge. Antenna repair, fill, extraction and the views follow as
+   in the frozen flow, and sign-off's equivalence check proves the result
+   against the patched RTL.
 
 The ECO's sign-off configuration compares the result with the frozen slice's
 final database. Pins, pin order and outline must be equal, and placement must
@@ -1840,11 +1853,18 @@ with their reason.
 =================  ===============================================================
 Exception          Reason
 =================  ===============================================================
-new cells          logic of the change, placed in removed fill
-removed cells      frozen clamp cells and tie cells left without a load (step 3)
-antenna diodes     inserted by the ECO's antenna repair on the new and changed nets
-fill cells         removed for the new cells and inserted again after routing
+removed cells      frozen cells of the replaced cones and tie cells left without
+                   a load (step 3)
 =================  ===============================================================
+
+The placement comparison counts a removed start cell as a change, but
+neither an added cell nor fill, and an exception that matches no change
+fails it. The new cells, the fill that the ECO moves and antenna diodes (the
+kit has no antenna rules, so none are inserted) therefore need no
+exception. The removed cells differ from build to build, since repair
+buffers of the frozen slice are among them, so the ECO writes their names
+and ``make late-signoff-config`` writes the configuration that lists them
+(``scripts/eco_signoff_config.py``).
 
 A spare that is taken keeps its place and master and changes only its
 connections, and no flip-flop is added, so the clock tree and the scan chains

@@ -50,6 +50,12 @@ R17b  R17's placement, split by place    global rt.   +25.5      0.0         +9.
 C1    R16's ECO, plain route after it    ECO route    --         --          --         --        408    stopped after 1st pass
 L2    late-change ECO on R14b            ECO route    --         --          --         --        --     stopped, no database
 L3    late-change ECO on R16             ECO route    --         --          --         --        --     stopped, no database
+R18   slice, make signoff at 8684467     GDS, views   +13.1      0.0         +4.2       0         0      54.4% of 12,632 um2
+R19   top, same run                      synthesis    --         --          --         --        --     stopped by hand
+W1    slice, nets over 100 um split      global rt.   +5.1       0.0         +3.5       0         --     54.7% of 12,632 um2
+W2    top, nets over 100 um split        ECO stage    +29.7      0.0         +3.4       0         0      42.8% outside slices
+L4    late-change ECO on R14b, held      ECO route    --         --          --         --        --     stopped, script changed
+L5    late-change ECO on R14b, plain     ECO route    --         --          --         --        --     see sixth_pass.rst
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -58,7 +64,9 @@ wires, which sign-off found open. The records are ``sizing.rst`` (R1, R2),
 ``second_pass.rst`` (R10, R11), ``third_pass.rst`` (R12, R13 and the
 runs that led to them), ``fourth_pass.rst`` (the routed ECO stage, E2
 to R15, and the late-change ECO trial L1) and ``fifth_pass.rst`` (the
-first ``make signoff`` from a clean checkout, S1 to L3, and trial C1). In R16's DRC
+first ``make signoff`` from a clean checkout, S1 to L3, and trial C1) and
+``sixth_pass.rst`` (the second ``make signoff``, R18 and R19, the long-net
+trials W1 and W2, and the late-change ECO L4 and L5). In R16's DRC
 column, 0 is the router's count; sign-off found 140 routing violations
 beside the nets that its ECO round had routed with every other net held. R12a was stopped at global route with 180 tap
 inputs missing hold at FF, and R12b crashed in its routing stage; R13a and

@@ -39,3 +39,15 @@ model = ["build/late/tb/trout_preload_pkg.sv", "build/late/tb/fakeregfile_128x64
 [frozen]
 start  = "$frozen_slice/6_final.odb"
 keep   = ["pins", "pin_order", "outline", "placement"]
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# The size of the change, recorded without a bound (specification, section
+# on the implementation of the late change).
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"

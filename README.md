@@ -18,39 +18,50 @@ M9 supply mesh over the whole die.
 
 ## Status
 
-Nothing is signed off at this commit from one `make signoff`. The slice's
-routed database R14b ends in SIGNOFF PASS (setup +16.1 ps, hold +2.0 ps;
-`runs/signoff_trout_slice.txt`), but it was made by hand from R12
-and is not what `make` builds now; the top is not signed off.
+Nothing is signed off at this commit from one whole `make signoff`. The
+slice with a SIGNOFF PASS verdict is still R14b, made from R12 by running
+the ECO stage's commands by hand (`runs/signoff_trout_slice.txt`); the top
+of record is R13, which is not signed off.
 
-`make signoff` ran from a clean clone for the first time at 2ad69ce
-(`runs/fifth_pass.rst`, `runs/make_signoff_2ad69ce.txt`). It built the
-slice R16 in 2 h 3 min, whose own checks passed (late-change slack 569.5
-and 117.8 ps, latency 5 edges, scan shift of all chains), but its sign-off
-failed routing and DRC (140 and 55 violations): that commit's ECO stage
-routed its new nets with every other net held as special wires, against
-which the router does not judge corner spacing and end-of-line rules.
-The stage is back to the plain route. The top's build on R16's views
-stopped in its clock-tree stage, whose slew repair had chained three
-buffers before 10 pins of one long leaf; the repair now splits such pins
-by place, which passed the clock-tree stage and global route on the same
-placement (trial R17b at 601fca4: worst clock pin 50.8 ps, +25.5 ps setup
-and +9.8 ps hold at FF on the global route). Neither fix has been through a
-whole run. R16's routed layout is `runs/final_trout_slice_r16.png`.
+The second `make signoff` from a clean clone ran at 8684467
+(`runs/sixth_pass.rst`, `runs/make_signoff_8684467.txt`). It built the
+slice R18 in 2 h 39 min, with one ECO round routed by the plain router.
+R18's whole sign-off passed every check but one item each of routing and
+DRC, which failed only because `signoff/pending` still held the rows of
+R16's held-route violations, with nothing under them (0 routing
+violations, 0 DRC markers on R18); the rows are removed since (b943858).
+Setup +14.5 ps, hold +2.0 ps, IR drop 0.448% and 0.413%; the slice's own
+checks passed (late-change slack 569.8 and 119.0 ps, latency 5 edges,
+scan shift of all chains). The top's build was stopped by hand at its
+start, since it and the top's sign-off could not end inside the session,
+to give its cores to the trial W2 below.
 
-The late change's RTL patch now saturates each result bit of the
-incrementer from the AND of the bits above it, which keeps the increment
-enables as frozen: timed without wires at SS its worst loop keeps
-402.0 ps (569747c, `runs/fifth_pass.rst` section 5), where the first form
-missed by 34 to 64 ps on the placed ECO (trial L1). Its bench, the
-seven planted bugs, the latency bench for the new bins and the reset
-simulation pass on the patched RTL and netlist. The ECO itself has no
-database yet, and `signoff/trout_top_eco.toml` (the unchanged top on the
-ECO slice) is written but not run.
+Every ECO round of the last passes repaired long nets with one small
+driver, which read far worse routed than on the global route (the slice's
+DMA bus bits, 140 um from port buffer to register; a 175 um scan stitch
+at the top), and each round re-routes the whole die, 49 minutes on R18.
+Repair now splits every signal net over 100 um (e4371de). At the top,
+trial W2 (R17's global placement on R16's views) routed with 0 markers,
+and its ECO stage found nothing to repair: setup +29.7 ps at SS, hold
++3.4 ps at FF, no slew or load miss, so its round routed nothing. At the
+slice, trial W1 was judged on the global route only (bus hold at FF and
+slew no longer among the worst; setup +5.1 ps), since its detailed route
+had to be ended when memory ran short.
 
-Every miss stands in `signoff/pending` with its figure, run and cause: the
-top's scan-input slew (R13), the slice's utilization (R14b, R16), and R16's
-routing and DRC violations. The list below names the rest.
+The late change has no ECO database yet. Its ECO on R14b made its netlist
+edits (1,394 new cells, 59 spares, 734 cells removed), but its plain route
+stalled near 1,000 markers under the north SRAMs, where the banks' new
+cells had gathered (L5); the new cells now keep two free sites on either
+side while placed (36f3e61). With that, trial L6's route left 8,653 and
+1,628 markers after its first two passes (L5: 8,417 and 2,600); it was
+still routing when this pass ended, and was stopped with it. The ECO slice's sign-off
+configuration now has its layout part (the [frozen] table and the cells
+that the ECO removes, written per run), and `make signoff` now builds the
+ECO and signs it off beside the top, untried in one piece.
+
+Every miss stands in `signoff/pending` with its figure, run and cause:
+the top's scan-input slew (R13) and the slice's utilization. The list
+below names the rest.
 
 ## RTL freeze
 
@@ -130,13 +141,13 @@ the kit is copied into the repository.
 | `make ci` | the landing checks (the test command), in parallel lanes within `CI_CORES` (default 15): function, coverage and mutants at both levels, the slice flow through placement with its checks, early sign-off of both levels, the reset and latency simulations, the unit benches, and the bad inputs of the own checks |
 | `make gds`, `make views` | both levels to GDS and views, into `build/trout_slice` and `build/trout_top` |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone SDC by mode and corner of each level in `build/handoff/LEVEL/`, and of the ECO slice in `build/handoff/eco/` where it has been built |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs with `--record`, and the routed floorplan, reset, scan, latency, late-change, ECO, flat timing and IR sum checks, the slice's sign-off beside the top's build (wall times in `build/signoff_all/times.txt`) |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs with `--record`, and the routed floorplan, reset, scan, latency, late-change, ECO, flat timing and IR sum checks, the slice's sign-off beside the top's build; beside them the late-change ECO, its sign-off and checks, and the top's sign-off on the ECO slice (wall times in `build/signoff_all/times.txt`) |
 | `make flat-timing` | flat timing of the cluster with each slice copy's parasitics, at SS and FF, in `func` and `shift` |
 | `make check-floorplan-final`, `make check-latency`, `make check-ir-sum` | routed utilization, outline, channels, SLVT share and scan; the six-cycle latency; the IR sum of both levels |
 | `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); each level's routed timing after the ECO stage's threshold-voltage swaps and its slew and hold repair |
 | `make late-rtl`, `make late-synth`, `make late-tb` | the RTL and bench patches of the late change (`eco/`) applied to copies under `build/late`, and the patched slice synthesized |
 | `make test-late-bench-cases` | each planted bug of `tests/cases/late_*.patch` must fail the late-change bench (`signoff/trout_slice_eco.toml`) |
-| `make late-eco`, `make late-gds`, `make late-views`, `make late-top-gds` | the late change as an ECO on the routed slice (`flow/late_eco.tcl`), its GDS and views, and the frozen top's layout with the ECO slice's GDS |
+| `make late-eco`, `make late-gds`, `make late-views`, `make late-top-gds`, `make late-signoff-config` | the late change as an ECO on the routed slice (`flow/late_eco.tcl`), its GDS and views, the frozen top's layout with the ECO slice's GDS, and `build/late/trout_slice_eco.toml`, the ECO slice's sign-off configuration with the cells that the ECO removed listed as [frozen] exceptions (`scripts/eco_signoff_config.py`) |
 | `make late-flat-timing`, `make late-change-slack`, `make late-latency`, `make late-scan-shift`, `make late-reset-x` | the own checks on the ECO slice: flat timing with its netlist and parasitics in the four places, the late-change slack, the six-cycle latency (the latency bench patched for the new bins), scan shift, and the four-state reset simulation of the patched slice |
 | `make check-abstract`, `make test-abstract`, `make check-lib-arcs`, `make test-lib-arcs` | the ECO slice's LEF and Liberty boundary arcs against the frozen slice's, and their bad inputs (a moved pin, a moved arc) |
 | `make bump-sources`, `make check-bump-sources` | write the top's IR feed points under the bump pads into its sign-off configuration from its power grid; check that the committed points match the grid (run by `make signoff` before the top's sign-off) |
@@ -165,26 +176,32 @@ when the content of its inputs changes. `build/` is not committed.
 
 ## Open items
 
-- `make signoff` has not passed in one piece: its first run (2ad69ce)
-  failed the slice's routing and DRC checks and the top's clock-tree
-  stage, both fixed since then but not run again. On that run's times a
-  whole run with one plain ECO round at each level takes close to six
-  hours.
+- `make signoff` has not passed in one piece. Its first run (2ad69ce)
+  failed the slice's routing and DRC and the top's clock-tree stage; its
+  second (8684467) built and checked the slice clean but for two stale
+  pending rows, and its top was stopped by hand at the start. No top has
+  been built by `make` since R13's pass, and no top has been through the
+  routed ECO stage's route. On R18's times, a whole run without ECO rounds
+  takes about 4 h 30 min; each ECO round adds about 50 minutes on the
+  slice and an hour on the top.
+- The long-net split of e4371de is judged on the global route only at the
+  slice (W1, whose route was ended for memory) and through the detailed
+  route at the top (W2). Whether it removes the slice's ECO round is left
+  to the next `make signoff`. It adds 0.3 points of slice utilization.
 - Top: one scan input misses slew at SS on R13
-  (`u_link_summary1.entry_data[492]_reg/SI`, 404.5 ps against 320 ps).
-  The routed ECO stage repairs such nets, but no top has been through it.
-  DRC, LVS, function and gate-level checks of the top were last run on
-  R11.
-- Slice utilization 54.3% routed on R14b and 54.4% on R16 against 54.0%,
-  from the 312 spare cells that the outline of R7 did not hold.
-- The routed ECO stage's plain detailed route takes about 50 minutes a
-  round on the slice and about an hour on the top, most of it a first
-  pass over the whole die. Routing with the other nets held took 16
-  minutes on R16 but left violations that sign-off found.
-- The late change: no ECO database yet. Its trials on R14b and R16 (L2,
-  L3) were stopped; the ECO configurations' layout part, the run of
-  `signoff/trout_top_eco.toml`, flat timing with the ECO slice and
-  release 1.0 are not done.
+  (`u_link_summary1.entry_data[492]_reg/SI`, 404.5 ps against 320 ps),
+  a 175 um stitch that e4371de now splits. DRC, LVS, function and
+  gate-level checks of the top were last run on R11.
+- Slice utilization 54.3% routed on R14b and 54.4% on R16 and R18 against
+  54.0%, from the 312 spare cells that the outline of R7 did not hold, and
+  54.7% on W1's global route with the long-net buffers.
+- The late change: no ECO database yet (L4 stopped, L5 not converging, L6
+  see above), so no run of the ECO configurations' layout checks, of
+  `signoff/trout_top_eco.toml`, of flat timing with the ECO slice or of
+  `make handoff` for the ECO, and no release 1.0.
+- `make signoff` runs each configuration without a pending row with
+  `--release`; that option has not been tried, since `signoff` runs every
+  check with it.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
   sign-off sampled on R10; their cause in the router is not removed.
