@@ -188,7 +188,9 @@ nothing to repair on the extracted wires, so its round routed nothing:
 No threshold-voltage swap was needed either (``swaps 0``). W2 sits on
 R16's views, not on the views of a slice built at e4371de, so it shows the
 top's own nets, the scan stitch of R13's miss among them, routed without a
-slew, load or hold miss; the top's sign-off was not run on it.
+slew, load or hold miss; the top's sign-off was not run on it. Its routed
+layout is ``runs/route_trout_top_w2.png`` (``flow/layout_image.py`` on the
+database after the ECO stage's first round).
 
 3 Late-change ECO on R14b
 =========================
