@@ -225,11 +225,11 @@ cells' starts (32,573 fill cells taken out and put back after the route).
   sites on either side. Legalization moved them by up to 23 um (3% more
   wire by half-perimeter); the sizing then met the increment loop's setup
   under the flow's late-change uncertainty again (-88.8 ps after the
-  spread, +0.8 ps after 21 cells were resized). Its route left 8,653
-  markers after the first pass and 1,628 after the second (L5: 8,417 and
-  2,600), about 24 minutes a pass at 7 threads. L6 was still routing when
-  this pass had to land, and it ended with the session, without a
-  database.
+  spread, +0.8 ps after 21 cells were resized). Its route left 8,653,
+  1,628, 1,249 and 372 markers after its first four passes (L5: 8,417,
+  2,600, 2,206 and 1,508), about 24 minutes a pass at 7 threads. L6 was
+  still routing when this pass had to land, and it ended with the session,
+  without a database.
 
 No late-change ECO database exists yet, so none of its checks (its
 sign-off with the [frozen] table, the abstract and boundary-arc compares,
