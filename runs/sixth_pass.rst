@@ -226,10 +226,10 @@ cells' starts (32,573 fill cells taken out and put back after the route).
   wire by half-perimeter); the sizing then met the increment loop's setup
   under the flow's late-change uncertainty again (-88.8 ps after the
   spread, +0.8 ps after 21 cells were resized). Its route left 8,653,
-  1,628, 1,249 and 372 markers after its first four passes (L5: 8,417,
-  2,600, 2,206 and 1,508), about 24 minutes a pass at 7 threads. L6 was
-  still routing when this pass had to land, and it ended with the session,
-  without a database.
+  1,628, 1,249, 372, 219, 86, 62, 37 and 12 markers after its first nine
+  passes (L5: 8,417, 2,600, 2,206, 1,508, 1,179, 1,081, 1,013 and 956),
+  about 24 minutes a pass at 7 threads for the first four. L6 was still
+  routing when this pass had to land, and it ended with the session.
 
 No late-change ECO database exists yet, so none of its checks (its
 sign-off with the [frozen] table, the abstract and boundary-arc compares,
