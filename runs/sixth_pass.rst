@@ -228,8 +228,11 @@ cells' starts (32,573 fill cells taken out and put back after the route).
   spread, +0.8 ps after 21 cells were resized). Its route left 8,653,
   1,628, 1,249, 372, 219, 86, 62, 37 and 12 markers after its first nine
   passes (L5: 8,417, 2,600, 2,206, 1,508, 1,179, 1,081, 1,013 and 956),
-  about 24 minutes a pass at 7 threads for the first four. L6 was still
-  routing when this pass had to land, and it ended with the session.
+  about 24 minutes a pass at 7 threads for the first four, and 0 after
+  its eleventh: the detailed route ended 109.5 minutes into the stage,
+  with 0 antenna violations. The stage was still filling and writing its
+  database when this pass had to land, so L6's database, extraction and
+  timing are not recorded, and the run ended with the session.
 
 No late-change ECO database exists yet, so none of its checks (its
 sign-off with the [frozen] table, the abstract and boundary-arc compares,
@@ -252,4 +255,6 @@ no change failed it, so new cells are not listed.
   16 GB), beside the top's (17 GB).
 - Whether the slice's ECO round is gone with e4371de is not shown: W1's
   detailed route was ended when memory ran short.
-- The late ECO's route has not ended on any trial.
+- The late ECO's route ended with 0 markers on L6 only, and L6's
+  database was not kept; the ECO has to be run again (about two hours at
+  7 threads) on the slice that the next run signs off.

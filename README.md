@@ -53,9 +53,9 @@ edits (1,394 new cells, 59 spares, 734 cells removed), but its plain route
 stalled near 1,000 markers under the north SRAMs, where the banks' new
 cells had gathered (L5); the new cells now keep two free sites on either
 side while placed (36f3e61). With that, trial L6's route went from 8,653
-markers after its first pass to 12 after its ninth (L5: 956 after its
-eighth); it was still routing when this pass ended, and was stopped with
-it, so it wrote no database. The ECO slice's sign-off
+markers after its first pass to 0 after its eleventh (L5: 956 after its
+eighth), 110 minutes into the stage, which was still writing its database
+when this pass ended and was stopped with it. The ECO slice's sign-off
 configuration now has its layout part (the [frozen] table and the cells
 that the ECO removes, written per run), and `make signoff` now builds the
 ECO and signs it off beside the top, untried in one piece.
