@@ -55,7 +55,8 @@ R19   top, same run                      synthesis    --         --          -- 
 W1    slice, nets over 100 um split      global rt.   +5.1       0.0         +3.5       0         --     54.7% of 12,632 um2
 W2    top, nets over 100 um split        ECO stage    +29.7      0.0         +3.4       0         0      42.8% outside slices
 L4    late-change ECO on R14b, held      ECO route    --         --          --         --        --     stopped, script changed
-L5    late-change ECO on R14b, plain     ECO route    --         --          --         --        --     see sixth_pass.rst
+L5    late-change ECO on R14b, plain     ECO route    --         --          --         --        956    stopped: not converging
+L6    L5 with padded new cells           ECO route    --         --          --         --        0      ended unwritten
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -66,7 +67,10 @@ runs that led to them), ``fourth_pass.rst`` (the routed ECO stage, E2
 to R15, and the late-change ECO trial L1) and ``fifth_pass.rst`` (the
 first ``make signoff`` from a clean checkout, S1 to L3, and trial C1) and
 ``sixth_pass.rst`` (the second ``make signoff``, R18 and R19, the long-net
-trials W1 and W2, and the late-change ECO L4 and L5). In R16's DRC
+trials W1 and W2, and the late-change ECO L4 to L6). In L5's and L6's DRC
+column is the router's marker count when the run ended: L5 was stopped
+after its eighth pass, and L6 reached 0 markers but ended with the session
+while it was writing its database. In R16's DRC
 column, 0 is the router's count; sign-off found 140 routing violations
 beside the nets that its ECO round had routed with every other net held. R12a was stopped at global route with 180 tap
 inputs missing hold at FF, and R12b crashed in its routing stage; R13a and

@@ -59,7 +59,10 @@ second round found nothing to repair:
     ff   hold   worst       4.2 ps   total         0.0 ps
     slew and load misses    0
 
-R18 holds 32,030 cells, 54.4% of the core, SLVT 2.3% (723 cells).
+R18 holds 32,030 cells, 54.4% of the core, SLVT 2.3% (723 cells). Its
+layout picture, made by ``flow/layout_image.py`` on R18's final database,
+is byte for byte the one of R16 (``runs/final_trout_slice_r16.png``), so
+no new picture is committed.
 
 1.2 Top R19 stopped by hand
 ---------------------------

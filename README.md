@@ -41,10 +41,10 @@ driver, which read far worse routed than on the global route (the slice's
 DMA bus bits, 140 um from port buffer to register; a 175 um scan stitch
 at the top), and each round re-routes the whole die, 49 minutes on R18.
 Repair now splits every signal net over 100 um (e4371de). At the top,
-trial W2 (R17's global placement on R16's views) routed with 0 markers,
+trial W2 at e4371de (R17's global placement on R16's views) routed with 0 markers,
 and its ECO stage found nothing to repair: setup +29.7 ps at SS, hold
 +3.4 ps at FF, no slew or load miss, so its round routed nothing. At the
-slice, trial W1 was judged on the global route only (bus hold at FF and
+slice, trial W1 at e4371de was judged on the global route only (bus hold at FF and
 slew no longer among the worst; setup +5.1 ps), since its detailed route
 had to be ended when memory ran short.
 
