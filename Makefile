@@ -552,10 +552,12 @@ test-bump-sources: $(TOP)/2_3_pdn.odb
 	    echo "check-bump-sources passed a moved feed point"; exit 1; fi
 	@grep "do not match" $(BUILD_ROOT)/checks/bump_sources_bad/check.log
 
-# Both levels to GDS and views, both sign-off runs with --record and every
-# own check. The slice's sign-off and checks run beside the top's build, and
-# the checks across both levels beside the top's sign-off; the IR sum reads
-# both reports, so it runs last. Wall times go to build/signoff_all/times.txt.
+# Both levels and the late change's ECO to GDS and views, the four sign-off
+# runs with --record, every own check and the hand-off views. The slice's
+# sign-off and checks and the ECO run beside the top's build, and the checks
+# across both levels beside the top's sign-off; the IR sum reads both levels'
+# reports, so it follows the top's. Wall times go to
+# build/signoff_all/times.txt.
 signoff:
 	bash scripts/signoff_all.sh
 

@@ -12,12 +12,14 @@ times=$log_dir/times.txt
 : > "$times"
 
 # Thread counts of the parts that run side by side, within 15 cores.
+# The top's build and the late change's ECO run side by side after the slice;
+# the ECO and its two sign-off runs are the longer chain, so it gets six.
 slice_threads=${SLICE_THREADS:-14}
-top_threads=${TOP_THREADS:-12}
+top_threads=${TOP_THREADS:-9}
 slice_signoff_jobs=${SLICE_SIGNOFF_JOBS:-3}
 top_signoff_jobs=${TOP_SIGNOFF_JOBS:-8}
-eco_threads=${ECO_THREADS:-4}
-eco_signoff_jobs=${ECO_SIGNOFF_JOBS:-2}
+eco_threads=${ECO_THREADS:-6}
+eco_signoff_jobs=${ECO_SIGNOFF_JOBS:-3}
 
 # Each part runs to its end and leaves its status and wall time.
 part() {
@@ -36,6 +38,11 @@ part() {
 }
 
 passed() { grep -q "^$1 pass " "$times"; }
+
+# Waits until a part of another lane has ended, whatever its result.
+await() {
+    until grep -q "^$1 " "$times"; do sleep 20; done
+}
 
 # A sign-off run passes only on SIGNOFF PASS; OPEN and PARTIAL exit 0 too.
 # A configuration with no row in signoff/pending is judged by the release
@@ -77,6 +84,7 @@ fi
     part late_change make check-late-change
     part latency_final make check-latency-final
     part scan_shift_slice make check-scan-shift-final-slice
+    part handoff_slice make slice-handoff
 ) &
 slice_lane=$!
 
@@ -84,17 +92,38 @@ slice_lane=$!
 # Late change: ECO on the routed slice, its sign-off and checks
 # =============================================================================
 
+# The ECO's own checks run beside its sign-off; the top's layout and flat
+# timing with the ECO slice start as soon as the top is built; the top's
+# sign-off on the ECO slice needs both and the ECO slice's sign-off report.
 (
     part late_eco make late-eco late-gds late-views late-signoff-config ECO_THREADS="$eco_threads"
     if passed late_eco; then
+        (
+            part late_abstract make check-abstract
+            part late_lib_arcs make check-lib-arcs
+            part late_change_eco make late-change-slack
+            part late_latency make late-latency
+            part late_scan_shift make late-scan-shift
+            part late_reset_x make late-reset-x
+        ) &
+        late_checks=$!
+        (
+            await top_build
+            if passed top_build; then
+                part late_top_gds make late-top-gds
+                part late_flat_timing make late-flat-timing FLAT_JOBS=3
+                part handoff_eco make eco-handoff
+            fi
+        ) &
+        late_top=$!
         part late_slice_signoff signoff_pass "$build/late/trout_slice_eco.toml" -j "$eco_signoff_jobs" --record \
             --out "$build/signoff/trout_slice_eco"
-        part late_abstract make check-abstract
-        part late_lib_arcs make check-lib-arcs
-        part late_change_eco make late-change-slack
-        part late_latency make late-latency
-        part late_scan_shift make late-scan-shift
-        part late_reset_x make late-reset-x
+        wait "$late_top"
+        if passed late_top_gds; then
+            part late_top_signoff signoff_pass signoff/trout_top_eco.toml -j "$top_signoff_jobs" --record \
+                --out "$build/signoff/trout_top_eco"
+        fi
+        wait "$late_checks"
     fi
 ) &
 late_lane=$!
@@ -112,6 +141,7 @@ if passed top_build; then
         part floorplan_final make check-floorplan-final
         part eco make check-eco
         part reset_x make check-reset-x
+        part handoff_top make top-handoff
     ) &
     check_lane=$!
 
@@ -121,17 +151,9 @@ if passed top_build; then
         part top_signoff signoff_pass signoff/trout_top.toml -j "$top_signoff_jobs" --record \
             --out "$build/signoff/trout_top"
     fi
-    wait "$late_lane"
-    if passed late_eco; then
-        part late_top_gds make late-top-gds
-        part late_flat_timing make late-flat-timing FLAT_JOBS=3
-        if passed late_top_gds; then
-            part late_top_signoff signoff_pass signoff/trout_top_eco.toml -j "$top_signoff_jobs" --record \
-                --out "$build/signoff/trout_top_eco"
-        fi
-    fi
-    wait "$check_lane"
     part ir_sum make check-ir-sum
+    wait "$late_lane"
+    wait "$check_lane"
 else
     wait "$slice_lane"
     wait "$late_lane"
@@ -149,7 +171,8 @@ failed=$(awk '$2 != "pass" { print $1 }' "$times" | tr '\n' ' ')
 for needed in slice_build slice_signoff top_build top_signoff late_change latency_final scan_shift_slice \
               flat_timing scan_shift_top floorplan_final eco reset_x bump_sources ir_sum \
               late_eco late_slice_signoff late_abstract late_lib_arcs late_change_eco late_latency \
-              late_scan_shift late_reset_x late_top_gds late_flat_timing late_top_signoff; do
+              late_scan_shift late_reset_x late_top_gds late_flat_timing late_top_signoff \
+              handoff_slice handoff_top handoff_eco; do
     grep -q "^$needed " "$times" || failed="$failed $needed(not run)"
 done
 if [ -n "${failed// /}" ]; then
