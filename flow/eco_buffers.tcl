@@ -211,7 +211,7 @@ proc access_point_pins {} {
     close $handle
     set pins {}
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend pins [string map {\\ {}} $pin]
+        lappend pins $pin
     }
     return [lsort -unique $pins]
 }
@@ -225,7 +225,10 @@ if {[llength $added] + [llength $resized] + $rerouted} {
         set count $stripped
         foreach pin [access_point_pins] {
             if {![regexp {^(.*)/([^/]+)$} $pin match inst_name pin_name]} continue
+            # The log escapes the brackets of flattened names, as the database
+            # keeps them; a name without them is tried too.
             set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
             if {$inst eq "NULL"} continue
             set net [[$inst findITerm $pin_name] getNet]
             if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
