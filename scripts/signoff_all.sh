@@ -20,6 +20,9 @@ slice_signoff_jobs=${SLICE_SIGNOFF_JOBS:-3}
 top_signoff_jobs=${TOP_SIGNOFF_JOBS:-8}
 eco_threads=${ECO_THREADS:-6}
 eco_signoff_jobs=${ECO_SIGNOFF_JOBS:-3}
+# LATE=0 leaves out the late change (its parts are then listed as not run,
+# and the run fails), so that the frozen design can take every core.
+late=${LATE:-1}
 
 # Each part runs to its end and leaves its status and wall time.
 part() {
@@ -95,7 +98,7 @@ slice_lane=$!
 # The ECO's own checks run beside its sign-off; the top's layout and flat
 # timing with the ECO slice start as soon as the top is built; the top's
 # sign-off on the ECO slice needs both and the ECO slice's sign-off report.
-(
+[ "$late" = 0 ] || (
     part late_eco make late-eco late-gds late-views late-signoff-config ECO_THREADS="$eco_threads"
     if passed late_eco; then
         (
@@ -127,6 +130,7 @@ slice_lane=$!
     fi
 ) &
 late_lane=$!
+[ "$late" = 0 ] && echo "signoff: LATE=0, the late change is left out"
 
 part top_build make top-gds top-views FLOW_THREADS="$top_threads"
 
