@@ -93,7 +93,16 @@ set pins_before [net_pins]
 
 global_route -start_incremental
 apply_cell_policy repair
-repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
+# Slew buffers go in only where a net misses its slew or load limit. Run
+# for a hold miss alone, repair_design's margins and wire-length split
+# buffered nine nets of R20 that missed nothing, and those buffers, set
+# beside the register file's clock gates, left 169 router markers that the
+# route did not clear (make signoff at 4d29f3c).
+if {$slew_before} {
+    repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
+} else {
+    puts "ECO: no slew or load miss, so no slew buffers"
+}
 
 # A slew buffer's new nets are timed on a placement estimate, which read
 # the two nets of a bus register path 13 ps slower at FF than their routed
