@@ -81,6 +81,27 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) more environment
 openroad_stage = $(call run_stage,$(1),$(2),INPUT_ODB=$(4) $(5),$(OPENROAD) -no_init -exit $(3))
 
+# A routed ECO round (flow/eco_buffers.tcl) whose route stopped on a pin
+# without access point (DRT-1231) lists that pin's net and stops; it runs
+# again from its input, at most three runs in all, and each run's log is
+# kept as logs/TAG_runN.log.
+# $(1) level, $(2) round's tag, $(3) input database, $(4) input SPEF, $(5) output database
+define eco_round
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs
+	@rm -f $(BUILD_ROOT)/$(1)/$(2)_access_nets.txt
+	@for run in 1 2 3; do \
+	    echo "[$(1)] $(2), run $$run"; \
+	    if LEVEL_CFG=flow/$(1).cfg.tcl STAGE_DIR=$(BUILD_ROOT)/$(1) INPUT_ODB=$(3) $(BACKEND_ENV) \
+	        INPUT_SPEF=$(4) ECO_TAG=$(2) OUTPUT_ODB=$(5) timeout $(STAGE_TIMEOUT) \
+	        /usr/bin/time -f '%e s %M kB' -o $(BUILD_ROOT)/$(1)/logs/$(2).time \
+	        $(OPENROAD) -no_init -exit flow/eco_buffers.tcl > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1; then \
+	        cp $(BUILD_ROOT)/$(1)/logs/$(2).log $(BUILD_ROOT)/$(1)/logs/$(2)_run$$run.log; exit 0; fi; \
+	    cp $(BUILD_ROOT)/$(1)/logs/$(2).log $(BUILD_ROOT)/$(1)/logs/$(2)_run$$run.log; \
+	    grep -q 'the stage runs again' $(BUILD_ROOT)/$(1)/logs/$(2).log || break; \
+	done; \
+	tail -n 40 $(BUILD_ROOT)/$(1)/logs/$(2).log; echo "[$(1)] $(2) failed"; exit 1
+endef
+
 # =============================================================================
 # Targets
 # =============================================================================
@@ -225,10 +246,8 @@ $(SLICE)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl flow/eco_buffers.tcl $(BA
 $(SLICE)/5_2_eco.odb: $(SLICE)/hash/5_2_eco
 	$(call openroad_stage,trout_slice,5_2_eco,flow/eco.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
 	$(call openroad_stage,trout_slice,5_2_eco_apply,flow/eco_apply.tcl,$(SLICE)/5_2_route.odb,$(BACKEND_ENV))
-	$(call openroad_stage,trout_slice,5_2_eco_buffers_1,flow/eco_buffers.tcl,$(SLICE)/5_2_eco_swap.odb,$(BACKEND_ENV) \
-	    INPUT_SPEF=$(SLICE)/5_2_eco_after.spef ECO_TAG=5_2_eco_buffers_1 OUTPUT_ODB=5_2_eco_round1.odb)
-	$(call openroad_stage,trout_slice,5_2_eco_buffers_2,flow/eco_buffers.tcl,$(SLICE)/5_2_eco_round1.odb,$(BACKEND_ENV) \
-	    INPUT_SPEF=$(SLICE)/5_2_eco_buffers_1.spef ECO_TAG=5_2_eco_buffers_2 OUTPUT_ODB=5_2_eco.odb)
+	$(call eco_round,trout_slice,5_2_eco_buffers_1,$(SLICE)/5_2_eco_swap.odb,$(SLICE)/5_2_eco_after.spef,5_2_eco_round1.odb)
+	$(call eco_round,trout_slice,5_2_eco_buffers_2,$(SLICE)/5_2_eco_round1.odb,$(SLICE)/5_2_eco_buffers_1.spef,5_2_eco.odb)
 
 $(SLICE)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(SLICE_CFG) $(SLICE)/5_2_eco.odb FORCE
 	$(content_hash)
@@ -317,10 +336,8 @@ $(TOP)/hash/5_2_eco: flow/eco.tcl flow/eco_apply.tcl flow/eco_buffers.tcl $(BACK
 $(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
 	$(call openroad_stage,trout_top,5_2_eco,flow/eco.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
 	$(call openroad_stage,trout_top,5_2_eco_apply,flow/eco_apply.tcl,$(TOP)/5_2_route.odb,$(BACKEND_ENV))
-	$(call openroad_stage,trout_top,5_2_eco_buffers_1,flow/eco_buffers.tcl,$(TOP)/5_2_eco_swap.odb,$(BACKEND_ENV) \
-	    INPUT_SPEF=$(TOP)/5_2_eco_after.spef ECO_TAG=5_2_eco_buffers_1 OUTPUT_ODB=5_2_eco_round1.odb)
-	$(call openroad_stage,trout_top,5_2_eco_buffers_2,flow/eco_buffers.tcl,$(TOP)/5_2_eco_round1.odb,$(BACKEND_ENV) \
-	    INPUT_SPEF=$(TOP)/5_2_eco_buffers_1.spef ECO_TAG=5_2_eco_buffers_2 OUTPUT_ODB=5_2_eco.odb)
+	$(call eco_round,trout_top,5_2_eco_buffers_1,$(TOP)/5_2_eco_swap.odb,$(TOP)/5_2_eco_after.spef,5_2_eco_round1.odb)
+	$(call eco_round,trout_top,5_2_eco_buffers_2,$(TOP)/5_2_eco_round1.odb,$(TOP)/5_2_eco_buffers_1.spef,5_2_eco.odb)
 
 $(TOP)/hash/5_3_fill: flow/fill.tcl $(BACKEND_SCRIPTS) $(TOP_CFG) $(TOP)/5_2_eco.odb FORCE
 	$(content_hash)

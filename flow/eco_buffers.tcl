@@ -187,6 +187,21 @@ foreach inst $moved {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
     }
 }
+# A route that stopped on a pin without access point (DRT-1231) leaves its
+# partial wires in the database, and a second detailed_route in the same
+# session kept them as markers it never cleared (R20 at 4d29f3c and a6112ba:
+# the aborted pass's 88 markers came back doubled). The stage therefore
+# lists those pins' nets and stops, and the Makefile runs it again from its
+# input, where the listed nets lose their wires with the touched ones.
+set access_file $stage_dir/${tag}_access_nets.txt
+set access_nets {}
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    set access_nets [lsort -unique [split [string trim [read $handle]] "\n"]]
+    close $handle
+    foreach name $access_nets { dict set touched $name 1 }
+    puts "ECO: [llength $access_nets] nets of an earlier run's DRT-1231 pins lose their wires too"
+}
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -208,10 +223,10 @@ set route_args [list \
     -verbose 1]
 
 # A pin without an access point (DRT-1231) can sit on a net that was not
-# touched. Those nets lose their wires and the route is run again, at most
-# twice. The error carries only its code, so the pins are read from the
-# stage's own log, where the Makefile writes it (R15's top stopped so on
-# two scan inputs in the route's third pass).
+# touched (R15's top stopped so on two scan inputs in the route's third
+# pass, R20 on a scan-enable pin). Those nets are listed for the next run of
+# the stage (see above). The error carries only its code, so the pins are
+# read from the stage's own log, where the Makefile writes it.
 proc access_point_pins {} {
     set log [file join $::stage_dir logs $::tag.log]
     if {![file readable $log]} { return {} }
@@ -225,13 +240,10 @@ proc access_point_pins {} {
     return [lsort -unique $pins]
 }
 
-set stripped 0
-set route_rounds 0
 if {[llength $added] + [llength $resized] + $rerouted} {
-    while {[catch {detailed_route {*}$route_args} message]} {
-        incr route_rounds
-        if {![string match *DRT-1231* $message] || $route_rounds > 2} { error $message }
-        set count $stripped
+    if {[catch {detailed_route {*}$route_args} message]} {
+        if {![string match *DRT-1231* $message]} { error $message }
+        set listed {}
         foreach pin [access_point_pins] {
             if {![regexp {^(.*)/([^/]+)$} $pin match inst_name pin_name]} continue
             # The log escapes the brackets of flattened names, as the database
@@ -240,12 +252,14 @@ if {[llength $added] + [llength $resized] + $rerouted} {
             if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
             if {$inst eq "NULL"} continue
             set net [[$inst findITerm $pin_name] getNet]
-            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr stripped
+            if {$net eq "NULL" || [$net getName] in $access_nets} continue
+            lappend listed [$net getName]
         }
-        if {$stripped == $count} { error "$message: no pin of the log could be freed" }
-        puts "DRT-1231: [expr {$stripped - $count}] nets lose their wires and are routed again"
+        if {![llength $listed]} { error "$message: no new net to free on the log's pins" }
+        set handle [open $access_file a]
+        foreach name [lsort -unique $listed] { puts $handle $name }
+        close $handle
+        error "DRT-1231: [llength [lsort -unique $listed]] nets listed in $access_file; the stage runs again"
     }
 }
 
@@ -261,7 +275,7 @@ set route_lines [list \
     [format "cells added        %6d" [llength $added]] \
     [format "cells resized      %6d" [llength $resized]] \
     [format "cells moved        %6d" [llength $moved]] \
-    [format "nets rerouted      %6d   (%d more after DRT-1231)" $rerouted $stripped] \
+    [format "nets rerouted      %6d   (%d for DRT-1231 pins)" $rerouted [llength $access_nets]] \
     [format "router markers     %6d" $markers] \
     [format "unrouted nets      %6d  %s" [llength $open_nets] [lrange $open_nets 0 4]] \
     [format "antenna violations %6d" $antennas]]
