@@ -36,9 +36,20 @@ $(LATE_ECO_DIR)/hash/6_final: flow/late_eco.tcl scripts/late_eco_cones.py $(BACK
 	$(content_hash)
 $(LATE_ECO_DIR)/6_final.odb $(LATE_ECO_DIR)/6_final.def $(LATE_ECO_DIR)/6_final.v \
 $(LATE_ECO_DIR)/6_final.spef &: $(LATE_ECO_DIR)/hash/6_final
-	$(call run_stage,late/trout_slice,6_final,$(LATE_ECO_ENV) FROZEN_ODB=$(SLICE)/6_final.odb \
-	    FROZEN_SPEF=$(SLICE)/6_final.spef LATE_NETLIST=$(LATE_ECO_DIR)/1_synth.v PYTHON=$(PYTHON), \
-	    $(OPENROAD) -no_init -exit flow/late_eco.tcl)
+	@mkdir -p $(LATE_ECO_DIR)/logs
+	@rm -f $(LATE_ECO_DIR)/eco_access_nets.txt
+	@for run in 1 2 3; do \
+	    echo "[late/trout_slice] 6_final, run $$run"; \
+	    if STAGE_DIR=$(LATE_ECO_DIR) $(LATE_ECO_ENV) \
+	        FROZEN_ODB=$(SLICE)/6_final.odb FROZEN_SPEF=$(SLICE)/6_final.spef \
+	        LATE_NETLIST=$(LATE_ECO_DIR)/1_synth.v PYTHON=$(PYTHON) timeout $(STAGE_TIMEOUT) \
+	        /usr/bin/time -f '%e s %M kB' -o $(LATE_ECO_DIR)/logs/6_final.time \
+	        $(OPENROAD) -no_init -exit flow/late_eco.tcl > $(LATE_ECO_DIR)/logs/6_final.log 2>&1; then \
+	        cp $(LATE_ECO_DIR)/logs/6_final.log $(LATE_ECO_DIR)/logs/6_final_run$$run.log; exit 0; fi; \
+	    cp $(LATE_ECO_DIR)/logs/6_final.log $(LATE_ECO_DIR)/logs/6_final_run$$run.log; \
+	    grep -q 'the stage runs again' $(LATE_ECO_DIR)/logs/6_final.log || break; \
+	done; \
+	tail -n 40 $(LATE_ECO_DIR)/logs/6_final.log; echo "[late/trout_slice] 6_final failed"; exit 1
 	@cat $(LATE_ECO_DIR)/eco_report.txt
 
 $(LATE_SIGNOFF_CONFIG): $(LATE_ECO_DIR)/6_final.odb scripts/eco_signoff_config.py signoff/trout_slice_eco.toml

@@ -392,6 +392,17 @@ puts "placement done at [elapsed]: $fill_removed fill cells removed"
 # The nets whose pins changed lose their wires and are routed again from
 # new guides.
 set rerouted {}
+# Nets on the pins of an earlier run's DRT-1231 stop lose their wires too
+# (see the route below).
+set access_file $stage_dir/eco_access_nets.txt
+set access_nets {}
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    set access_nets [lsort -unique [split [string trim [read $handle]] "\n"]]
+    close $handle
+    foreach name $access_nets { dict set touched $name 1 }
+    puts "ECO: [llength $access_nets] nets of an earlier run's DRT-1231 pins lose their wires too"
+}
 foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} continue
@@ -420,9 +431,8 @@ set route_args [list \
 # held wires that the router does not judge (R16), and a plain route after
 # it took as long as one without it (trial C1). A pin without an access
 # point (DRT-1231) can sit on a net that was not touched: those nets lose
-# their wires and the route runs again, at most twice. The error carries
-# only its code, so the pins are read from the stage's log, where the
-# Makefile writes it.
+# their wires in the stage's next run. The error carries only its code, so
+# the pins are read from the stage's log, where the Makefile writes it.
 proc access_point_pins {} {
     set log [file join $::stage_dir logs 6_final.log]
     if {![file readable $log]} { return {} }
@@ -436,12 +446,14 @@ proc access_point_pins {} {
     return [lsort -unique $pins]
 }
 
-set retried {}
-set route_rounds 0
-while {[catch {detailed_route {*}$route_args} message]} {
-    incr route_rounds
-    if {![string match *DRT-1231* $message] || $route_rounds > 2} { error $message }
-    set count [llength $retried]
+# A route that stopped so leaves its partial wires in the database, and a
+# second detailed_route in the same session kept them as markers that it
+# never cleared (the slice R20's ECO round at 4d29f3c and a6112ba). The
+# stage lists the pins' nets and stops, and late_eco.mk runs it again from
+# its input.
+if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set listed {}
     foreach pin [access_point_pins] {
         if {![regexp {^(.*)/([^/]+)$} $pin match inst_name pin_name]} continue
         # The log escapes the brackets of flattened names, as the database
@@ -450,12 +462,14 @@ while {[catch {detailed_route {*}$route_args} message]} {
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
         if {$inst eq "NULL"} continue
         set net [[$inst findITerm $pin_name] getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        lappend retried [$net getName]
+        if {$net eq "NULL" || [$net getName] in $access_nets} continue
+        lappend listed [$net getName]
     }
-    if {[llength $retried] == $count} { error "$message: no pin of the log could be freed" }
-    puts "DRT-1231: [expr {[llength $retried] - $count}] nets lose their wires and are routed again"
+    if {![llength $listed]} { error "$message: no new net to free on the log's pins" }
+    set handle [open $access_file a]
+    foreach name [lsort -unique $listed] { puts $handle $name }
+    close $handle
+    error "DRT-1231: [llength [lsort -unique $listed]] nets listed in $access_file; the stage runs again"
 }
 puts "detailed route done at [elapsed]"
 
@@ -541,7 +555,7 @@ set lines [list \
     [format "%-24s%6d" "cells removed" [llength $removed]] \
     [format "%-24s%6d" "fill cells removed" $fill_removed] \
     [format "%-24s%6d" "nets rerouted" [llength $rerouted]] \
-    [format "%-24s%6d" "  for pin access" [llength $retried]] \
+    [format "%-24s%6d" "  for pin access" [llength $access_nets]] \
     [format "%-24s%6d" "router markers" $markers] \
     [format "%-24s%6d" "antenna violations" $antenna_count] \
     [format "%-24s%9.2f um" "largest legalizer move" [tcl::mathfunc::max 0 {*}$displacement]] \
@@ -549,7 +563,7 @@ set lines [list \
     [format "%-24s%9.1f ps" "new cells, worst hold" $worst_new_hold] \
     [format "%-24s%9s" "run time" [elapsed]] "" \
     $cones "" "cells removed:"]
-set lines [linsert $lines 2 "route: the plain router over the whole slice, [expr {$route_rounds + 1}] run(s)" ""]
+set lines [linsert $lines 2 "route: the plain router over the whole slice" ""]
 foreach entry $removed { lappend lines "  $entry" }
 write_report eco_report.txt [join $lines "\n"]
 
