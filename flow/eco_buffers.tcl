@@ -95,9 +95,9 @@ global_route -start_incremental
 apply_cell_policy repair
 # Slew buffers go in only where a net misses its slew or load limit. Run
 # for a hold miss alone, repair_design's margins and wire-length split
-# buffered nine nets of R20 that missed nothing, and those buffers, set
-# beside the register file's clock gates, left 169 router markers that the
-# route did not clear (make signoff at 4d29f3c).
+# buffered nine nets of R20 that missed no limit (make signoff at 4d29f3c),
+# each a net more to route. The 169 markers that the round then kept were
+# not theirs alone: without them the round kept 92 (runs/seventh_pass.rst).
 if {$slew_before} {
     repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
 } else {
