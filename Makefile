@@ -578,7 +578,19 @@ test-bump-sources: $(TOP)/2_3_pdn.odb
 signoff:
 	bash scripts/signoff_all.sh
 
-.PHONY: check-eco check-late-change test-late-change check-floorplan-final bump-sources check-bump-sources test-bump-sources signoff
+# The release bars, each configuration in a run of its own once the record
+# that make signoff wrote (runs/signoff.csv) is committed: signoff compares
+# the figures with that record and refuses --release in a run that writes it.
+RELEASE_CONFIGS ?= signoff/trout_slice.toml signoff/trout_top.toml \
+                   $(BUILD_ROOT)/late/trout_slice_eco.toml signoff/trout_top_eco.toml
+release:
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@for config in $(RELEASE_CONFIGS); do name=$$(basename $$config .toml); \
+	    signoff run $$config --release --out $(BUILD_ROOT)/signoff/$${name}_release \
+	        > $(BUILD_ROOT)/signoff/$${name}_release.log 2>&1; tail -n 1 $(BUILD_ROOT)/signoff/$${name}_release.log; \
+	    grep -q '^SIGNOFF PASS' $(BUILD_ROOT)/signoff/$${name}_release.log || exit 1; done
+
+.PHONY: check-eco check-late-change test-late-change check-floorplan-final bump-sources check-bump-sources test-bump-sources signoff release
 
 # Ring and dual-clock FIFO unit benches, with the real synchronizer and with
 # one that resolves late, so that levels leave a reset in different cycles.

@@ -48,17 +48,16 @@ await() {
 }
 
 # A sign-off run passes only on SIGNOFF PASS; OPEN and PARTIAL exit 0 too.
-# A configuration with no row in signoff/pending is judged by the release
-# bars.
+# Each run writes its figures with --record. The release bars (--release)
+# compare the figures with the committed record, and signoff refuses them
+# in a run that writes the record, so the release run is one of its own,
+# after the record is committed (make release).
 signoff_pass() {
-    local output config=$1 release=()
+    local output config=$1
     shift
-    local name
-    name=$(basename "$config" .toml)
-    grep -q "^$name:" signoff/pending || release=(--release)
-    echo "signoff run $config ${release[*]} $*"
+    echo "signoff run $config $*"
     output=$(mktemp)
-    signoff run "$config" "${release[@]}" "$@" > "$output" 2>&1
+    signoff run "$config" "$@" > "$output" 2>&1
     cat "$output"
     grep -q '^SIGNOFF PASS' "$output"
     local verdict=$?

@@ -1,0 +1,89 @@
+.. -----------------------------------------------------------------------------
+.. seventh_pass.rst : third make signoff, the slice R20 and the late-change ECO
+.. -----------------------------------------------------------------------------
+
+=====================================================
+Third Make Signoff, Slice R20, Late-Change ECO on R20
+=====================================================
+
+This pass started ``make signoff`` from a clean clone of main at 97688ac,
+with ``build/`` a new, empty folder under ``/var/cache``. Its slice (R20)
+stopped twice in the routed ECO stage's first round. Each stop was fixed
+in the flow, committed, pulled into the same clone and run again there, so
+that make redid only the stages whose inputs had changed. The run is
+therefore not one whole ``make signoff`` from a clean checkout: section 1
+gives each piece with the commit it ran at.
+
+1 The slice R20
+===============
+
+1.1 Make signoff at 97688ac
+---------------------------
+
+The run started at 05:36:10 UTC, the slice at 14 threads. Up to the
+detailed route R20 is W1 of the sixth pass (e4371de's long-net split), and
+its global route read the same figures: setup +5.1 ps and hold +22.1 ps at
+SS, hold +3.5 ps at FF, 32,291 cells with 635 SLVT (2.0%), 54.7%
+utilization. Stage wall times from the stages' ``logs/*.time``:
+
+==========================  =========
+Stage                       R20 (s)
+==========================  =========
+synthesis to pins           134
+global placement            184
+placement and repair        113
+clock tree                  196
+global route and repair     323
+detailed route              4,132
+==========================  =========
+
+The detailed route's passes left 14,203, 2,533, 2,034, 93, 12, 12 and then
+0 markers. The ECO stage read the routed slice at setup +6.2 ps (SS) and
+hold +1.9 ps (FF), with no slew or load miss; its 44 threshold-voltage
+swaps took setup to +15.0 ps. Hold at +1.9 ps is under the routed ECO
+round's 3 ps margin, so round 1 repaired. Its route stopped five minutes
+in with DRT-1231 on ``u_class_count.read_bytes_count\[129\]_reg/SE``, a
+scan-enable pin on a net that the round had not touched, and the stage's
+retry freed no net: it looked the instance up without the backslashes of
+the log, while the database keeps them. The part ``slice_build`` failed
+after 5,945 s, and nothing else ran. Fix: 4d29f3c looks the name up as
+logged, and without the backslashes as well (both ECO stages).
+
+1.2 Slice ECO round again at 4d29f3c
+------------------------------------
+
+The same clone, pulled to 4d29f3c, ran ``make signoff`` again from
+07:20:23; make redid the ECO stage from its start. Round 1 inserted 18
+slew buffers on nine nets (``repair_design`` with its 10% margins and the
+100 um split; none of the nets missed a limit), two hold buffers and one
+delay cell. Its route met DRT-1231 on the same pin, freed that net's
+wires and ran again: 591, 423, 407, 182 and 169 markers, then 169 for 60
+more passes, 36 minutes. The 169 markers (98 metal spacing, 35 shorts, 30
+end-of-line keep-outs and 6 others, on M1 to M4) lie beside the new slew
+buffers at the west edge (x 4.6 to 11.7 um, y 40 to 95 um), between the
+buffers' nets, the register file's gated clock nets and the rails. The
+stage stopped on them and ``slice_build`` failed after 3,210 s. Fix:
+a6112ba lets the routed ECO stage insert slew buffers only where a net
+misses its slew or load limit, so that a hold-only round adds hold cells
+alone.
+
+1.3 Slice ECO round again at a6112ba
+------------------------------------
+
+The same clone, pulled to a6112ba, ran ``make slice-gds slice-views`` at
+14 threads from 08:36 (the rest of ``make signoff`` was to follow by
+hand). Round 1 now added no slew buffer: ``repair_timing -hold`` found one
+endpoint under the 3 ps margin (``read_completion_tag[6]_reg/D``, +1.95 ps
+at FF) and could not raise it, and ``mend_hold`` added one delay cell. The
+route stopped on DRT-1231 on the same scan-enable pin, the stage freed its
+net and routed again: 338, 320, 320, 95, 92 and 92 markers. The log shows
+why the second route never ended clean: the aborted route had already
+left 88 markers by 30% of its first pass, and the second route began its
+first pass with those 88 and doubled them in the same regions
+("Completing 10% with 88 violations", then 176 at 30%). The run was
+stopped by hand after that sixth pass (09:33).
+
+The retry of both ECO stages therefore no longer routes twice in one
+session (1debb6f, b151599): on DRT-1231 the stage lists the nets of the
+logged pins and stops, and make runs it again from its input, where those
+nets lose their wires with the touched ones, at most three runs in all.

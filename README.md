@@ -143,6 +143,7 @@ the kit is copied into the repository.
 | `make gds`, `make views` | both levels to GDS and views, into `build/trout_slice` and `build/trout_top` |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone SDC by mode and corner of each level in `build/handoff/LEVEL/`, and of the ECO slice in `build/handoff/eco/` where it has been built |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs with `--record`, and the routed floorplan, reset, scan, latency, late-change, ECO, flat timing and IR sum checks, the slice's sign-off beside the top's build; beside them the late-change ECO, its sign-off and checks, and the top's sign-off on the ECO slice; then `make handoff` of both levels and the ECO (wall times in `build/signoff_all/times.txt`) |
+| `make release` | the release bars (`signoff run ... --release`) of the four configurations, each in a run of its own, after the record of `make signoff` is committed (not yet run) |
 | `make flat-timing` | flat timing of the cluster with each slice copy's parasitics, at SS and FF, in `func` and `shift` |
 | `make check-floorplan-final`, `make check-latency`, `make check-ir-sum` | routed utilization, outline, channels, SLVT share and scan; the six-cycle latency; the IR sum of both levels |
 | `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); each level's routed timing after the ECO stage's threshold-voltage swaps and its slew and hold repair |
@@ -200,9 +201,12 @@ when the content of its inputs changes. `build/` is not committed.
   see above), so no run of the ECO configurations' layout checks, of
   `signoff/trout_top_eco.toml`, of flat timing with the ECO slice or of
   `make handoff` for the ECO, and no release 1.0.
-- `make signoff` runs each configuration without a pending row with
-  `--release`; that option has not been tried, since `signoff` runs every
-  check with it.
+- `signoff` refuses `--release` in a run that writes the record
+  (`--record`), since the release bars compare the figures with the
+  committed record: R20's sign-off, started with `scripts/signoff_all.sh`'s
+  command as it stood at 1efb9f7, stopped so at once. `make signoff` now records only, and
+  `make release` runs the release bars of the four configurations, each in
+  a run of its own, after the record is committed; it has not been run.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
   sign-off sampled on R10; their cause in the router is not removed.
