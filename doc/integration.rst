@@ -421,7 +421,9 @@ The items below are open in the delivered views.
   which ends in SIGNOFF PASS;
   the slice R18 that ``make signoff`` built at 8684467 passed every check
   of its sign-off but two stale open-item rows, which are removed since
-  (``runs/sixth_pass.rst``). The top R13 misses the slew limit on one scan
+  (``runs/sixth_pass.rst``). The third ``make signoff`` built the slice
+  R20 (``runs/seventh_pass.rst``), with the long-net split, in four runs
+  of its ECO round; its top was not built. The top R13 misses the slew limit on one scan
   input (404.5 ps at SS), and its DRC, LVS, function and gate-level checks
   were not run on R13.
 - The slice's routed utilization is 54.3% (R14b) and 54.4% (R18) against
@@ -435,8 +437,11 @@ The items below are open in the delivered views.
   windows, but their cause in the router is not removed.
 - The top's Liberty includes the delay of a ``BUFx4_ASAP7_75t_L`` driver on
   every input arc (section 2).
-- ``make handoff`` has not been run as a whole. Its stand-alone constraints
-  were written by running their script directly on R12 and R13.
+- ``make handoff`` has not been run as a whole. Its slice part
+  (``make slice-handoff``) ran on R18 and wrote the fifteen files of
+  section 2 in about five minutes (``runs/seventh_pass.rst``); the top's
+  stand-alone constraints were written by running their script directly
+  on R13, and the ECO's part has not run.
 - In mode ``shift`` OpenSTA passes no clock edge through a clock gate whose
   test enable is held at 1, so the registers behind the clock gates are
   untimed there and are left out of the mean arrival. Sign-off times them and

@@ -57,6 +57,10 @@ W2    top, nets over 100 um split        ECO stage    +29.7      0.0         +3.
 L4    late-change ECO on R14b, held      ECO route    --         --          --         --        --     stopped, script changed
 L5    late-change ECO on R14b, plain     ECO route    --         --          --         --        956    stopped: not converging
 L6    L5 with padded new cells           ECO route    --         --          --         --        0      ended unwritten
+R20a  slice, make signoff at 97688ac     ECO round 1  +15.0      0.0         +1.9       0         --     failed: DRT-1231 retry
+R20b  R20a's ECO round at 4d29f3c        ECO round 1  +15.0      0.0         +1.9       0         169    failed: markers kept
+R20c  R20a's ECO round at a6112ba        ECO round 1  +15.0      0.0         +1.9       0         92     stopped: not converging
+R20   R20a's ECO round at 1debb6f        GDS, views   +15.1      0.0         +3.0       0         0      54.7% of 12,632 um2
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -67,7 +71,10 @@ runs that led to them), ``fourth_pass.rst`` (the routed ECO stage, E2
 to R15, and the late-change ECO trial L1) and ``fifth_pass.rst`` (the
 first ``make signoff`` from a clean checkout, S1 to L3, and trial C1) and
 ``sixth_pass.rst`` (the second ``make signoff``, R18 and R19, the long-net
-trials W1 and W2, and the late-change ECO L4 to L6). In L5's and L6's DRC
+trials W1 and W2, and the late-change ECO L4 to L6) and ``seventh_pass.rst``
+(the third ``make signoff``, whose slice R20 took four runs of its ECO
+round, R20a to R20; R20a to R20c read the ECO stage's figures before the
+round, and their DRC column is the round's last marker count). In L5's and L6's DRC
 column is the router's marker count when the run ended: L5 was stopped
 after its eighth pass, and L6 reached 0 markers but ended with the session
 while it was writing its database. In R16's DRC

@@ -87,3 +87,93 @@ The retry of both ECO stages therefore no longer routes twice in one
 session (1debb6f, b151599): on DRT-1231 the stage lists the nets of the
 logged pins and stops, and make runs it again from its input, where those
 nets lose their wires with the touched ones, at most three runs in all.
+
+1.4 Slice ECO round again at 1debb6f
+------------------------------------
+
+The same clone, pulled to 1debb6f, ran ``make slice-gds slice-views`` at 14
+threads from 09:36:11 to 10:40:36 (3,865 s). Round 1 (one delay cell, no
+slew buffer) stopped on DRT-1231 on the same pin in its first run and
+listed the pin's net; its second run took that net's wires off with the
+other two touched nets and routed with 250, 232, 232, 7, 4, 4 and 0
+markers (2,808 s). Round 2 found nothing to repair. Both runs' first
+passes showed 88 markers at 30% of the die, so those markers come from
+the route of the touched nets and not from the aborted route; what the
+second route of one session added were the aborted route's wires.
+
+The slice R20 at the end of its build (``5_2_eco_buffers_2.txt``,
+``5_3_fill.txt``):
+
+::
+
+    ss   setup  worst      15.1 ps   total         0.0 ps
+    ss   hold   worst      13.5 ps   total         0.0 ps
+    ff   setup  worst     122.8 ps   total         0.0 ps
+    ff   hold   worst       3.0 ps   total         0.0 ps
+    slew and load misses    0
+    cell area              5228.1 um2   (taps included, fill left out)
+    utilization              54.7 %
+    standard cells          32292
+    SLVT cells                679      (2.1 %)
+
+1.5 What ran after the slice
+----------------------------
+
+The rest of ``make signoff`` was run by hand in the clone with the parts'
+own commands (``lanes.sh`` beside the build folder, not committed): the
+slice's sign-off and checks beside the late-change ECO. Two faults ended
+that at once:
+
+- The sign-off command of ``scripts/signoff_all.sh`` added ``--release``
+  to a configuration without a pending row, beside ``--record``, and
+  ``signoff`` refused the pair: "SIGNOFF ERROR: CI and releases compare
+  figures with the record; write it in a run of your own". Fix: 39850ac
+  (sign-off runs record only; ``make release`` runs the release bars in
+  runs of their own).
+- The clone had been pulled to 1efb9f7 before the lanes started, whose
+  change of a comment in ``flow/eco_buffers.tcl`` changed the content hash
+  of the slice's ECO stage. ``make late-eco`` and ``make check-late-change``
+  both started that stage again, side by side, and one of them failed on
+  the other's half-written ``5_2_eco_before.spef``. Both were stopped by
+  hand within a minute; the slice's final database, parasitics, GDS and
+  views (written at 10:36 to 10:40) were not touched.
+
+The slice's sign-off then ran on R20's final files with ``--record`` and
+8 jobs, and the slice's own checks were started with their scripts'
+commands directly (``scripts/late_change_slack.tcl``,
+``scripts/latency_sim.tcl``, ``scripts/scan_shift_sim.tcl``), not through
+make. The late-change ECO, the top and everything after them did not run
+in this pass.
+
+2 The slice R20's own checks
+============================
+
+Run at 10:41 on R20's final database with the commands that the make
+targets use, the scripts' summary lines:
+
+::
+
+    scripts/late_change_slack.tcl (mode func, SS, R20's own SPEF):
+    PASS E3 to E4          550.7 ps (at least 100)  u_lat_bin_rd.scaled[7]_reg/QN to u_hist_rdlat.u_regfile.u_macro/raddr_in[4]
+    PASS increment loop    117.1 ps (at least 100)  u_hist_rdlat.u_regfile.u_macro/rdata_out[3] to u_hist_rdlat.u_regfile.u_macro/wdata_in[62]
+
+    scripts/latency_sim.tcl -view netlist (R20's routed netlist):
+      read  completions at  5 edges: 391
+      write completions at  5 edges: 397
+      worst 5 edges, limit 6
+    LATENCY PASS
+
+    scripts/scan_shift_sim.tcl -level trout_slice -stage final:
+    trout_slice scan flops 6153, as many as its chain list holds
+    chains 0 to 5: 845 flops each, chain 6: 841, chain 7: 242, all PASS
+    SCAN SHIFT PASS
+
+3 The hand-off recipe of the slice
+==================================
+
+Before this pass's run, ``make slice-handoff`` was run in the clone of the
+second ``make signoff`` (8684467, slice R18), whose hand-off recipe equals
+main's. It wrote the slice's GDS, LEF, netlist, the three Liberty views,
+three SPEF copies and six stand-alone SDC files (``func`` and ``shift`` at
+SS, FF and TT) in about five minutes, one timer session a file. The top's
+and the ECO's hand-off recipes have not been run.
