@@ -1,18 +1,18 @@
 name,figure,value
 trout_slice,bench_completions_per_cycle,2
-trout_slice,cell_area_um2,5083.07
+trout_slice,cell_area_um2,5136.88
 trout_slice,core_area_um2,12631.9
 trout_slice,die_area_um2,13233.9
 trout_slice,excepted_endpoints,620
 trout_slice,exceptions,12
-trout_slice,hold_slack_ns,0.002018
+trout_slice,hold_slack_ns,0.003006
 trout_slice,max_delays_ns,1.75
 trout_slice,period_ns,1.25
-trout_slice,power_mw,51.1792
-trout_slice,setup_slack_ns,0.016089
+trout_slice,power_mw,51.371
+trout_slice,setup_slack_ns,0.013644
 trout_slice,synth_cells,25565
 trout_slice,timed_endpoints,26490
-trout_slice,wire_length_um,247127
+trout_slice,wire_length_um,247664
 trout_top,bench_completions_per_cycle,2
 trout_top,cell_area_um2,4683.26
 trout_top,core_area_um2,67770.2

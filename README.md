@@ -23,18 +23,24 @@ slice with a SIGNOFF PASS verdict is still R14b, made from R12 by running
 the ECO stage's commands by hand (`runs/signoff_trout_slice.txt`); the top
 of record is R13, which is not signed off.
 
-The second `make signoff` from a clean clone ran at 8684467
-(`runs/sixth_pass.rst`, `runs/make_signoff_8684467.txt`). It built the
-slice R18 in 2 h 39 min, with one ECO round routed by the plain router.
-R18's whole sign-off passed every check but one item each of routing and
-DRC, which failed only because `signoff/pending` still held the rows of
-R16's held-route violations, with nothing under them (0 routing
-violations, 0 DRC markers on R18); the rows are removed since (b943858).
-Setup +14.5 ps, hold +2.0 ps, IR drop 0.448% and 0.413%; the slice's own
-checks passed (late-change slack 569.8 and 119.0 ps, latency 5 edges,
-scan shift of all chains). The top's build was stopped by hand at its
-start, since it and the top's sign-off could not end inside the session,
-to give its cores to the trial W2 below.
+The third `make signoff` started from a clean clone at 97688ac
+(`runs/seventh_pass.rst`). Its slice R20, built with the long-net split
+of e4371de, routed clean in 4,132 s, but the routed ECO stage's first round
+stopped three times: on a DRT-1231 retry that looked the pin up under the
+wrong name (fixed in 4d29f3c), then twice on markers that a second route in
+the same session kept from the aborted first one (169 and 92). With the
+round now run again from its input after DRT-1231 (1debb6f), R20 was built
+in the same clone: setup +15.1 ps at SS, hold +3.0 ps at FF, no slew or
+load miss, 54.7% utilization. Its own checks passed (late-change slack
+550.7 and 117.1 ps, latency 5 edges, scan shift of all eight chains).
+Its whole sign-off, run on R20's final files with `--record`, ended in
+SIGNOFF PASS (27 checks passed; `runs/signoff_trout_slice_r20.txt`): setup
++13.6 ps, hold +3.0 ps, IR drop 0.43% and 0.37%, 0 routing violations,
+51.4 mW. R20 is the first slice built by `make` with a SIGNOFF PASS, but
+not from one whole `make signoff`: its ECO round ran four times, at three
+commits, in one build folder.
+The top, the late-change ECO and their sign-off runs did not run in this
+pass, so neither the top nor the ECO has a database from this pass.
 
 Every ECO round of the last passes repaired long nets with one small
 driver, which read far worse routed than on the global route (the slice's
@@ -44,9 +50,9 @@ Repair now splits every signal net over 100 um (e4371de). At the top,
 trial W2 at e4371de (R17's global placement on R16's views) routed with 0 markers,
 and its ECO stage found nothing to repair: setup +29.7 ps at SS, hold
 +3.4 ps at FF, no slew or load miss, so its round routed nothing. At the
-slice, trial W1 at e4371de was judged on the global route only (bus hold at FF and
-slew no longer among the worst; setup +5.1 ps), since its detailed route
-had to be ended when memory ran short.
+slice, R20 routed with it to 0 markers, and its ECO stage found no slew or
+load miss; its one ECO round was for hold (+1.9 ps against the round's
+3 ps margin) and added one delay cell.
 
 The late change has no ECO database yet. Its ECO on R14b made its netlist
 edits (1,394 new cells, 59 spares, 734 cells removed), but its plain route
@@ -55,7 +61,7 @@ cells had gathered (L5); the new cells now keep two free sites on either
 side while placed (36f3e61). With that, trial L6's route went from 8,653
 markers after its first pass to 0 after its eleventh (L5: 956 after its
 eighth), 110 minutes into the stage, which was still writing its database
-when this pass ended and was stopped with it. The ECO slice's sign-off
+when the sixth pass ended and was stopped with it. The ECO slice's sign-off
 configuration now has its layout part (the [frozen] table and the cells
 that the ECO removes, written per run), and `make signoff` now builds the
 ECO and signs it off beside the top, untried in one piece.
@@ -181,15 +187,22 @@ when the content of its inputs changes. `build/` is not committed.
 - `make signoff` has not passed in one piece. Its first run (2ad69ce)
   failed the slice's routing and DRC and the top's clock-tree stage; its
   second (8684467) built and checked the slice clean but for two stale
-  pending rows, and its top was stopped by hand at the start. No top has
+  pending rows, and its top was stopped by hand at the start; its third
+  (97688ac) stopped in the slice's ECO round, which was fixed and run
+  again in the same clone up to R20 (`runs/seventh_pass.rst`), and its
+  top and late-change ECO did not run. No top has
   been built by `make` since R13's pass, and no top has been through the
   routed ECO stage's route. On R18's times, a whole run without ECO rounds
   takes about 4 h 30 min; each ECO round adds about 50 minutes on the
   slice and an hour on the top.
-- The long-net split of e4371de is judged on the global route only at the
-  slice (W1, whose route was ended for memory) and through the detailed
-  route at the top (W2). Whether it removes the slice's ECO round is left
-  to the next `make signoff`. It adds 0.3 points of slice utilization.
+- The long-net split of e4371de routed clean at the slice (R20) and the
+  top (W2, a trial); no top built by make with it has been signed off. It
+  adds 0.3 points of slice utilization. The slice's ECO round still runs
+  for hold under its 3 ps margin, and takes 47 minutes for one delay cell,
+  since its route passes over the whole die (R20).
+- The routed ECO round's route made 88 markers at 30% of its first pass on
+  R20 in every run, from a route of three nets; they cleared after seven
+  passes, but their cause is not found.
 - Top: one scan input misses slew at SS on R13
   (`u_link_summary1.entry_data[492]_reg/SI`, 404.5 ps against 320 ps),
   a 175 um stitch that e4371de now splits. DRC, LVS, function and
