@@ -168,6 +168,18 @@ targets use, the scripts' summary lines:
     chains 0 to 5: 845 flops each, chain 6: 841, chain 7: 242, all PASS
     SCAN SHIFT PASS
 
+2.1 Sign-off of R20
+-------------------
+
+``signoff run signoff/trout_slice.toml -j 8 --record`` on R20's final
+files, 10:41 to 10:57 (939 s), ended in SIGNOFF PASS: 27 checks passed,
+lock, frozen, antenna, rebuilt, levels, faults and record not applicable
+(``runs/signoff_trout_slice_r20.txt``). Its figures went to
+``runs/signoff.csv``: setup +13.6 ps and hold +3.0 ps, 26,490 timed
+endpoints, cell area 5,136.9 um2, 51.371 mW at TT, IR drop 0.427% (VDD)
+and 0.365% (VSS) against 0.5%, 0 routing violations, 0 DRC markers of
+258 rules.
+
 3 The hand-off recipe of the slice
 ==================================
 
@@ -177,3 +189,18 @@ main's. It wrote the slice's GDS, LEF, netlist, the three Liberty views,
 three SPEF copies and six stand-alone SDC files (``func`` and ``shift`` at
 SS, FF and TT) in about five minutes, one timer session a file. The top's
 and the ECO's hand-off recipes have not been run.
+
+4 Open after this pass
+======================
+
+- The top was not built on R20's views, and the late-change ECO did not
+  run on R20, so neither has a database, a sign-off or flat timing from
+  this pass; the top of record stays R13 (not signed off) and the ECO has
+  never written a database.
+- ``make signoff`` has not run in one piece from a clean checkout. With
+  this pass's fixes (4d29f3c, 1debb6f, b151599, 39850ac), its parts' wall
+  times at 14 threads read about 1 h 50 min for the slice with one ECO
+  round, then the top and the ECO side by side.
+- The ECO round's first pass makes 88 markers on R20 from the route of
+  three nets, whose cause is not found (section 1.4).
+- ``make release`` and the top's and ECO's hand-off recipes have not run.
