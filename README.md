@@ -116,7 +116,7 @@ R10 was built at 499d04b's sources (its sign-off at 4e197ce), R11 at
 | Top's own size | about 14,000 cells | 17,716 logic cells at synthesis; 27,207 routed with taps, tree, timestamp tree and repair | R13 |
 | SLVT share | at most 25% of cells | slice 2.5% (793 cells), top 15 cells | R14b, R13 |
 | Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10, R12 |
-| Slice utilization | 54% | 54.3% routed with the spare cells, about 53.9% without them (open) | R14b |
+| Slice utilization | 54% | 54.3% routed with the spare cells, about 53.9% without them (open); 54.7% on R20 with the long-net buffers | R14b, R20 |
 | Channels between slices | at most 12 um | 3.51 um | R11, R13 |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R10 and at 499d04b |
 | Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `scripts/latency_sim.tcl` on R14b's netlist (in CI since 82ce2da) |
@@ -209,7 +209,7 @@ when the content of its inputs changes. `build/` is not committed.
   gate-level checks of the top were last run on R11.
 - Slice utilization 54.3% routed on R14b and 54.4% on R16 and R18 against
   54.0%, from the 312 spare cells that the outline of R7 did not hold, and
-  54.7% on W1's global route with the long-net buffers.
+  54.7% on W1's global route and routed on R20 with the long-net buffers.
 - The late change: no ECO database yet (L4 stopped, L5 not converging, L6
   see above), so no run of the ECO configurations' layout checks, of
   `signoff/trout_top_eco.toml`, of flat timing with the ECO slice or of
