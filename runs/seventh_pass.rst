@@ -116,6 +116,16 @@ The slice R20 at the end of its build (``5_2_eco_buffers_2.txt``,
     standard cells          32292
     SLVT cells                679      (2.1 %)
 
+The routed slice R20 (``final_trout_slice_r20.png``, drawn from its
+``6_final.odb`` by ``flow/layout_image.py`` at 360 pixels, the command of
+``make images-final``): the six register-file macros in grey at the north
+and south edges, the cells as density between them.
+
+R20's stages up to the detailed route ran at 97688ac, its ECO stage and
+everything after it at 1debb6f; the sign-off configuration and the own
+checks' scripts were those of 1efb9f7, whose changes from 1debb6f touch
+only a comment of ``flow/eco_buffers.tcl``.
+
 1.5 What ran after the slice
 ----------------------------
 

@@ -38,7 +38,9 @@ SIGNOFF PASS (27 checks passed; `runs/signoff_trout_slice_r20.txt`): setup
 +13.6 ps, hold +3.0 ps, IR drop 0.43% and 0.37%, 0 routing violations,
 51.4 mW. R20 is the first slice built by `make` with a SIGNOFF PASS, but
 not from one whole `make signoff`: its ECO round ran four times, at three
-commits, in one build folder.
+commits, in one build folder (stages to the detailed route at 97688ac, the
+ECO stage onwards at 1debb6f, the sign-off and own checks at 1efb9f7;
+picture `runs/final_trout_slice_r20.png`).
 The top, the late-change ECO and their sign-off runs did not run in this
 pass, so neither the top nor the ECO has a database from this pass.
 
