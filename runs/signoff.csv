@@ -14,16 +14,16 @@ trout_slice,synth_cells,25565
 trout_slice,timed_endpoints,26490
 trout_slice,wire_length_um,247664
 trout_top,bench_completions_per_cycle,2
-trout_top,cell_area_um2,4683.26
+trout_top,cell_area_um2,4755
 trout_top,core_area_um2,67770.2
 trout_top,die_area_um2,68910.9
 trout_top,excepted_endpoints,424
 trout_top,exceptions,10
-trout_top,hold_slack_ns,-0.003285
+trout_top,hold_slack_ns,0.007127
 trout_top,max_delays_ns,1.25
 trout_top,period_ns,1.25
-trout_top,power_mw,217.891
-trout_top,setup_slack_ns,0.028683
+trout_top,power_mw,219.235
+trout_top,setup_slack_ns,0.045555
 trout_top,synth_cells,17718
 trout_top,timed_endpoints,31678
-trout_top,wire_length_um,215592
+trout_top,wire_length_um,219698

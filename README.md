@@ -10,67 +10,40 @@ window summaries, a 512-record trace buffer, threshold interrupts and the root
 of a 16-bit register ring. The DMA engine's two 257-bit buses pass through the
 slices, one register stage in each.
 
-![Routed top: four slices around the spine](runs/final_trout_top.png)
+![Routed top: four slices around the spine](runs/final_trout_top_r22.png)
 
-The routed top of run R13 (`runs/runs.rst`): the four slices in grey, the
-spine between them with its trace buffer macros in the north, and the M8 and
-M9 supply mesh over the whole die.
+The routed top of run R22 (`runs/runs.rst`, the fourth `make signoff` at
+6830594): the four slices in red, the spine between them with its trace
+buffer macros in the north, and the M8 and M9 supply mesh over the whole die.
 
 ## Status
 
-Nothing is signed off at this commit from one whole `make signoff`. The
-slice with a SIGNOFF PASS verdict is still R14b, made from R12 by running
-the ECO stage's commands by hand (`runs/signoff_trout_slice.txt`); the top
-of record is R13, which is not signed off.
+The fourth `make signoff` ran from a clean clone of main at 6830594 (it
+started at b63ac4d, whose files differ only in `signoff/pending`; record
+`runs/eighth_pass.rst`), with `build/` an empty folder outside the
+checkout, in one piece and without any result of another run:
 
-The third `make signoff` started from a clean clone at 97688ac
-(`runs/seventh_pass.rst`). Its slice R20, built with the long-net split
-of e4371de, routed clean in 4,132 s, but the routed ECO stage's first round
-stopped three times: on a DRT-1231 retry that looked the pin up under the
-wrong name (fixed in 4d29f3c), then twice on markers that a second route in
-the same session kept from the aborted first one (169 and 92). With the
-round now run again from its input after DRT-1231 (1debb6f), R20 was built
-in the same clone: setup +15.1 ps at SS, hold +3.0 ps at FF, no slew or
-load miss, 54.7% utilization. Its own checks passed (late-change slack
-550.7 and 117.1 ps, latency 5 edges, scan shift of all eight chains).
-Its whole sign-off, run on R20's final files with `--record`, ended in
-SIGNOFF PASS (27 checks passed; `runs/signoff_trout_slice_r20.txt`): setup
-+13.6 ps, hold +3.0 ps, IR drop 0.43% and 0.37%, 0 routing violations,
-51.4 mW. R20 is the first slice built by `make` with a SIGNOFF PASS, but
-not from one whole `make signoff`: its ECO round ran four times, at three
-commits, in one build folder (stages to the detailed route at 97688ac, the
-ECO stage onwards at 1debb6f, the sign-off and own checks at 1efb9f7;
-picture `runs/final_trout_slice_r20.png`).
-The top, the late-change ECO and their sign-off runs did not run in this
-pass, so neither the top nor the ECO has a database from this pass.
+- The slice R21 was built from the RTL to GDS and views in 9,637 s, and its
+  whole sign-off (`signoff run signoff/trout_slice.toml --record`) ended in
+  **SIGNOFF PASS**, 27 checks passed (`runs/signoff_trout_slice_r21.txt`):
+  setup +13.6 ps at SS, hold +3.0 ps at FF, IR drop 0.43%, 0 routing
+  violations, no DRC marker, 51.4 mW.
+- The top R22 was built on R21's views in 8,271 s, and its whole sign-off
+  (`signoff/trout_top.toml`) ended in **SIGNOFF PASS**, 28 checks passed
+  (`runs/signoff_trout_top_r22.txt`): setup +45.6 ps, hold +7.1 ps,
+  IR drop 1.20%, no slew miss, 0 routing violations, no DRC marker,
+  219.2 mW.
+- Flat timing of R22 with R21 in all four placements passes in `func` and
+  `shift` at SS and FF (setup +16.7 ps, hold +3.4 ps at FF), and the IR
+  sum is 1.62% (VDD) and 1.56% (VSS) against 3% (`runs/flat_timing_r22.txt`).
+  The late-change slack (550.7 and 117.1 ps), the six-cycle latency and the
+  slice's scan shift pass on R21.
 
-Every ECO round of the last passes repaired long nets with one small
-driver, which read far worse routed than on the global route (the slice's
-DMA bus bits, 140 um from port buffer to register; a 175 um scan stitch
-at the top), and each round re-routes the whole die, 49 minutes on R18.
-Repair now splits every signal net over 100 um (e4371de). At the top,
-trial W2 at e4371de (R17's global placement on R16's views) routed with 0 markers,
-and its ECO stage found nothing to repair: setup +29.7 ps at SS, hold
-+3.4 ps at FF, no slew or load miss, so its round routed nothing. At the
-slice, R20 routed with it to 0 markers, and its ECO stage found no slew or
-load miss; its one ECO round was for hold (+1.9 ps against the round's
-3 ps margin) and added one delay cell.
-
-The late change has no ECO database yet. Its ECO on R14b made its netlist
-edits (1,394 new cells, 59 spares, 734 cells removed), but its plain route
-stalled near 1,000 markers under the north SRAMs, where the banks' new
-cells had gathered (L5); the new cells now keep two free sites on either
-side while placed (36f3e61). With that, trial L6's route went from 8,653
-markers after its first pass to 0 after its eleventh (L5: 956 after its
-eighth), 110 minutes into the stage, which was still writing its database
-when the sixth pass ended and was stopped with it. The ECO slice's sign-off
-configuration now has its layout part (the [frozen] table and the cells
-that the ECO removes, written per run), and `make signoff` now builds the
-ECO and signs it off beside the top, untried in one piece.
-
-Every miss stands in `signoff/pending` with its figure, run and cause:
-the top's scan-input slew (R13) and the slice's utilization. The list
-below names the rest.
+So the frozen design is signed off at both levels from one `make signoff`.
+The rest of that run is in `runs/eighth_pass.rst` with each part's result
+and wall time. The open items are the slice's utilization (54.7% against
+the check's 54.0%, `signoff/pending`) and the late change (below).
+Release 1.0 is not declared, since the late change has no sign-off yet.
 
 ## RTL freeze
 
@@ -98,38 +71,37 @@ The top keeps its margins, spine width (39.960 um) and channel
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it
-(`runs/runs.rst` and the records it lists). R14b is the slice of record:
-R12 (built at the sources of 425e28a to 968ab28) after the routed ECO
-stage of 6483ac6's `flow/eco_buffers.tcl` with the flow constraints of
-9b68b60, run by hand with the Makefile's commands. R13 is the top of
-record, built at 161bbf8 on R12's views. The slice's whole sign-off of
-R14b and the top's partial one of R13 are in `runs/signoff_trout_slice.txt`
-and `runs/signoff_trout_top.txt`, flat timing in
-`runs/flat_timing_r14b.txt`. Rows that name R10 or R11 were not run again:
-R10 was built at 499d04b's sources (its sign-off at 4e197ce), R11 at
+(`runs/runs.rst` and the records it lists). R21 (slice) and R22 (top, on
+R21's views) are the design of record: both were built and signed off by
+the fourth `make signoff`, from a clean clone at 6830594
+(`runs/eighth_pass.rst`; sign-off excerpts `runs/signoff_trout_slice_r21.txt`
+and `runs/signoff_trout_top_r22.txt`, flat timing and IR sum
+`runs/flat_timing_r22.txt`). Rows that name older runs were not run again
+in that pass: R14b was built at the sources of 425e28a to 968ab28 with
+the ECO stage of 6483ac6, R13 at 161bbf8, R10 at 499d04b's sources, R11 at
 2a5d4d0.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +16.1 ps; top met (slack check) | `signoff` on R14b and R13 (`runs/signoff_trout_*.txt`) |
-| Hold, signed off | 0 ps | slice +2.0 ps; top met on R12's derated slice views | same runs |
-| Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +22.5 ps at SS, hold +15.9 ps at SS and +3.0 ps at FF; the four slices' mean clock arrivals within 1.2 ps at SS | `make -f flow/checks.mk flat-timing` on R13 with R14b (`runs/flat_timing_r14b.txt`) |
-| Slice size | about 26,000 cells | 25,565 logic cells at synthesis; 31,875 routed, 312 spare cells and 78 ties among them | R14b |
-| Top's own size | about 14,000 cells | 17,716 logic cells at synthesis; 27,207 routed with taps, tree, timestamp tree and repair | R13 |
-| SLVT share | at most 25% of cells | slice 2.5% (793 cells), top 15 cells | R14b, R13 |
+| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +13.6 ps; top +45.6 ps | `signoff` on R21 and R22, 6830594 |
+| Hold, signed off | 0 ps | slice +3.0 ps; top +7.1 ps on R21's derated views | same runs |
+| Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +16.7 ps at SS, hold +15.7 ps at SS and +3.4 ps at FF; the four slices' mean clock arrivals within 2.1 ps at SS, 3.5 ps at FF | `make flat-timing` on R22 with R21, 6830594 (`runs/flat_timing_r22.txt`) |
+| Slice size | about 26,000 cells | 25,565 logic cells at synthesis; 32,292 routed, 312 spare cells and 78 ties among them | R21 |
+| Top's own size | about 14,000 cells | 17,718 logic cells at synthesis; 27,429 routed with taps, tree, timestamp tree, long-net buffers and repair | R22 |
+| SLVT share | at most 25% of cells | slice 2.1% (679 cells), top 11 cells | R21, R22 |
 | Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10, R12 |
-| Slice utilization | 54% | 54.3% routed with the spare cells, about 53.9% without them (open); 54.7% on R20 with the long-net buffers | R14b, R20 |
+| Slice utilization | 54% | 54.7% routed with the spare cells and long-net buffers (open); about 53.9% without the spares on R12 | R21, R12 |
 | Channels between slices | at most 12 um | 3.51 um | R11, R13 |
-| Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R10 and at 499d04b |
-| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `scripts/latency_sim.tcl` on R14b's netlist (in CI since 82ce2da) |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.45% and 0.41%; top 1.19% on both rails; sum 1.64% (VDD) and 1.60% (VSS) | `signoff` ir on R14b and R13, `scripts/ir_sum.tcl` on the R12 and R13 reports |
-| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 573.3 ps and 117.4 ps, the loop timed through the forwarding registers too | `scripts/late_change_slack.tcl` on R14b |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% and 100% | `signoff` coverage on R14b, over 2a5d4d0, and of `signoff/trout_slice_eco.toml` at 03813cf |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R14b, over 2a5d4d0, and of the ECO configuration at 03813cf |
-| Bench run time | all runs under 40 s | slice 2.4 s (R12), top 19.9 s of simulation (over 2a5d4d0) | same runs |
+| Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R21 and R22 |
+| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R21's netlist (6830594; in CI since 82ce2da) |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.43% and 0.37%; top 1.20% on both rails; sum 1.62% (VDD) and 1.56% (VSS) | `signoff` ir on R21 and R22, `make check-ir-sum` on their reports, 6830594 |
+| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 550.7 ps and 117.1 ps, the loop timed through the forwarding registers too | `make check-late-change` on R21, 6830594 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% and 100% | `signoff` coverage on R21 and R22 (6830594), and of `signoff/trout_slice_eco.toml` at 03813cf |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R21 and R22 (6830594), and of the ECO configuration at 03813cf |
+| Bench run time | all runs under 40 s | slice 3.4 s, top 24.6 s of simulation | `signoff` on R21 and R22 |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
-| Scan chains | every chain shifts | slice routed: 8 chains pass; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass | `scan_shift_sim` on R14b (slice) and R11 (top, `runs/scan_shift_r11.txt`) |
-| Power, workload | none stated | slice 51.2 mW at TT (R14b); top 217.9 mW with each slice at its own 51.06 mW (R11; not run on R13) | `signoff` power on R14b and R11 |
+| Scan chains | every chain shifts | slice routed: 8 chains (845 x 6, 841 and 242 flops) pass on R21; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass on R11, and on R22 the check was still running when this was written | `scan_shift_sim` on R21 (6830594) and R11 (`runs/scan_shift_r11.txt`) |
+| Power, workload | none stated | slice 51.4 mW at TT; top 219.2 mW with each slice at its own figure | `signoff` power on R21 and R22 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
 is judged by the `signoff` clocks check (60 ps at TT) and reported by the
@@ -186,32 +158,23 @@ when the content of its inputs changes. `build/` is not committed.
 
 ## Open items
 
-- `make signoff` has not passed in one piece. Its first run (2ad69ce)
-  failed the slice's routing and DRC and the top's clock-tree stage; its
-  second (8684467) built and checked the slice clean but for two stale
-  pending rows, and its top was stopped by hand at the start; its third
-  (97688ac) stopped in the slice's ECO round, which was fixed and run
-  again in the same clone up to R20 (`runs/seventh_pass.rst`), and its
-  top and late-change ECO did not run. No top has
-  been built by `make` since R13's pass, and no top has been through the
-  routed ECO stage's route. On R18's times, a whole run without ECO rounds
-  takes about 4 h 30 min; each ECO round adds about 50 minutes on the
-  slice and an hour on the top.
-- The long-net split of e4371de routed clean at the slice (R20) and the
-  top (W2, a trial); no top built by make with it has been signed off. It
-  adds 0.3 points of slice utilization. The slice's ECO round still runs
+- The fourth `make signoff` (6830594) built and signed off both levels
+  (SIGNOFF PASS at each) and passed every own check that had ended when this
+  record was written; its late-change lane was still running then
+  (`runs/eighth_pass.rst` gives each part's state). A whole run with the late
+  lane takes more than the six hours of a session on this machine: the
+  slice alone took 2 h 41 min, one ECO round of it 46 minutes.
+- The long-net split of e4371de routed clean at the slice (R20, R21) and
+  the top (W2, R22), and R22 has no slew miss. It adds 0.3 points of slice
+  utilization. The slice's ECO round still runs
   for hold under its 3 ps margin, and takes 47 minutes for one delay cell,
   since its route passes over the whole die (R20).
 - The routed ECO round's route made 88 markers at 30% of its first pass on
   R20 in every run, from a route of three nets; they cleared after seven
   passes, but their cause is not found.
-- Top: one scan input misses slew at SS on R13
-  (`u_link_summary1.entry_data[492]_reg/SI`, 404.5 ps against 320 ps),
-  a 175 um stitch that e4371de now splits. DRC, LVS, function and
-  gate-level checks of the top were last run on R11.
 - Slice utilization 54.3% routed on R14b and 54.4% on R16 and R18 against
   54.0%, from the 312 spare cells that the outline of R7 did not hold, and
-  54.7% on W1's global route and routed on R20 with the long-net buffers.
+  54.7% on W1's global route and routed on R20 and R21 with the long-net buffers.
 - The late change: no ECO database yet (L4 stopped, L5 not converging, L6
   see above), so no run of the ECO configurations' layout checks, of
   `signoff/trout_top_eco.toml`, of flat timing with the ECO slice or of
