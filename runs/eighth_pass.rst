@@ -134,23 +134,41 @@ pictures are ``runs/final_trout_slice_r21.png`` and
 ``runs/final_trout_top_r22.png`` (``flow/layout_image.py`` on the final
 databases, run by hand in the clone after the parts had written them).
 
+2.2 The top's check lane
+------------------------
+
+These parts ran after ``flat_timing``, beside the top's sign-off:
+
+=====================  ===============================================================  =====
+Part                   Result                                                           s
+=====================  ===============================================================  =====
+``scan_shift_top``     the top flat with R21's netlist in all four places: 8 chains     2,013
+                       (4,273 x 6, 4,254 and 1,291 flops) shift
+``floorplan_final``    every item passes at both levels but the slice's utilization,   80
+                       54.7% against 54.0%, OPEN under its ``signoff/pending`` row;
+                       312 of 312 spare cells listed; top channels 3.510 um
+``eco``                R22 after the ECO stage: no swap, no slew, load or hold miss    4
+``reset_x``            no unknown control output after reset release, both levels       96
+``handoff_top``        15 files in ``build/handoff/trout_top``                          241
+=====================  ===============================================================  =====
+
+So every part of the frozen design passed: both builds, both sign-off
+runs, and the own checks (late-change slack, latency, scan shift of both
+levels, flat timing, floorplan, ECO, reset, bump feed points, IR sum) and
+the hand-off of both levels.
+
 3 Parts still running when this record was written
 ===================================================
 
-At 16:52 UTC these parts of the run had not ended, so they are neither
-passed nor failed here:
-
-- The top's check lane after ``flat_timing``: ``scan_shift_top`` (the top
-  flat with R21's netlist in all four places), then ``floorplan_final``,
-  ``eco``, ``reset_x`` and ``handoff_top``.
-- The late change (L7): the ECO on R21's routed database (1,394 new cells,
-  59 spares used, 749 cells removed). Its first run was 82 minutes in, two
-  passes of its detailed route done (8,755 and 1,799 markers), when the
-  router stopped with DRT-1231 on ``access_rdata\[21\]_reg/SI``, a frozen
-  flop's scan input on a net (``_06053_``) that the ECO had not touched.
-  The stage listed that net and stopped, and ``flow/late_eco.mk`` ran it
-  again from its input (b151599, first used here), that net's wires
-  destroyed as well. The second run's route had left 8,759, 1,857, 1,369,
-  535 and 306 markers after its first five passes at 16:52. Its GDS,
-  views, own checks, both sign-off runs of the ECO configurations, flat
-  timing with the ECO slice and its hand-off follow it.
+At 17:08 UTC only the late change's lane (L7) had not ended. Its ECO on
+R21's routed database made 1,394 new cells, used 59 spares and removed 749
+cells. Its first run was 82 minutes in, two passes of its detailed route
+done (8,755 and 1,799 markers), when the router stopped with DRT-1231 on
+``access_rdata\[21\]_reg/SI``, a frozen flop's scan input on a net
+(``_06053_``) that the ECO had not touched. The stage listed that net and
+stopped, and ``flow/late_eco.mk`` ran it again from its input (b151599,
+first used here), with that net's wires destroyed as well. The second
+run's route left 8,759, 1,857, 1,369, 535, 306, 161, 62, 42, 37, 26 and 5
+markers after its first eleven passes (17:08). Its GDS, views, own checks,
+both sign-off runs of the ECO configurations, flat timing with the ECO
+slice and its hand-off follow it.

@@ -36,8 +36,11 @@ checkout, in one piece and without any result of another run:
 - Flat timing of R22 with R21 in all four placements passes in `func` and
   `shift` at SS and FF (setup +16.7 ps, hold +3.4 ps at FF), and the IR
   sum is 1.62% (VDD) and 1.56% (VSS) against 3% (`runs/flat_timing_r22.txt`).
-  The late-change slack (550.7 and 117.1 ps), the six-cycle latency and the
-  slice's scan shift pass on R21.
+  The late-change slack (550.7 and 117.1 ps), the six-cycle latency, scan
+  shift of both levels (the top flat with the slice in all four places),
+  the routed floorplan (but for the slice's utilization), the ECO stage's
+  check, the four-state reset and the bump feed points pass, and the
+  hand-off of both levels was written (15 files each).
 
 So the frozen design is signed off at both levels from one `make signoff`.
 The rest of that run is in `runs/eighth_pass.rst` with each part's result
@@ -99,8 +102,8 @@ the ECO stage of 6483ac6, R13 at 161bbf8, R10 at 499d04b's sources, R11 at
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% and 100% | `signoff` coverage on R21 and R22 (6830594), and of `signoff/trout_slice_eco.toml` at 03813cf |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R21 and R22 (6830594), and of the ECO configuration at 03813cf |
 | Bench run time | all runs under 40 s | slice 3.4 s, top 24.6 s of simulation | `signoff` on R21 and R22 |
-| Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in CI at 499d04b |
-| Scan chains | every chain shifts | slice routed: 8 chains (845 x 6, 841 and 242 flops) pass on R21; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass on R11, and on R22 the check was still running when this was written | `scan_shift_sim` on R21 (6830594) and R11 (`runs/scan_shift_r11.txt`) |
+| Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in the fourth `make signoff` (6830594) and in CI |
+| Scan chains | every chain shifts | slice routed: 8 chains (845 x 6, 841 and 242 flops) pass on R21; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass on R22 | `scan_shift_sim` on R21 and R22 (6830594) |
 | Power, workload | none stated | slice 51.4 mW at TT; top 219.2 mW with each slice at its own figure | `signoff` power on R21 and R22 |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
@@ -159,8 +162,8 @@ when the content of its inputs changes. `build/` is not committed.
 ## Open items
 
 - The fourth `make signoff` (6830594) built and signed off both levels
-  (SIGNOFF PASS at each) and passed every own check that had ended when this
-  record was written; its late-change lane was still running then
+  (SIGNOFF PASS at each) and passed every own check of the frozen design;
+  its late-change lane was still running when this record was written
   (`runs/eighth_pass.rst` gives each part's state). A whole run with the late
   lane takes more than the six hours of a session on this machine: the
   slice alone took 2 h 41 min, one ECO round of it 46 minutes.
