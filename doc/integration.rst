@@ -416,32 +416,27 @@ sign-off of the ECO slice and of the top on its views          not yet run
 
 The items below are open in the delivered views.
 
-- The top is not signed off. The views named in this document are R12's
-  (slice) and R13's (top). R12 after two ECO rounds, run by hand, is R14b,
-  which ends in SIGNOFF PASS;
-  the slice R18 that ``make signoff`` built at 8684467 passed every check
-  of its sign-off but two stale open-item rows, which are removed since
-  (``runs/sixth_pass.rst``). The third ``make signoff`` built the slice
-  R20 (``runs/seventh_pass.rst``), with the long-net split, in four runs
-  of its ECO round; its top was not built. The top R13 misses the slew limit on one scan
-  input (404.5 ps at SS), and its DRC, LVS, function and gate-level checks
-  were not run on R13.
-- The slice's routed utilization is 54.3% (R14b) and 54.4% (R18) against
-  54.0%, from the 312 spare cells and their ties that the late change
-  relies on.
-- The scan shift, latency and late-change checks ran on R18; the four-state
-  reset simulation and the top's scan shift were not run on R13.
+- Both levels are signed off from one ``make signoff``, at 6830594
+  (``runs/eighth_pass.rst``): the slice R21 and the top R22 on R21's views
+  end in SIGNOFF PASS, and flat timing, the IR sum, scan shift of both
+  levels, latency, late-change slack and the four-state reset pass on
+  them. ``make handoff``'s slice and top parts wrote their fifteen files
+  each in that run. The figures of the sections above that name R12 and R13
+  (views, budgets, insertion delays) were not derived again from R21 and
+  R22; the sign-off excerpts in ``runs/`` give R21's and R22's.
+- The slice's routed utilization is 54.7% (R20, R21) against 54.0%, from
+  the 312 spare cells and their ties that the late change relies on and the
+  buffers that split nets over 100 um.
+- The late change has no ECO database: in the fourth ``make signoff`` its
+  ECO (L7) routed to 0 markers but did not end its fill step within the
+  session, so its views, its sign-off runs, its flat timing and the ECO
+  part of ``make handoff`` were not produced.
 - DRC ran on sampled windows of the die (36 of 150 on the slice R10, 143 of
   713 on the top R11). The router's V1.M1.EN.1 markers on the clock gates'
   ``SE`` and ``ENA`` pins, seen in R7 and R9, did not appear in those
   windows, but their cause in the router is not removed.
 - The top's Liberty includes the delay of a ``BUFx4_ASAP7_75t_L`` driver on
   every input arc (section 2).
-- ``make handoff`` has not been run as a whole. Its slice part
-  (``make slice-handoff``) ran on R18 and wrote the fifteen files of
-  section 2 in about five minutes (``runs/seventh_pass.rst``); the top's
-  stand-alone constraints were written by running their script directly
-  on R13, and the ECO's part has not run.
 - In mode ``shift`` OpenSTA passes no clock edge through a clock gate whose
   test enable is held at 1, so the registers behind the clock gates are
   untimed there and are left out of the mean arrival. Sign-off times them and

@@ -157,18 +157,75 @@ runs, and the own checks (late-change slack, latency, scan shift of both
 levels, flat timing, floorplan, ECO, reset, bump feed points, IR sum) and
 the hand-off of both levels.
 
-3 Parts still running when this record was written
-===================================================
+3 The late change L7
+====================
 
-At 17:08 UTC only the late change's lane (L7) had not ended. Its ECO on
-R21's routed database made 1,394 new cells, used 59 spares and removed 749
-cells. Its first run was 82 minutes in, two passes of its detailed route
-done (8,755 and 1,799 markers), when the router stopped with DRT-1231 on
+The late lane ran its ECO on R21's routed database at 6 threads from
+13:55:26. The stage's netlist edits made 1,394 new cells, used 59 spares
+and removed 749 cells; legalizing the new cells needed fill cleared 8 um
+around them (1, 2 and 4 um failed with DPL-0036), 31,956 fill cells. Its
+first run was 82 minutes in, two passes of its detailed route done (8,755
+and 1,799 markers), when the router stopped with DRT-1231 on
 ``access_rdata\[21\]_reg/SI``, a frozen flop's scan input on a net
 (``_06053_``) that the ECO had not touched. The stage listed that net and
 stopped, and ``flow/late_eco.mk`` ran it again from its input (b151599,
-first used here), with that net's wires destroyed as well. The second
-run's route left 8,759, 1,857, 1,369, 535, 306, 161, 62, 42, 37, 26 and 5
-markers after its first eleven passes (17:08). Its GDS, views, own checks,
-both sign-off runs of the ECO configurations, flat timing with the ECO
-slice and its hand-off follow it.
+first used here), with that net's wires destroyed as well. The second run
+routed to 0 markers in 15 passes (8,759, 1,857, 1,369, 535, 306, 161, 62,
+42, 37, 26, 5, 5, 1, 1, 0), 117.8 minutes into the run, and found no
+antenna violation (17:16:04).
+
+The stage then called ``filler_placement -prefix ECO_FILLER_`` and had not
+returned at 17:48, with the main thread busy and the log silent since
+17:16:12. Five stack samples (``gdb -batch``) all read::
+
+    odb::dbHashTable<odb::_dbInst, 128u>::hasMember(char const*)
+    odb::dbInst::create(odb::dbBlock*, odb::dbMaster*, char const*, ...)
+    dpl::Opendp::placeRowFillers(...)
+    dpl::Opendp::fillerPlacement(...)
+
+so each new filler's name check walks a long chain of the instance hash.
+The same call on R21's final database in a session of its own, with every
+sixth of its 191,454 fillers destroyed first (31,909 placed again), took
+1.1 s, and 0.3 s after a ``detailed_placement`` (``openroad -threads 1``,
+a scratch script, not committed). The cause is therefore in the state
+that the ECO session leaves (its netlist edits, 1,394 created and 749
+destroyed instances, or its route), and is not found. L6 of the sixth pass
+ended at the same step. Writing the database before the fill, and filling
+it in a session of its own as the frozen flow's fill stage does, is the
+change that this points to; it is not made or tried.
+
+So the late lane produced no ECO database in this session, and its GDS,
+views, own checks, both sign-off runs of the ECO configurations, flat
+timing with the ECO slice and the ECO's hand-off did not run. The session
+ended the run.
+
+4 Wall times
+============
+
+=====================  ===========  ==================
+Part                   Result       s (from, to UTC)
+=====================  ===========  ==================
+``slice_build``        pass         9,637 (11:14 to 13:55)
+``slice_signoff``      pass         2,529
+``late_change``        pass         90
+``latency_final``      pass         55
+``scan_shift_slice``   pass         121
+``handoff_slice``      pass         245
+``top_build``          pass         8,271 (13:55 to 16:13)
+``bump_sources``       pass         4
+``flat_timing``        pass         534
+``top_signoff``        pass         2,046 (16:13 to 16:47)
+``ir_sum``             pass         2
+``scan_shift_top``     pass         2,013
+``floorplan_final``    pass         80
+``eco``                pass         4
+``reset_x``            pass         96
+``handoff_top``        pass         241 (ended 17:02)
+``late_eco``           not ended    from 13:55, in fill at the session's end
+=====================  ===========  ==================
+
+The frozen design took 5 h 48 min from the clone to its last part. The
+late lane's parts after ``late_eco`` (``late_slice_signoff``,
+``late_abstract``, ``late_lib_arcs``, ``late_change_eco``, ``late_latency``,
+``late_scan_shift``, ``late_reset_x``, ``late_top_gds``,
+``late_flat_timing``, ``late_top_signoff``, ``handoff_eco``) did not run.

@@ -162,11 +162,12 @@ when the content of its inputs changes. `build/` is not committed.
 ## Open items
 
 - The fourth `make signoff` (6830594) built and signed off both levels
-  (SIGNOFF PASS at each) and passed every own check of the frozen design;
-  its late-change lane was still running when this record was written
-  (`runs/eighth_pass.rst` gives each part's state). A whole run with the late
-  lane takes more than the six hours of a session on this machine: the
-  slice alone took 2 h 41 min, one ECO round of it 46 minutes.
+  (SIGNOFF PASS at each) and passed every own check of the frozen design in
+  5 h 48 min; its late-change lane did not end within the session (below,
+  and `runs/eighth_pass.rst`). A whole run with the late lane takes more
+  than the six hours of a session on this machine: the slice alone took
+  2 h 41 min, one ECO round of it 46 minutes, and the late ECO's two runs
+  over three hours before its fill.
 - The long-net split of e4371de routed clean at the slice (R20, R21) and
   the top (W2, R22), and R22 has no slew miss. It adds 0.3 points of slice
   utilization. The slice's ECO round still runs
@@ -178,16 +179,24 @@ when the content of its inputs changes. `build/` is not committed.
 - Slice utilization 54.3% routed on R14b and 54.4% on R16 and R18 against
   54.0%, from the 312 spare cells that the outline of R7 did not hold, and
   54.7% on W1's global route and routed on R20 and R21 with the long-net buffers.
-- The late change: no ECO database yet (L4 stopped, L5 not converging, L6
-  see above), so no run of the ECO configurations' layout checks, of
-  `signoff/trout_top_eco.toml`, of flat timing with the ECO slice or of
+- The late change: no ECO database yet. In the fourth `make signoff` its
+  ECO on R21 (L7) made its netlist edits (1,394 new cells, 59 spares, 749
+  cells removed), stopped once on DRT-1231 at a frozen flop's scan input,
+  ran again from its input with that net freed (b151599) and routed to
+  0 markers in 118 minutes, then stayed in `filler_placement` for more than
+  half an hour, where L6 had ended too. Stack samples put it in the
+  instance-name lookup of `dbInst::create`; the same fill of R21 outside the
+  ECO session (about 32,000 fillers) takes about 1 s, so the cause lies in
+  the ECO session's state and is not yet found. So there is no run of the
+  ECO configurations' sign-off, of flat timing with the ECO slice or of
   `make handoff` for the ECO, and no release 1.0.
 - `signoff` refuses `--release` in a run that writes the record
   (`--record`), since the release bars compare the figures with the
   committed record: R20's sign-off, started with `scripts/signoff_all.sh`'s
   command as it stood at 1efb9f7, stopped so at once. `make signoff` now records only, and
   `make release` runs the release bars of the four configurations, each in
-  a run of its own, after the record is committed; it has not been run.
+  a run of its own, after the record is committed; it has not been run,
+  since the ECO configurations have no database to judge.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
   sign-off sampled on R10; their cause in the router is not removed.
