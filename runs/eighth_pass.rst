@@ -184,15 +184,25 @@ returned at 17:48, with the main thread busy and the log silent since
     dpl::Opendp::fillerPlacement(...)
 
 so each new filler's name check walks a long chain of the instance hash.
-The same call on R21's final database in a session of its own, with every
-sixth of its 191,454 fillers destroyed first (31,909 placed again), took
-1.1 s, and 0.3 s after a ``detailed_placement`` (``openroad -threads 1``,
-a scratch script, not committed). The cause is therefore in the state
-that the ECO session leaves (its netlist edits, 1,394 created and 749
-destroyed instances, or its route), and is not found. L6 of the sixth pass
-ended at the same step. Writing the database before the fill, and filling
-it in a session of its own as the frozen flow's fill stage does, is the
-change that this points to; it is not made or tried.
+Scratch scripts (``openroad -threads 1``, not committed) then showed:
+
+===========================================================  ==========================
+Database and edits before ``filler_placement``               Result
+===========================================================  ==========================
+R21's final, every sixth of its 191,454 fillers destroyed     31,909 placed in 1.1 s
+the same, then ``detailed_placement``                         31,909 placed in 0.3 s
+the same, every placed cell ``LOCKED`` first (as the ECO)     31,909 placed in 0.8 s
+the ECO's ``eco_placed.odb`` (after its netlist edits,        no end within 300 s
+placement and global route), read in a session of its own
+the same, its 1,394 new cells destroyed first                 no end within 240 s
+===========================================================  ==========================
+
+So the stall is in the database that the ECO's edits leave, not in its
+route or its session, and neither the new cells nor the locked status is
+its cause. What remains different is the fill that the ECO cleared, in
+windows around the new cells (large gaps) rather than scattered, and the
+749 removed cells and their nets; which of them slows the name lookups
+is not found, and no fix is made or tried.
 
 So the late lane produced no ECO database in this session, and its GDS,
 views, own checks, both sign-off runs of the ECO configurations, flat

@@ -185,9 +185,11 @@ when the content of its inputs changes. `build/` is not committed.
   ran again from its input with that net freed (b151599) and routed to
   0 markers in 118 minutes, then stayed in `filler_placement` for more than
   half an hour, where L6 had ended too. Stack samples put it in the
-  instance-name lookup of `dbInst::create`; the same fill of R21 outside the
-  ECO session (about 32,000 fillers) takes about 1 s, so the cause lies in
-  the ECO session's state and is not yet found. So there is no run of the
+  instance-name lookup of `dbInst::create`. The same call on R21 with about
+  32,000 scattered fillers removed takes about 1 s, but on the ECO's own
+  database before its route, read in a session of its own, it did not end
+  within 300 s, with or without the new cells; the cause is not yet found
+  (`runs/eighth_pass.rst`, section 3). So there is no run of the
   ECO configurations' sign-off, of flat timing with the ECO slice or of
   `make handoff` for the ECO, and no release 1.0.
 - `signoff` refuses `--release` in a run that writes the record
