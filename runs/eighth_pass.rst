@@ -206,8 +206,10 @@ is not found, and no fix is made or tried.
 
 So the late lane produced no ECO database in this session, and its GDS,
 views, own checks, both sign-off runs of the ECO configurations, flat
-timing with the ECO slice and the ECO's hand-off did not run. The session
-ended the run.
+timing with the ECO slice and the ECO's hand-off did not run. The stage
+was ended by hand at 17:59, 43 minutes into the fill, since the session
+could not hold both ECO sign-off runs after it; the part then failed and
+``make signoff`` ended with its summary (``runs/make_signoff_6830594.txt``).
 
 4 Wall times
 ============
@@ -231,10 +233,11 @@ Part                   Result       s (from, to UTC)
 ``eco``                pass         4
 ``reset_x``            pass         96
 ``handoff_top``        pass         241 (ended 17:02)
-``late_eco``           not ended    from 13:55, in fill at the session's end
+``late_eco``           FAIL         14,642 (13:55 to 17:59, ended by hand in the fill)
 =====================  ===========  ==================
 
-The frozen design took 5 h 48 min from the clone to its last part. The
+The frozen design took 5 h 48 min from the clone to its last part; the
+whole run, 24,279 s, ended in failure on the late lane. The
 late lane's parts after ``late_eco`` (``late_slice_signoff``,
 ``late_abstract``, ``late_lib_arcs``, ``late_change_eco``, ``late_latency``,
 ``late_scan_shift``, ``late_reset_x``, ``late_top_gds``,

@@ -43,6 +43,8 @@ checkout, in one piece and without any result of another run:
   hand-off of both levels was written (15 files each).
 
 So the frozen design is signed off at both levels from one `make signoff`.
+The run as a whole failed on its late-change lane, whose ECO stage stalled
+in its fill and was ended by hand (`runs/make_signoff_6830594.txt`).
 The rest of that run is in `runs/eighth_pass.rst` with each part's result
 and wall time. The open items are the slice's utilization (54.7% against
 the check's 54.0%, `signoff/pending`) and the late change (below).
