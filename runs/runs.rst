@@ -63,6 +63,7 @@ R20c  R20a's ECO round at a6112ba        ECO round 1  +15.0      0.0         +1.
 R20   R20a's ECO round at 1debb6f        GDS, views   +15.1      0.0         +3.0       0         0      54.7% of 12,632 um2
 R21   slice, make signoff at 6830594     GDS, views   +15.1      0.0         +3.0       0         0      54.7% of 12,632 um2
 R22   top on R21's views, same run       GDS, views   +45.6      0.0         +7.1       0         0      42.9% outside slices
+L7    late-change ECO on R21, same run   ECO fill     --         --          --         --        0      stopped: fill stalled
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -77,7 +78,7 @@ trials W1 and W2, and the late-change ECO L4 to L6) and ``seventh_pass.rst``
 (the third ``make signoff``, whose slice R20 took four runs of its ECO
 round, R20a to R20; R20a to R20c read the ECO stage's figures before the
 round, and their DRC column is the round's last marker count) and ``eighth_pass.rst`` (the fourth ``make signoff``, R21, R22 and the
-late-change ECO L7). In L5's and L6's DRC
+late-change ECO L7, whose DRC column is its route's last marker count). In L5's and L6's DRC
 column is the router's marker count when the run ended: L5 was stopped
 after its eighth pass, and L6 reached 0 markers but ended with the session
 while it was writing its database. In R16's DRC
