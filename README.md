@@ -71,7 +71,10 @@ core top, that gave the outline below, which R10 and R11 were built at
 | top | 208.872 x 272.160 um | 227.880 x 302.400 um; 42.4% outside the slices, channels 3.510 um |
 
 The top keeps its margins, spine width (39.960 um) and channel
-(3.510 um) around the larger slices.
+(3.510 um) around the larger slices. The fourth `make signoff` (6830594)
+built R21 and R22 at the same outline: slice 90.936 x 145.530 um, aspect
+1.6004, 54.7% routed; top 227.880 x 302.400 um, 42.9% outside the slices,
+channels 3.510 um (`make check-floorplan-final`, `runs/eighth_pass.rst`).
 
 ## Targets and measured results
 
@@ -94,9 +97,9 @@ the ECO stage of 6483ac6, R13 at 161bbf8, R10 at 499d04b's sources, R11 at
 | Slice size | about 26,000 cells | 25,565 logic cells at synthesis; 32,292 routed, 312 spare cells and 78 ties among them | R21 |
 | Top's own size | about 14,000 cells | 17,718 logic cells at synthesis; 27,429 routed with taps, tree, timestamp tree, long-net buffers and repair | R22 |
 | SLVT share | at most 25% of cells | slice 2.1% (679 cells), top 11 cells | R21, R22 |
-| Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | R10, R12 |
-| Slice utilization | 54% | 54.7% routed with the spare cells and long-net buffers (open); about 53.9% without the spares on R12 | R21, R12 |
-| Channels between slices | at most 12 um | 3.51 um | R11, R13 |
+| Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | `make check-floorplan-final` on R21, 6830594 |
+| Slice utilization | 54% | 54.7% routed with the spare cells and long-net buffers (open, `signoff/pending`); about 53.9% without the spares on R12 (425e28a to 968ab28) | `make check-floorplan-final` on R21, 6830594 |
+| Channels between slices | at most 12 um | 3.510 um | `make check-floorplan-final` on R22, 6830594 |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R21 and R22 |
 | Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R21's netlist (6830594; in CI since 82ce2da) |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.43% and 0.37%; top 1.20% on both rails; sum 1.62% (VDD) and 1.56% (VSS) | `signoff` ir on R21 and R22, `make check-ir-sum` on their reports, 6830594 |
@@ -173,14 +176,16 @@ when the content of its inputs changes. `build/` is not committed.
 - The long-net split of e4371de routed clean at the slice (R20, R21) and
   the top (W2, R22), and R22 has no slew miss. It adds 0.3 points of slice
   utilization. The slice's ECO round still runs
-  for hold under its 3 ps margin, and takes 47 minutes for one delay cell,
-  since its route passes over the whole die (R20).
+  for hold under its 3 ps margin, and takes 46 to 47 minutes for one delay
+  cell, since its route passes over the whole die (R20 at 1debb6f, R21 at
+  6830594).
 - The routed ECO round's route made 88 markers at 30% of its first pass on
-  R20 in every run, from a route of three nets; they cleared after seven
+  R20 in every run and on R21 (6830594), from a route of three nets; they cleared after seven
   passes, but their cause is not found.
 - Slice utilization 54.3% routed on R14b and 54.4% on R16 and R18 against
   54.0%, from the 312 spare cells that the outline of R7 did not hold, and
-  54.7% on W1's global route and routed on R20 and R21 with the long-net buffers.
+  54.7% on W1's global route and routed on R20 and R21 (6830594) with the
+  long-net buffers (`signoff/pending`).
 - The late change: no ECO database yet. In the fourth `make signoff` its
   ECO on R21 (L7) made its netlist edits (1,394 new cells, 59 spares, 749
   cells removed), stopped once on DRT-1231 at a frozen flop's scan input,
@@ -193,7 +198,8 @@ when the content of its inputs changes. `build/` is not committed.
   within 300 s, with or without the new cells; the cause is not yet found
   (`runs/eighth_pass.rst`, section 3). So there is no run of the
   ECO configurations' sign-off, of flat timing with the ECO slice or of
-  `make handoff` for the ECO, and no release 1.0.
+  `make handoff` for the ECO, and no release 1.0 (`signoff/pending`, row
+  `late_eco/trout_slice`).
 - `signoff` refuses `--release` in a run that writes the record
   (`--record`), since the release bars compare the figures with the
   committed record: R20's sign-off, started with `scripts/signoff_all.sh`'s
@@ -202,9 +208,10 @@ when the content of its inputs changes. `build/` is not committed.
   a run of its own, after the record is committed; it has not been run,
   since the ECO configurations have no database to judge.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
-  gates' 18 nm `SE` and `ENA` pins) did not appear in the windows that
-  sign-off sampled on R10; their cause in the router is not removed.
-- The top's own logic is 17,716 cells against the estimate of 14,000,
+  gates' 18 nm `SE` and `ENA` pins) did not appear in sign-off's DRC of
+  R10, R21 or R22 (6830594); their cause in the router is not removed.
+- The top's own logic is 17,718 cells at synthesis (R22, 6830594) against
+  the estimate of 14,000,
   mostly the eight link buffers.
 - Mutants that survive the benches: in the slice, the full flag of the ring
   request FIFO (a node writes it only when no access is outstanding), the
