@@ -31,7 +31,7 @@ late-signoff-config: $(LATE_SIGNOFF_CONFIG)
 
 # The signed-off slice's routed database and parasitics, and the netlist of
 # the patched RTL.
-$(LATE_ECO_DIR)/hash/6_final: flow/late_eco.tcl scripts/late_eco_cones.py $(BACKEND_SCRIPTS) $(SLICE_CFG) \
+$(LATE_ECO_DIR)/hash/6_final: flow/late_eco.tcl flow/late_eco_access_pins.txt scripts/late_eco_cones.py $(BACKEND_SCRIPTS) $(SLICE_CFG) \
                               $(SLICE_SDC) $(SLICE)/6_final.odb $(SLICE)/6_final.spef $(LATE_ECO_DIR)/1_synth.v FORCE
 	$(content_hash)
 $(LATE_ECO_DIR)/6_final.odb $(LATE_ECO_DIR)/6_final.def $(LATE_ECO_DIR)/6_final.v \

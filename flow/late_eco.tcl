@@ -308,11 +308,17 @@ proc clear_fill {places margin} {
 
 set is_new {}
 foreach inst $new_cells { dict set is_new $inst 1 }
+# The locked cells are kept by name: the fill cells among them that
+# clear_fill destroys below must not be touched again. Setting the status
+# of a destroyed instance through its old handle wrote into a freed slot of
+# the instance table, and the fill's new instances then took that slot
+# twice, so that filler_placement looped in the table's name lookup (L7,
+# where the stage stalled for 43 minutes after its route).
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set locked [$inst getName] 1
 }
 
 # Each new cell starts beside the cells that it connects to, so the new
@@ -374,7 +380,10 @@ foreach net $marked_nets { $net setDoNotTouch 0 }
 detailed_placement -max_displacement {8 2}
 
 # Every present cell is released again, so that later repair may move it.
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach name [dict keys $locked] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
 check_placement -verbose
 
 set displacement {}
@@ -398,8 +407,29 @@ set access_file $stage_dir/eco_access_nets.txt
 set access_nets {}
 if {[file exists $access_file]} {
     set handle [open $access_file]
-    set access_nets [lsort -unique [split [string trim [read $handle]] "\n"]]
+    set access_nets [split [string trim [read $handle]] "\n"]
     close $handle
+}
+# So do the nets on the pins listed in flow/late_eco_access_pins.txt, where
+# this ECO's route stopped so on the same frozen database before (L7): the
+# stage then needs no first run to find them. A pin that the database does
+# not have is reported and skipped.
+set handle [open [file join $flow_dir late_eco_access_pins.txt]]
+foreach line [split [read $handle] "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string index $pin 0] eq "#"} continue
+    if {![regexp {^(.*)/([^/]+)$} $pin match inst_name pin_name]} { error "ECO: bad access pin line: $line" }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+        puts "ECO: listed access pin $pin is not in the database"
+        continue
+    }
+    lappend access_nets [[[$inst findITerm $pin_name] getNet] getName]
+}
+close $handle
+set access_nets [lsort -unique $access_nets]
+if {[llength $access_nets]} {
     foreach name $access_nets { dict set touched $name 1 }
     puts "ECO: [llength $access_nets] nets of an earlier run's DRT-1231 pins lose their wires too"
 }
