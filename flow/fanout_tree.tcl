@@ -78,6 +78,16 @@ proc build_fanout_tree {net master size} {
     return [list $level $inserted]
 }
 
+# Whether a macro's pin is among the net's loads. Such a net (an SRAM's
+# write mask, 384 pins on several macros) has groups whose loads lie on two
+# macros' pin edges, far apart, and its buffers get the stronger master.
+proc has_macro_loads {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 # Signal nets above the limit that are not part of a clock network.
 proc high_fanout_nets {limit} {
     set found {}

@@ -27,12 +27,15 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 source $flow_dir/fanout_tree.tcl
 set tree_master [[ord::get_db] findMaster $fanout_buffer]
+if {![info exists fanout_buffer_macro]} { set fanout_buffer_macro $fanout_buffer }
+set macro_tree_master [[ord::get_db] findMaster $fanout_buffer_macro]
 set tree_report {}
 foreach net [high_fanout_nets $fanout_limit] {
     set name [$net getName]
     set loads [llength [fanout_loads $net]]
-    lassign [build_fanout_tree $net $tree_master $fanout_group] levels count
-    lappend tree_report [format "%-48s %6d loads %2d levels %4d buffers" $name $loads $levels $count]
+    set master [expr {[has_macro_loads $net] ? $macro_tree_master : $tree_master}]
+    lassign [build_fanout_tree $net $master $fanout_group] levels count
+    lappend tree_report [format "%-48s %6d loads %2d levels %4d buffers  %s" $name $loads $levels $count [$master getName]]
 }
 write_report 3_2_fanout_trees.txt [join $tree_report "\n"]
 

@@ -118,7 +118,12 @@ set place_density       0.72
 set place_padding       0
 set fanout_limit        48
 set fanout_group        16
-set fanout_buffer       BUFx8_ASAP7_75t_L
+# The trees' buffers are BUFx3, and BUFx8 where a net has macro loads
+# (the SRAMs' write masks). BUFx8 everywhere placed 1,263 buffers, 221 um2,
+# and left R21 at 54.7% routed; BUFx3 and BUFx8 read 53.7% at global route
+# with the same slack and no slew miss (trial U3, runs/ninth_pass.rst).
+set fanout_buffer       BUFx3_ASAP7_75t_L
+set fanout_buffer_macro BUFx8_ASAP7_75t_L
 set timing_driven       1
 set routability_driven  1
 set repair_setup        1
