@@ -64,6 +64,11 @@ R20   R20a's ECO round at 1debb6f        GDS, views   +15.1      0.0         +3.
 R21   slice, make signoff at 6830594     GDS, views   +15.1      0.0         +3.0       0         0      54.7% of 12,632 um2
 R22   top on R21's views, same run       GDS, views   +45.6      0.0         +7.1       0         0      42.9% outside slices
 L7    late-change ECO on R21, same run   ECO fill     --         --          --         --        0      stopped: fill stalled
+U1    R21's placement, trees of BUFx4    global rt.   +2.4       0.0         -14.2      0         --     53.8% of 12,632 um2
+U2    R21's placement, trees of BUFx3    global rt.   +4.3       0.0         +0.7       0         --     53.7%, 20 slew misses
+U3    U2, BUFx8 on nets to macros        global rt.   +4.5       0.0         +4.5       0         --     53.7% of 12,632 um2
+L8    late-change ECO on R21, 21e8e69    ECO route    --         --          --         --        --     ended with machine
+R23   slice at 98508cf, by stages        placement    --         --          --         --        --     ended with machine
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -78,7 +83,7 @@ trials W1 and W2, and the late-change ECO L4 to L6) and ``seventh_pass.rst``
 (the third ``make signoff``, whose slice R20 took four runs of its ECO
 round, R20a to R20; R20a to R20c read the ECO stage's figures before the
 round, and their DRC column is the round's last marker count) and ``eighth_pass.rst`` (the fourth ``make signoff``, R21, R22 and the
-late-change ECO L7, whose DRC column is its route's last marker count). In L5's and L6's DRC
+late-change ECO L7, whose DRC column is its route's last marker count). The record ``ninth_pass.rst`` holds the cause and fix of L7's fill stall, the trials U1 to U3 towards the slice's utilization (their hold column is at FF, at global route) and L8 and R23, which ended when their machine was shut down. In L5's and L6's DRC
 column is the router's marker count when the run ended: L5 was stopped
 after its eighth pass, and L6 reached 0 markers but ended with the session
 while it was writing its database. In R16's DRC
