@@ -98,7 +98,10 @@ slice_lane=$!
 # timing with the ECO slice start as soon as the top is built; the top's
 # sign-off on the ECO slice needs both and the ECO slice's sign-off report.
 [ "$late" = 0 ] || (
-    part late_eco make late-eco late-gds late-views late-signoff-config ECO_THREADS="$eco_threads"
+    # The ECO slice's sign-off reads the patched bench's design file, which
+    # no other part of this lane builds before it (the fifth make signoff's
+    # ECO sign-off found it missing), so the part builds it.
+    part late_eco make late-eco late-gds late-views late-tb late-signoff-config ECO_THREADS="$eco_threads"
     if passed late_eco; then
         (
             part late_abstract make check-abstract
