@@ -386,27 +386,37 @@ beside it, and fails if one moved. Each rejects a copy of the frozen view
 with one pin or one setup arc moved (``make test-abstract`` and
 ``make test-lib-arcs``).
 
-The ECO has no database yet: its trials on R14b made the netlist edits
-(1,394 new cells, 59 spares taken, 734 cells removed), but their routes did
-not end (``runs/sixth_pass.rst``, trials L4 to L6). The record below names
-what it will hold, and every figure reads "not yet run" until it is.
+The first ECO database is L9, made by the fifth ``make signoff``
+(98508cf) on the slice R24 (``runs/ninth_pass.rst``, section 4.3, and
+``runs/eco_report_l9.txt``). It does not meet its timing, so it is not a
+deliverable; the figures below are its record.
 
-=============================================================  ==============
-Item                                                           Figure
-=============================================================  ==============
-abstract of the ECO slice against the frozen one               not yet run
-(size, pins, layers and shapes, pin order, obstructions)
-boundary arcs moved by more than 0.5 ps at SS and FF,          not yet run
-with the slice budget of each port group
-cells added, spare cells taken, cells removed                  not yet run
-nets rerouted                                                  not yet run
-setup at SS and hold at FF of the ECO slice, before and after  not yet run
-E3 to E4 and increment-loop slack at SS, before and after      not yet run
-frozen comparison: pins, pin order, outline, placement with    not yet run
-the listed exceptions
-flat timing with the ECO slice in all four placements          not yet run
-sign-off of the ECO slice and of the top on its views          not yet run
-=============================================================  ==============
+=============================================================  ====================================
+Item                                                           Figure (L9 on R24)
+=============================================================  ====================================
+abstract of the ECO slice against the frozen one               equal: size, 916 pins, pin order,
+(size, pins, layers and shapes, pin order, obstructions)       obstructions
+boundary arcs moved by more than 0.5 ps at SS and FF,          2,618 of 2,736 at SS, 2,561 at FF;
+with the slice budget of each port group                       largest 22.2 ps (``bus_out``, budget
+                                                               455 ps); every move under its budget
+cells added, spare cells taken, cells removed                  1,394; 59; 752
+nets rerouted                                                  2,308 (2 for pin access), 0 markers
+setup at SS and hold at FF of the ECO slice, before and after  +15.2 and +3.2 ps before; -250.4 and
+                                                               +0.5 ps after, under the flow's SDC
+E3 to E4 and increment-loop slack at SS, before and after      555.6 and 117.4 ps before; 301.5 and
+                                                               -54.1 ps after
+frozen comparison: pins, pin order, outline, placement with    not run: the ECO slice's sign-off
+the listed exceptions                                          stopped on a missing design file
+flat timing with the ECO slice in all four placements          FAIL: setup -150.4 ps at SS in
+                                                               ``func`` (180 endpoints); hold +0.5 ps
+                                                               at FF; ``shift`` passes
+sign-off of the ECO slice and of the top on its views          no verdict (see above; the top's run
+                                                               was ended with the session)
+=============================================================  ====================================
+
+The setup miss comes from frozen drivers that the copied cones load: the
+stage's sizing keeps every frozen cell and net dont-touch, so
+``u_hist_bw.slot_half_reg`` ends up driving 43 loads with 593 ps of slew.
 
 13 Open Items and Estimates
 ===========================
@@ -421,16 +431,17 @@ The items below are open in the delivered views.
   end in SIGNOFF PASS, and flat timing, the IR sum, scan shift of both
   levels, latency, late-change slack and the four-state reset pass on
   them. ``make handoff``'s slice and top parts wrote their fifteen files
-  each in that run. The figures of the sections above that name R12 and R13
-  (views, budgets, insertion delays) were not derived again from R21 and
-  R22; the sign-off excerpts in ``runs/`` give R21's and R22's.
-- The slice's routed utilization is 54.7% (R20, R21) against 54.0%, from
-  the 312 spare cells and their ties that the late change relies on and the
-  buffers that split nets over 100 um.
-- The late change has no ECO database: in the fourth ``make signoff`` its
-  ECO (L7) routed to 0 markers but did not end its fill step within the
-  session, so its views, its sign-off runs, its flat timing and the ECO
-  part of ``make handoff`` were not produced.
+  each in that run. The fifth ``make signoff`` (98508cf) signed off the
+  slice R24, whose fanout trees are smaller, and passed flat timing of the
+  top R25 with it (``runs/ninth_pass.rst``, section 4). The figures of the
+  sections above that name R12 and R13 (views, budgets, insertion delays)
+  were not derived again from the later runs; the sign-off excerpts in
+  ``runs/`` give theirs.
+- The slice's routed utilization is 54.7% on R21 and 53.7% on R24
+  against 54.0%.
+- The late change's ECO database (L9) misses setup and slew (section 12),
+  and its boundary arcs moved by up to 22.2 ps at SS, within every port
+  budget. Its sign-off runs, its hand-off and release 1.0 have no verdict.
 - DRC ran on sampled windows of the die (36 of 150 on the slice R10, 143 of
   713 on the top R11). The router's V1.M1.EN.1 markers on the clock gates'
   ``SE`` and ``ENA`` pins, seen in R7 and R9, did not appear in those
