@@ -437,8 +437,8 @@ The items below are open in the delivered views.
   sections above that name R12 and R13 (views, budgets, insertion delays)
   were not derived again from the later runs; the sign-off excerpts in
   ``runs/`` give theirs.
-- The slice's routed utilization is 54.7% on R21 and 53.7% on R24
-  against 54.0%.
+- The slice's routed utilization is 54.7% on R21 (open there) and 53.7%
+  on R24 against 54.0%.
 - The late change's ECO database (L9) misses setup and slew (section 12),
   and its boundary arcs moved by up to 22.2 ps at SS, within every port
   budget. Its sign-off runs, its hand-off and release 1.0 have no verdict.

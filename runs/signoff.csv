@@ -1,29 +1,29 @@
 name,figure,value
 trout_slice,bench_completions_per_cycle,2
-trout_slice,cell_area_um2,5136.88
+trout_slice,cell_area_um2,5011.04
 trout_slice,core_area_um2,12631.9
 trout_slice,die_area_um2,13233.9
 trout_slice,excepted_endpoints,620
 trout_slice,exceptions,12
-trout_slice,hold_slack_ns,0.003006
+trout_slice,hold_slack_ns,0.003295
 trout_slice,max_delays_ns,1.75
 trout_slice,period_ns,1.25
-trout_slice,power_mw,51.371
-trout_slice,setup_slack_ns,0.013644
+trout_slice,power_mw,51.3637
+trout_slice,setup_slack_ns,0.009336
 trout_slice,synth_cells,25565
 trout_slice,timed_endpoints,26490
-trout_slice,wire_length_um,247664
+trout_slice,wire_length_um,246374
 trout_top,bench_completions_per_cycle,2
-trout_top,cell_area_um2,4755
+trout_top,cell_area_um2,4744.55
 trout_top,core_area_um2,67770.2
 trout_top,die_area_um2,68910.9
 trout_top,excepted_endpoints,424
 trout_top,exceptions,10
-trout_top,hold_slack_ns,0.007127
+trout_top,hold_slack_ns,0.005675
 trout_top,max_delays_ns,1.25
 trout_top,period_ns,1.25
-trout_top,power_mw,219.235
-trout_top,setup_slack_ns,0.045555
+trout_top,power_mw,219.25
+trout_top,setup_slack_ns,0.02557
 trout_top,synth_cells,17718
 trout_top,timed_endpoints,31678
-trout_top,wire_length_um,219698
+trout_top,wire_length_um,219823

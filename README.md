@@ -18,37 +18,50 @@ buffer macros in the north, and the M8 and M9 supply mesh over the whole die.
 
 ## Status
 
-The fourth `make signoff` ran from a clean clone of main at 6830594 (it
-started at b63ac4d, whose files differ only in `signoff/pending`; record
-`runs/eighth_pass.rst`), with `build/` an empty folder outside the
-checkout, in one piece and without any result of another run:
+The fifth `make signoff` ran from a clean clone of main at 98508cf, with
+`build/` an empty folder outside the checkout, from 19:26 UTC
+(`runs/ninth_pass.rst`, section 4). Every part of the frozen design
+passed, in 5 h 46 min; the late lane failed, and the run was ended by hand
+at 01:13:36 UTC with the top's sign-off on the ECO slice still running:
 
-- The slice R21 was built from the RTL to GDS and views in 9,637 s, and its
-  whole sign-off (`signoff run signoff/trout_slice.toml --record`) ended in
-  **SIGNOFF PASS**, 27 checks passed (`runs/signoff_trout_slice_r21.txt`):
-  setup +13.6 ps at SS, hold +3.0 ps at FF, IR drop 0.43%, 0 routing
-  violations, no DRC marker, 51.4 mW.
-- The top R22 was built on R21's views in 8,271 s, and its whole sign-off
-  (`signoff/trout_top.toml`) ended in **SIGNOFF PASS**, 28 checks passed
-  (`runs/signoff_trout_top_r22.txt`): setup +45.6 ps, hold +7.1 ps,
-  IR drop 1.20%, no slew miss, 0 routing violations, no DRC marker,
-  219.2 mW.
-- Flat timing of R22 with R21 in all four placements passes in `func` and
-  `shift` at SS and FF (setup +16.7 ps, hold +3.4 ps at FF), and the IR
-  sum is 1.62% (VDD) and 1.56% (VSS) against 3% (`runs/flat_timing_r22.txt`).
-  The late-change slack (550.7 and 117.1 ps), the six-cycle latency, scan
-  shift of both levels (the top flat with the slice in all four places),
-  the routed floorplan (but for the slice's utilization), the ECO stage's
-  check, the four-state reset and the bump feed points pass, and the
-  hand-off of both levels was written (15 files each).
+- The slice R24 (the first built with the fanout trees of 98508cf) was
+  built from the RTL to GDS and views in 5,623 s, and its whole sign-off
+  ended in **SIGNOFF PASS**, 27 checks passed
+  (`runs/signoff_trout_slice_r24.txt`): setup +9.3 ps at SS, hold
+  +3.3 ps at FF, IR drop 0.40%, 0 routing violations, no DRC marker,
+  51.4 mW. Its routed utilization is 53.7% against the floorplan check's
+  54.0% (R21: 54.7%). The late-change slack (555.6 and 117.4 ps), the
+  six-cycle latency, the slice's scan shift and its hand-off passed.
+- The top R25 was built on R24's views in 11,454 s at 7 threads; flat
+  timing of R25 with R24 in all four placements passes in `func` and
+  `shift` at SS and FF (setup +18.6 ps at SS, hold +18.4 ps at SS and
+  +4.1 ps at FF; `runs/flat_timing_r25.txt`).
+  Its whole sign-off ended in **SIGNOFF PASS**, 28 checks passed
+  (`runs/signoff_trout_top_r25.txt`): setup +25.6 ps, hold +5.7 ps,
+  IR drop 1.20% on both rails, no slew miss, 0 routing violations, no DRC
+  marker, 219.3 mW; the IR sum with R24 is 1.60% (VDD) and 1.55% (VSS)
+  against 3%.
+- The late change has its first ECO database (L9 on R24): 1,394 new
+  cells, 59 spares, 752 cells removed, routed to 0 markers, filled, with
+  GDS and views; its abstract equals R24's, and latency, scan shift and
+  the four-state reset pass on it. It is not signed off: it misses setup
+  by 250.4 ps at SS under the flow's SDC (-54.1 ps on the increment loop
+  in `make late-change-slack`) and slew on new cells' inputs (643.7 ps),
+  because the stage cannot size or buffer frozen drivers that its copied
+  cones load; its boundary arcs moved by up to 22.2 ps (under every port
+  budget, but the compare fails on any move over 0.5 ps); and its
+  sign-off stopped at once on a design file that no part had built yet
+  (fixed in `scripts/signoff_all.sh`).
 
-So the frozen design is signed off at both levels from one `make signoff`.
-The run as a whole failed on its late-change lane, whose ECO stage stalled
-in its fill and was ended by hand (`runs/make_signoff_6830594.txt`).
-The rest of that run is in `runs/eighth_pass.rst` with each part's result
-and wall time. The open items are the slice's utilization (54.7% against
-the check's 54.0%, `signoff/pending`) and the late change (below).
-Release 1.0 is not declared, since the late change has no sign-off yet.
+So the frozen design R24 and R25 is signed off at both levels from one
+`make signoff`, with every own check of the frozen design passing
+(scan shift of both levels, floorplan, ECO stage, four-state reset, IR sum,
+bump feed points, hand-off). The fourth `make signoff` (6830594,
+`runs/eighth_pass.rst`) had done the same for R21 and R22, at 54.7%
+slice utilization; its late lane failed in the ECO's fill, whose cause was
+found and fixed in 21e8e69 (`runs/ninth_pass.rst`, section 1). Neither run
+passes as a whole, since the late change does not sign off, so release 1.0
+is not declared.
 
 ## RTL freeze
 
@@ -75,6 +88,9 @@ The top keeps its margins, spine width (39.960 um) and channel
 built R21 and R22 at the same outline: slice 90.936 x 145.530 um, aspect
 1.6004, 54.7% routed; top 227.880 x 302.400 um, 42.9% outside the slices,
 channels 3.510 um (`make check-floorplan-final`, `runs/eighth_pass.rst`).
+The fifth (98508cf) built R24 and R25 at the same outline, with the slice
+at 53.7% routed and the top at 42.8% outside the slices
+(`make check-floorplan-final`, `runs/ninth_pass.rst`).
 
 ## Targets and measured results
 
@@ -84,7 +100,10 @@ R21's views) are the design of record: both were built and signed off by
 the fourth `make signoff`, from a clean clone at 6830594
 (`runs/eighth_pass.rst`; sign-off excerpts `runs/signoff_trout_slice_r21.txt`
 and `runs/signoff_trout_top_r22.txt`, flat timing and IR sum
-`runs/flat_timing_r22.txt`). Rows that name older runs were not run again
+`runs/flat_timing_r22.txt`). The fifth `make signoff` (98508cf) signed off
+R24 and R25 at both levels too (Status above, `runs/ninth_pass.rst`), and
+`runs/signoff.csv` holds their figures; the rows below were not all read
+again from them. Rows that name older runs were not run again
 in that pass: R14b was built at the sources of 425e28a to 968ab28 with
 the ECO stage of 6483ac6, R13 at 161bbf8, R10 at 499d04b's sources, R11 at
 2a5d4d0.
@@ -98,7 +117,7 @@ the ECO stage of 6483ac6, R13 at 161bbf8, R10 at 499d04b's sources, R11 at
 | Top's own size | about 14,000 cells | 17,718 logic cells at synthesis; 27,429 routed with taps, tree, timestamp tree, long-net buffers and repair | R22 |
 | SLVT share | at most 25% of cells | slice 2.1% (679 cells), top 11 cells | R21, R22 |
 | Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | `make check-floorplan-final` on R21, 6830594 |
-| Slice utilization | 54% | 54.7% routed with the spare cells and long-net buffers (open, `signoff/pending`); about 53.9% without the spares on R12 (425e28a to 968ab28) | `make check-floorplan-final` on R21, 6830594 |
+| Slice utilization | 54% | 53.7% routed on R24, with the fanout trees of 98508cf (BUFx3, BUFx8 only on nets with macro loads); 54.7% on R21 with BUFx8 trees | `make check-floorplan-final` on R24 and R25 (fifth `make signoff`, 98508cf) and on R21, 6830594 |
 | Channels between slices | at most 12 um | 3.510 um | `make check-floorplan-final` on R22, 6830594 |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R21 and R22 |
 | Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R21's netlist (6830594; in CI since 82ce2da) |
@@ -166,40 +185,38 @@ when the content of its inputs changes. `build/` is not committed.
 
 ## Open items
 
-- The fourth `make signoff` (6830594) built and signed off both levels
-  (SIGNOFF PASS at each) and passed every own check of the frozen design in
-  5 h 48 min; its late-change lane did not end within the session (below,
-  and `runs/eighth_pass.rst`). A whole run with the late lane takes more
-  than the six hours of a session on this machine: the slice alone took
-  2 h 41 min, one ECO round of it 46 minutes, and the late ECO's two runs
-  over three hours before its fill.
-- The long-net split of e4371de routed clean at the slice (R20, R21) and
-  the top (W2, R22), and R22 has no slew miss. It adds 0.3 points of slice
-  utilization. The slice's ECO round still runs
-  for hold under its 3 ps margin, and takes 46 to 47 minutes for one delay
-  cell, since its route passes over the whole die (R20 at 1debb6f, R21 at
-  6830594).
+- No whole `make signoff` has passed: the fourth (6830594) and the
+  fifth (98508cf) signed off the frozen slice, and the fourth the frozen
+  top too, but the late change fails in both (`runs/eighth_pass.rst`,
+  `runs/ninth_pass.rst`). In the fifth, the slice took 1 h 34 min
+  (no routed ECO round was needed), the top 3 h 11 min at 7 threads and
+  the late ECO 3 h 26 min at 8 threads in two runs.
+- The late change's ECO (L9 on R24, fifth `make signoff`) misses setup at
+  SS by 250.4 ps under the flow's SDC and slew on new cells' inputs by up
+  to 323.7 ps: its sizing keeps every frozen cell and net dont-touch, so
+  it cannot size or buffer a frozen driver that the copied cones load
+  (`u_hist_bw.slot_half_reg` drives 43 loads). The stage has to let repair
+  size or buffer those drivers inside the bank cone. Its boundary arcs
+  moved by up to 22.2 ps at SS (`make check-lib-arcs` fails on any move
+  over 0.5 ps), most likely because the router redraws every net of the
+  slice; not checked net by net. Its route stopped once on DRT-1231 at a
+  frozen scan flop's input on an untouched net in L7 and in L9 (a
+  different pin each time), which costs a second run of the stage of
+  about two hours; the cause in the router is not found. Flat timing with
+  the ECO slice fails (setup -150.4 ps at SS in `func`, 180 endpoints),
+  its hand-off was written, and the sign-off of the ECO slice and of the
+  top on it have no verdict (`signoff/pending`, row `late_eco/trout_slice`).
+- L7's fill stall is fixed (21e8e69): the stage released its locked
+  cells through handles of fill cells that it had destroyed, which broke
+  the instance table's free list; L9's fill placed 30,229 cells at once.
+- The long-net split of e4371de routed clean at the slice (R20, R21, R24)
+  and the top (W2, R22), and R22 has no slew miss. The slice's ECO round
+  runs for hold under its 3 ps margin, and took 46 to 47 minutes for one
+  delay cell on R20 and R21, since its route passes over the whole die;
+  R24 needed none.
 - The routed ECO round's route made 88 markers at 30% of its first pass on
   R20 in every run and on R21 (6830594), from a route of three nets; they cleared after seven
   passes, but their cause is not found.
-- Slice utilization 54.3% routed on R14b and 54.4% on R16 and R18 against
-  54.0%, from the 312 spare cells that the outline of R7 did not hold, and
-  54.7% on W1's global route and routed on R20 and R21 (6830594) with the
-  long-net buffers (`signoff/pending`).
-- The late change: no ECO database yet. In the fourth `make signoff` its
-  ECO on R21 (L7) made its netlist edits (1,394 new cells, 59 spares, 749
-  cells removed), stopped once on DRT-1231 at a frozen flop's scan input,
-  ran again from its input with that net freed (b151599) and routed to
-  0 markers in 118 minutes, then stayed in `filler_placement` for more than
-  half an hour, where L6 had ended too. Stack samples put it in the
-  instance-name lookup of `dbInst::create`. The same call on R21 with about
-  32,000 scattered fillers removed takes about 1 s, but on the ECO's own
-  database before its route, read in a session of its own, it did not end
-  within 300 s, with or without the new cells; the cause is not yet found
-  (`runs/eighth_pass.rst`, section 3). So there is no run of the
-  ECO configurations' sign-off, of flat timing with the ECO slice or of
-  `make handoff` for the ECO, and no release 1.0 (`signoff/pending`, row
-  `late_eco/trout_slice`).
 - `signoff` refuses `--release` in a run that writes the record
   (`--record`), since the release bars compare the figures with the
   committed record: R20's sign-off, started with `scripts/signoff_all.sh`'s
