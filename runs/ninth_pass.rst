@@ -95,15 +95,15 @@ no later repair sizes them down. The core needs 92 um2 less cell area for
 (``flow/place.tcl``, ``flow/slice_cts.tcl``, ``flow/groute.tcl``, 4
 threads) from R21's global placement, with only the trees' buffer changed:
 
-=====  ===========================  ========  ========  ========  =====================  =========
-Trial  Trees' buffer                Placed    Tree      Global    Slack at global route  Slew
-                                                        route     (setup SS, hold SS/FF)  misses
-=====  ===========================  ========  ========  ========  =====================  =========
-R21    BUFx8                        51.2%     54.3%     54.7%     +5.1, +22.1/+3.5 ps    0
-U1     BUFx4                        50.4%     53.4%     53.8%     +2.4, +3.1/-14.2 ps    4
-U2     BUFx3                        50.3%     53.3%     53.7%     +4.3, +21.4/+0.7 ps    20
-U3     BUFx3, BUFx8 on macro loads  50.3%     53.3%     53.7%     +4.5, +22.0/+4.5 ps    0
-=====  ===========================  ========  ========  ========  =====================  =========
+=====  ===========================  ========  ========  ========  =======================  =========
+Trial  Trees' buffer                Placed    Tree      Global    Slack at global route    Slew
+                                                        route     (setup SS, hold SS/FF)   misses
+=====  ===========================  ========  ========  ========  =======================  =========
+R21    BUFx8                        51.2%     54.3%     54.7%     +5.1, +22.1/+3.5 ps      0
+U1     BUFx4                        50.4%     53.4%     53.8%     +2.4, +3.1/-14.2 ps      4
+U2     BUFx3                        50.3%     53.3%     53.7%     +4.3, +21.4/+0.7 ps      20
+U3     BUFx3, BUFx8 on macro loads  50.3%     53.3%     53.7%     +4.5, +22.0/+4.5 ps      0
+=====  ===========================  ========  ========  ========  =======================  =========
 
 In U1 and U2 every slew miss is on one tree, ``_23268_``: a tie cell's
 output to 384 write-mask pins of several SRAMs, whose groups of 16 take
