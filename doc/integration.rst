@@ -411,7 +411,7 @@ flat timing with the ECO slice in all four placements          FAIL: setup -150.
                                                                ``func`` (180 endpoints); hold +0.5 ps
                                                                at FF; ``shift`` passes
 sign-off of the ECO slice and of the top on its views          no verdict (see above; the top's run
-                                                               was ended with the session)
+                                                               was ended by hand before its end)
 =============================================================  ====================================
 
 The setup miss comes from frozen drivers that the copied cones load: the

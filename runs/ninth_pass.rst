@@ -316,9 +316,9 @@ the top's build at 7 threads took 3 h 11 min. The late lane failed: the
 ECO slice misses setup and slew (section 4.3), its boundary arcs moved,
 its sign-off stopped on the missing design file, and the top's sign-off
 on the ECO slice (``late_top_signoff``) had run 17 minutes without a
-verdict when the run was ended by hand at 01:13:36 UTC, since this
-session's work had to be handed in; ``make signoff`` therefore wrote no
-summary. The ECO's hand-off wrote 15 files for each level.
+verdict when the run was ended by hand at 01:13:36 UTC, since it could
+not end within the time left for the work; ``make signoff`` therefore
+wrote no summary. The ECO's hand-off wrote 15 files for each level.
 
 6 What this pass leaves open
 ============================
@@ -337,5 +337,5 @@ summary. The ECO's hand-off wrote 15 files for each level.
   found.
 - No ``make signoff`` has passed as a whole, and the late lane's critical
   path (slice 1 h 34 min, ECO 3 h 26 min in two runs, its sign-off and
-  the top's on it about 45 minutes each) is close to the six hours of a
-  session.
+  the top's on it about 45 minutes each) comes close to six hours on
+  this machine.
