@@ -115,6 +115,13 @@ set handle [open $stage_dir/eco_patch.txt]
 set patch [split [string trim [read $handle]] "\n"]
 close $handle
 
+# The inputs of new cells and taken spares on present nets, by net.
+set new_loads {}
+proc note_new_load {iterm net_name} {
+    if {[string match eco_net_* $net_name] || ![$iterm isInputSignal]} return
+    dict lappend ::new_loads $net_name [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
 set touched   {}
 set new_cells {}
 set spares    {}
@@ -135,8 +142,10 @@ foreach line $patch {
             set inst [odb::dbInst_create $block $master $name]
             foreach {pin net_name} [lrange $fields 3 end] {
                 set net [find_net $net_name]
-                [find_iterm $inst $pin] connect $net
+                set iterm [find_iterm $inst $pin]
+                $iterm connect $net
                 dict set touched $net_name 1
+                note_new_load $iterm $net_name
             }
             lappend new_cells $inst
         }
@@ -153,8 +162,10 @@ foreach line $patch {
                 $iterm disconnect
             }
             foreach {pin net_name} [lrange $fields 3 end] {
-                [find_iterm $inst $pin] connect [find_net $net_name]
+                set iterm [find_iterm $inst $pin]
+                $iterm connect [find_net $net_name]
                 dict set touched $net_name 1
+                note_new_load $iterm $net_name
             }
             lappend spares $inst
         }
@@ -226,6 +237,58 @@ while {[llength $worklist]} {
     }
 }
 puts "netlist edits done at [elapsed]: [llength $new_cells] new cells, [llength $spares] spares, [llength $removed] removed"
+
+# =============================================================================
+# New loads behind new buffers
+# =============================================================================
+
+# The cone compare connects each new input to the present net of the signal
+# that it reads, which in the frozen slice is the root of that signal's
+# buffer tree. In L9 a register output that drove four fanout buffers took
+# 39 new inputs, and its QN reached 593 ps of slew and missed setup by
+# 250 ps at SS: the present driver may not be resized or buffered, and the
+# new inputs had no buffer of their own. A present net that takes more than
+# two new inputs therefore drives one new buffer, and its new inputs move to
+# the buffer's output, a new net that repair then buffers and sizes like the
+# other new nets. The present driver sees one input more than in the frozen
+# slice, and the present loads keep their net.
+set split_min_loads 3
+set split_buffer    BUFx4_ASAP7_75t_L
+set split_master [$db findMaster $split_buffer]
+if {$split_master eq "NULL"} { error "ECO: no master $split_buffer" }
+set split_count 0
+set split_loads 0
+dict for {net_name loads} $new_loads {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "ECO: no net $net_name" }
+    set iterms {}
+    foreach load [lsort -unique $loads] {
+        lassign $load inst_name pin
+        set inst [$block findInst $inst_name]
+        # A taken spare that the edits removed again has no load here.
+        if {$inst eq "NULL"} continue
+        set iterm [find_iterm $inst $pin]
+        if {[$iterm getNet] ne $net} continue
+        lappend iterms $iterm
+    }
+    if {[llength $iterms] < $split_min_loads} continue
+    set buffer_name "eco_cell_split_$split_count"
+    set out_name    "eco_net_split_$split_count"
+    if {[$block findInst $buffer_name] ne "NULL"} { error "ECO: instance $buffer_name exists" }
+    set out_net [odb::dbNet_create $block $out_name]
+    set buffer [odb::dbInst_create $block $split_master $buffer_name]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    [find_iterm $buffer A] connect $net
+    [find_iterm $buffer Y] connect $out_net
+    dict set touched $out_name 1
+    lappend new_cells $buffer
+    incr split_count
+    incr split_loads [llength $iterms]
+}
+puts "new loads behind new buffers at [elapsed]: $split_loads inputs of $split_count present nets"
 
 # =============================================================================
 # Placement of the new cells
@@ -355,10 +418,15 @@ if {!$placed} { error "ECO: the new cells found no legal place" }
 # =============================================================================
 
 # The new cells come from synthesis at the smallest sizes, and those of the
-# banks sit in the one-cycle increment loop. Setup repair may change their
-# Vt and size and nothing else: every present cell and net is dont_touch for
-# it, so no present cell changes and no buffer is added, and the resized
-# cells are legalized again with the present cells still locked.
+# banks sit in the one-cycle increment loop. Repair may size the new cells
+# and buffer the new nets and nothing else: every present cell and net is
+# dont_touch for it, so no present cell changes, and the resized and added
+# cells are legalized again with the present cells still locked. The new
+# nets are first repaired for slew, load and fanout, then for setup with
+# the flow's constraints, whose 135 ps uncertainty on the banks' clocks
+# leaves the late-change check's reserve; the margin below covers the gap
+# between the placement estimate and the routed wires, which L9 read as
+# 170 ps on the paths that its unbuffered new loads slowed.
 set marked_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $is_new $inst] || [$inst isDoNotTouch]} continue
@@ -371,10 +439,16 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend marked_nets $net
 }
+set eco_setup_margin_ps 30
+set instances_before [llength [$block getInsts]]
 estimate_parasitics -placement
 apply_cell_policy setup
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+repair_design -slew_margin 20 -cap_margin 20 {*}[wire_length_args]
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp
 apply_cell_policy repair
+set repair_added [expr {[llength [$block getInsts]] - $instances_before}]
+puts "ECO repair: $repair_added cells added, [timing_summary]" 
 foreach inst $marked_cells { $inst setDoNotTouch 0 }
 foreach net $marked_nets { $net setDoNotTouch 0 }
 detailed_placement -max_displacement {8 2}
@@ -581,6 +655,9 @@ set lines [list \
     "timing of the frozen slice, its own SPEF:" $timing_before "" \
     "timing of the ECO slice, extracted:" $timing_after "" \
     [format "%-24s%6d" "new cells" [llength $new_cells]] \
+    [format "%-24s%6d" "  split buffers" $split_count] \
+    [format "%-24s%6d" "  inputs behind them" $split_loads] \
+    [format "%-24s%6d" "cells added by repair" $repair_added] \
     [format "%-24s%6d" "spares taken" [llength $spares]] \
     [format "%-24s%6d" "cells removed" [llength $removed]] \
     [format "%-24s%6d" "fill cells removed" $fill_removed] \
