@@ -1475,8 +1475,11 @@ total             65         390
 The spare cells and their ties count in the routed utilization, which the
 floorplan check holds at 54.0% for the frozen slice and for the ECO slice
 alike. R10 was built before the spares were placed and reads 53.8% routed.
-The figure of the slice rebuilt with them is given in the run record of that
-pass.
+With them, R21 read 54.7% routed, since the placement's fanout trees used
+BUFx8 on every net over 48 loads (1,263 buffers, 221 um²). The trees now
+use BUFx3, and BUFx8 only on nets with macro loads (the SRAMs' write
+masks), and R24, built so by the fifth ``make signoff`` at 98508cf, reads
+53.7% routed with the same slack and no slew miss (its run record).
 
 The setup reserve is asked for in the flow's own constraints, which set a
 setup uncertainty of 135 ps (the clock's 35 ps and the reserve) on the read
@@ -1808,11 +1811,18 @@ side. Timed at SS without wires, the worst bank's loop keeps 402.0 ps with
 this form, against 201.5 ps in the frozen netlist and -4.1 ps with gated
 enables. The loop is still held to the 100 ps of section 14, as the
 late-change check measures it. R10 kept 24.6 ps, and the figure of the
-rebuilt slice is given in the run record of that pass. The ECO's own repair
-works with a 15 ps extraction margin on top of sign-off's limit. It may size
-the new cells and buffer the new nets, but it never moves, resizes or buffers
-a present cell, so the margin for the change must be in the frozen slice
-before the ECO starts. Setup repair toward the reserve in the frozen slice
+rebuilt slice is given in the run record of that pass. The ECO's own repair times the flow's constraints, whose
+135 ps uncertainty on the banks' clocks keeps the late-change check's
+reserve, with a further 30 ps setup margin for the gap between the
+placement estimate and the routed wires. It may size the new cells and
+buffer the new nets, but it never moves or resizes a present cell, so the
+margin for the change must be in the frozen slice before the ECO starts.
+A present net gains at most two new inputs: where the copied
+cones put three or more new inputs on a present net (the root of a
+signal's fanout tree in the frozen slice), those inputs move behind one
+new buffer on that net (step 4). The ECO L9, which had no such buffers,
+put up to 44 new inputs on nets whose frozen drivers had four, and missed
+setup by 250 ps at SS. Setup repair toward the reserve in the frozen slice
 changes only cells of the banks and the binning units, because a repair that
 reaches the port registers moves the boundary arcs of the slice's timing
 views, with which the top is signed off. A trial repair on R10 that was not
@@ -1830,14 +1840,22 @@ The ECO builds the change in the steps below.
 3. Present cells whose outputs lose every load are removed. These are the
    cells of the frozen bin clamp of each binning unit that the new bin select
    replaces, and each tie cell whose four spares were all taken.
-4. Fill cells are removed only where new cells go: inside the area of each
+4. Each present net that takes three or more inputs of new cells or taken
+   spares drives one new buffer (``eco_cell_split_N``, BUFx4 before
+   sizing), and those inputs move to the buffer's output, so that the
+   present driver sees one input more than in the frozen slice and the
+   present loads keep their net.
+5. Fill cells are removed only where new cells go: inside the area of each
    binning unit, beside each bank's incrementer, and beside
    the status flip-flops and read multiplexer of ``csr``.
-5. The new cells are placed and legalized with every present cell fixed, the
+6. The new cells are placed and legalized with every present cell fixed, the
    spare cells included. Each new cell keeps two free sites on either side
    while it is legalized and sized, so that the banks' new cells do not
    crowd the SRAMs' data pins (trial L5, whose route stalled there).
-6. The nets whose pins changed lose their wires and get new global routes,
+   Repair then fixes slew, load and fanout on the new nets and setup on
+   the paths through new cells, by sizing new cells and buffering new
+   nets, and the cells that it sized or added are legalized again.
+7. The nets whose pins changed lose their wires and get new global routes,
    and the plain detailed router then runs over the whole slice, as in the
    frozen flow: a route of the new nets alone, with the other nets held as
    special wires, leaves spacing violations against them that the router

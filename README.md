@@ -95,40 +95,39 @@ at 53.7% routed and the top at 42.8% outside the slices
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it
-(`runs/runs.rst` and the records it lists). R21 (slice) and R22 (top, on
-R21's views) are the design of record: both were built and signed off by
-the fourth `make signoff`, from a clean clone at 6830594
-(`runs/eighth_pass.rst`; sign-off excerpts `runs/signoff_trout_slice_r21.txt`
-and `runs/signoff_trout_top_r22.txt`, flat timing and IR sum
-`runs/flat_timing_r22.txt`). The fifth `make signoff` (98508cf) signed off
-R24 and R25 at both levels too (Status above, `runs/ninth_pass.rst`), and
-`runs/signoff.csv` holds their figures; the rows below were not all read
-again from them. Rows that name older runs were not run again
-in that pass: R14b was built at the sources of 425e28a to 968ab28 with
-the ECO stage of 6483ac6, R13 at 161bbf8, R10 at 499d04b's sources, R11 at
-2a5d4d0.
+(`runs/runs.rst` and the records it lists). R24 (slice) and R25 (top, on
+R24's views) are the design of record: both were built and signed off by
+the fifth `make signoff`, from a clean clone at 98508cf
+(`runs/ninth_pass.rst`; sign-off excerpts `runs/signoff_trout_slice_r24.txt`
+and `runs/signoff_trout_top_r25.txt`, flat timing and IR sum
+`runs/flat_timing_r25.txt`), and `runs/signoff.csv` holds their figures.
+The figures of R24 and R25 below are read from that run's sign-off
+reports and check logs; the SLVT shares are counted from its final
+netlists. Rows that name R21 and R22 (the fourth `make signoff`, 6830594,
+`runs/eighth_pass.rst`) or the ECO configuration at 03813cf were not run
+again in the fifth.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +13.6 ps; top +45.6 ps | `signoff` on R21 and R22, 6830594 |
-| Hold, signed off | 0 ps | slice +3.0 ps; top +7.1 ps on R21's derated views | same runs |
-| Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +16.7 ps at SS, hold +15.7 ps at SS and +3.4 ps at FF; the four slices' mean clock arrivals within 2.1 ps at SS, 3.5 ps at FF | `make flat-timing` on R22 with R21, 6830594 (`runs/flat_timing_r22.txt`) |
-| Slice size | about 26,000 cells | 25,565 logic cells at synthesis; 32,292 routed, 312 spare cells and 78 ties among them | R21 |
-| Top's own size | about 14,000 cells | 17,718 logic cells at synthesis; 27,429 routed with taps, tree, timestamp tree, long-net buffers and repair | R22 |
-| SLVT share | at most 25% of cells | slice 2.1% (679 cells), top 11 cells | R21, R22 |
-| Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | `make check-floorplan-final` on R21, 6830594 |
+| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +9.3 ps; top +25.6 ps | `signoff` on R24 and R25, 98508cf |
+| Hold, signed off | 0 ps | slice +3.3 ps at FF; top +5.7 ps on R24's derated views | same runs |
+| Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +18.6 ps at SS, hold +18.4 ps at SS and +4.1 ps at FF; the four slices' mean clock arrivals within 4.6 ps at SS and 3.2 ps at FF (both clocks) | `make flat-timing` on R25 with R24, 98508cf (`runs/flat_timing_r25.txt`) |
+| Slice size | about 26,000 cells | 25,565 logic cells at synthesis; 32,104 placed in the routed slice, 312 spare cells and 78 ties among them | R24 |
+| Top's own size | about 14,000 cells | 17,718 logic cells at synthesis; 27,322 placed in the routed top with taps, tree, timestamp tree, long-net buffers and repair | R25 |
+| SLVT share | at most 25% of cells | slice 1.6% (528 of 32,104 cells), top 18 cells | R24, R25 (final netlists) |
+| Slice outline | 1.6 tall to wide | 90.936 x 145.530 um die, 1.6004 | `make check-floorplan-final` on R24, 98508cf |
 | Slice utilization | 54% | 53.7% routed on R24, with the fanout trees of 98508cf (BUFx3, BUFx8 only on nets with macro loads); 54.7% on R21 with BUFx8 trees | `make check-floorplan-final` on R24 and R25 (fifth `make signoff`, 98508cf) and on R21, 6830594 |
-| Channels between slices | at most 12 um | 3.510 um | `make check-floorplan-final` on R22, 6830594 |
-| Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R21 and R22 |
-| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R21's netlist (6830594; in CI since 82ce2da) |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.43% and 0.37%; top 1.20% on both rails; sum 1.62% (VDD) and 1.56% (VSS) | `signoff` ir on R21 and R22, `make check-ir-sum` on their reports, 6830594 |
-| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 550.7 ps and 117.1 ps, the loop timed through the forwarding registers too | `make check-late-change` on R21, 6830594 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% and 100% | `signoff` coverage on R21 and R22 (6830594), and of `signoff/trout_slice_eco.toml` at 03813cf |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R21 and R22 (6830594), and of the ECO configuration at 03813cf |
-| Bench run time | all runs under 40 s | slice 3.4 s, top 24.6 s of simulation | `signoff` on R21 and R22 |
-| Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in the fourth `make signoff` (6830594) and in CI |
-| Scan chains | every chain shifts | slice routed: 8 chains (845 x 6, 841 and 242 flops) pass on R21; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass on R22 | `scan_shift_sim` on R21 and R22 (6830594) |
-| Power, workload | none stated | slice 51.4 mW at TT; top 219.2 mW with each slice at its own figure | `signoff` power on R21 and R22 |
+| Channels between slices | at most 12 um | 3.510 um | `make check-floorplan-final` on R25, 98508cf |
+| Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R24 and R25, 98508cf |
+| Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R24's netlist (98508cf; in CI since 82ce2da) |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.40% and 0.35%; top 1.20% on both rails; sum 1.60% (VDD) and 1.55% (VSS) | `signoff` ir on R24 and R25, `make check-ir-sum` on their reports, 98508cf |
+| Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 555.6 ps and 117.4 ps, the loop timed through the forwarding registers too | `make check-late-change` on R24, 98508cf |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% and 100% | `signoff` coverage on R24 and R25 (98508cf), and of `signoff/trout_slice_eco.toml` at 03813cf |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R24 and R25 (98508cf), and of the ECO configuration at 03813cf |
+| Bench run time | all runs under 40 s | slice 3.4 s, top 21.0 s of simulation | `signoff` on R24 and R25, 98508cf |
+| Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in the fifth `make signoff` (98508cf) and in CI |
+| Scan chains | every chain shifts | slice routed: 8 chains (845 x 6, 841 and 242 flops) pass on R24; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass on R25 | `scan_shift_sim` on R24 and R25 (98508cf) |
+| Power, workload | none stated | slice 51.4 mW at TT; top 219.3 mW with each slice at its own figure | `signoff` power on R24 and R25, 98508cf |
 
 No SDC limits the slew on clock paths, so the clock-tree slew of each level
 is judged by the `signoff` clocks check (60 ps at TT) and reported by the
