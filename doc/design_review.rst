@@ -538,3 +538,78 @@ The cases are listed below.
        requests with OCC_SHIFT 0 give hist_occ counter 30, where latencies
        of 40 and 30 would give bins 22 and 21.
      - planned
+
+3 Closure Changes
+=================
+
+The first routed pass (slice R10, top R11) missed static IR drop at the top,
+hold at the slice boundary, slew on the timestamp bus and the setup reserve
+for the late change. The changes that closed them are design decisions of
+the same weight as the findings above, so they are listed here with the
+section of the specification that now carries them and the run that covers
+them. R24 and R25 were built at 98508cf, and the frozen design's RTL,
+constraints and flow have not changed since; the sixth ``make signoff``
+builds them again at 993d862.
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Miss on the first pass
+     - Change
+     - Covered by
+     - State
+   * - CL-1
+     - R11 dropped 3.73% (VDD) and 3.41% (VSS) against the top's 2.5%, with
+       16 mV of its worst node's 26.1 mV on the M8 straps over the slices.
+     - M8 straps 2.0 um wide every 5.4 um, M9 every 10.8 um, an M7 pair on
+       each slice column's centre line, and feed points along the M9 straps
+       under each pad (sections 12.1 to 12.3).
+     - ``signoff`` ir on R24 (0.40% and 0.35%) and R25 (1.20% on both
+       rails), and ``make check-ir-sum`` on them (1.60% and 1.55% against
+       3%), fifth ``make signoff``.
+     - tested
+   * - CL-2
+     - Flat timing of R11 with R10 missed hold by up to 18.2 ps at FF on
+       tap and bus inputs, since the slices' registers were clocked 13 to
+       22 ps after the top's own, and ``u_slice3``'s pin 6 ps after the
+       others.
+     - A minimum input delay of -20 ps on the slice's clocked inputs and a
+       further 10 ps hold margin in its flow (section 9.7), the four slice
+       pin buffers sized for the closest arrivals (section 11.2), and
+       timing views written one corner a session from constraints without
+       driving cells (section 9.8).
+     - ``make flat-timing`` on R25 with R24 in all four placements: hold
+       +18.4 ps at SS and +4.1 ps at FF, mean slice arrivals within 4.6 ps
+       at SS; the top's sign-off hold +5.7 ps.
+     - tested
+   * - CL-3
+     - Six drivers of the timestamp bus reached 350 ps of slew at SS
+       against 320 ps, each driving one net to all four slices.
+     - A buffer tree for each timestamp bit, a root on the spine's centre
+       row and a leaf beside each slice's pin, with no register stage added
+       (section 6.5).
+     - ``signoff`` electrical on R25 with no slew miss at any corner, and
+       the top bench on RTL and netlist.
+     - tested
+   * - CL-4
+     - R10 kept 24.6 ps at SS on the increment loop against the 100 ps
+       reserved for the late change.
+     - 135 ps of setup uncertainty on the histogram macros' clocks and the
+       forwarding registers in the flow's constraints from placement on,
+       with repair kept to the banks and binning units (section 14).
+     - ``make check-late-change`` on R24: 555.6 ps on E3 to E4 and 117.4 ps
+       on the loop.
+     - tested
+   * - CL-5
+     - The plan's spare cells were not placed, and R21 read 54.7% routed
+       with them against 54.0%.
+     - 312 spare cells placed after global placement (section 14), and the
+       placement's fanout trees built of BUFx3, with BUFx8 only on nets with
+       macro loads.
+     - ``make check-floorplan-final`` on R24: 53.7% with the spares and
+       their ties counted.
+     - tested
