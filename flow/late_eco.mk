@@ -122,4 +122,26 @@ late-scan-shift: $(LATE_ECO_DIR)/6_final.v
 late-reset-x: $(LATE_ECO_DIR)/1_synth.v
 	BUILD_ROOT=$(BUILD_ROOT)/late tclsh scripts/reset_x_sim.tcl -level trout_slice -view netlist -name eco
 
-.PHONY: late-flat-timing late-change-slack late-latency late-scan-shift late-reset-x
+# The floorplan targets on the ECO database, with the spares that the ECO
+# took or removed counted apart
+late-floorplan: $(LATE_ECO_DIR)/6_final.odb
+	$(call openroad_stage,late/trout_slice,check_floorplan_final,scripts/check_floorplan.tcl,$(LATE_ECO_DIR)/6_final.odb,$(LATE_ECO_ENV) FLOORPLAN_NAME=trout_slice_eco ECO_REMOVED=$(LATE_ECO_DIR)/eco_removed.txt)
+	@cat $(LATE_ECO_DIR)/check_floorplan_6_final.txt
+
+# The ECO stage must stop on a frozen slice that lacks one of the four
+# SATURATED flip-flops, before it changes anything.
+LATE_FLOPS_DIR := $(BUILD_ROOT)/checks/late_eco_flops
+test-late-eco-flops: $(SLICE)/6_final.odb $(SLICE)/6_final.spef
+	@rm -rf $(LATE_FLOPS_DIR) && mkdir -p $(LATE_FLOPS_DIR)
+	@INPUT_ODB=$(SLICE)/6_final.odb OUTPUT_ODB=$(LATE_FLOPS_DIR)/frozen.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/late_status_flop_removed.tcl > $(LATE_FLOPS_DIR)/copy.log 2>&1 \
+	    || { tail -n 20 $(LATE_FLOPS_DIR)/copy.log; exit 1; }
+	@if STAGE_DIR=$(LATE_FLOPS_DIR)/stage $(LATE_ECO_ENV) FLOW_THREADS=1 ECO_THREADS=1 \
+	    FROZEN_ODB=$(LATE_FLOPS_DIR)/frozen.odb FROZEN_SPEF=$(SLICE)/6_final.spef \
+	    LATE_NETLIST=/nonexistent PYTHON=$(PYTHON) timeout 900 \
+	    $(OPENROAD) -no_init -exit flow/late_eco.tcl > $(LATE_FLOPS_DIR)/stage.log 2>&1; then \
+	    echo "the ECO stage ran on a slice without u_csr.status_bits[14]_reg"; exit 1; fi
+	@grep -F 'ECO: flip-flop u_csr.status_bits[14]_reg is missing' $(LATE_FLOPS_DIR)/stage.log \
+	    || { tail -n 20 $(LATE_FLOPS_DIR)/stage.log; echo "the ECO stage failed for another reason"; exit 1; }
+
+.PHONY: late-flat-timing late-change-slack late-latency late-scan-shift late-reset-x late-floorplan test-late-eco-flops

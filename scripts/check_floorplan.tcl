@@ -21,8 +21,13 @@ if {[file exists signoff/pending]} {
     close $handle
 }
 
+# The ECO slice is checked under a name of its own, so that its open items
+# stand apart from the frozen slice's.
+set check_name $design_top
+if {[info exists ::env(FLOORPLAN_NAME)]} { set check_name $::env(FLOORPLAN_NAME) }
+
 proc result {ok label detail} {
-    set key check_floorplan/$::design_top/[string map {" " _} $label]
+    set key check_floorplan/$::check_name/[string map {" " _} $label]
     if {$ok} {
         set verdict PASS
     } elseif {[dict exists $::pending $key]} {
@@ -261,8 +266,16 @@ result [expr {![llength $plain_wrong]}] "scan flops" \
 # =============================================================================
 
 # Every spare input is tied low and every spare output is open. Spares are
-# added at placement, so a globally placed database has none yet.
+# added at placement, so a globally placed database has none yet. In an ECO
+# database a spare that the change took drives or reads logic, and one that
+# it removed is listed in ECO_REMOVED; both are counted apart.
 set stage [file rootname [file tail $::env(INPUT_ODB)]]
+set eco_removed {}
+if {[info exists ::env(ECO_REMOVED)]} {
+    set handle [open $::env(ECO_REMOVED)]
+    set eco_removed [split [string trim [read $handle]] "\n"]
+    close $handle
+}
 if {[info exists spare_groups] && $stage eq "3_1_gplace"} {
     lappend lines [format "%-4s %-22s %s" N/A "spare cells" "added at placement, after this database"]
 } elseif {[info exists spare_groups]} {
@@ -270,14 +283,19 @@ if {[info exists spare_groups] && $stage eq "3_1_gplace"} {
     foreach {master_name number} $spare_cells { incr expected $number }
     set expected [expr {$expected * [llength $spare_groups] / 2}]
     set spare_count 0
+    set spare_taken 0
     set spare_masters [dict create]
     set spare_faults {}
+    foreach name $eco_removed {
+        if {[string match spare_* $name] && ![string match *_tie\[0-9\]* $name]} { incr expected -1 }
+    }
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         if {[string match TIE* $master]} continue
         incr spare_count
         dict incr spare_masters [regsub {_ASAP7_75t_.*$} $master {}]
+        set faults {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {[$iterm isInputSignal]} {
@@ -287,16 +305,23 @@ if {[info exists spare_groups] && $stage eq "3_1_gplace"} {
                         if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
                     }
                 }
-                if {!$tied} { lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] not tied low" }
+                if {!$tied} { lappend faults "[$inst getName]/[[$iterm getMTerm] getName] not tied low" }
             } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
-                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
             }
+        }
+        if {[info exists ::env(ECO_REMOVED)] && [llength $faults]} {
+            incr spare_taken
+        } else {
+            lappend spare_faults {*}$faults
         }
     }
     set mix {}
     dict for {master number} $spare_masters { lappend mix "$number $master" }
+    set taken ""
+    if {[info exists ::env(ECO_REMOVED)]} { set taken ", $spare_taken taken by the ECO" }
     result [expr {$spare_count == $expected && ![llength $spare_faults]}] "spare cells" \
-        "$spare_count of $expected ([join $mix {, }]) [lrange $spare_faults 0 2]"
+        "$spare_count of $expected ([join $mix {, }])$taken [lrange $spare_faults 0 2]"
 }
 
 # The driver of an input pin, through buffers that the flow inserted.

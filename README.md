@@ -156,7 +156,8 @@ the kit is copied into the repository.
 | `make late-rtl`, `make late-synth`, `make late-tb` | the RTL and bench patches of the late change (`eco/`) applied to copies under `build/late`, and the patched slice synthesized |
 | `make test-late-bench-cases` | each planted bug of `tests/cases/late_*.patch` must fail the late-change bench (`signoff/trout_slice_eco.toml`) |
 | `make late-eco`, `make late-gds`, `make late-views`, `make late-top-gds`, `make late-signoff-config` | the late change as an ECO on the routed slice (`flow/late_eco.tcl`), its GDS and views, the frozen top's layout with the ECO slice's GDS, and `build/late/trout_slice_eco.toml`, the ECO slice's sign-off configuration with the cells that the ECO removed listed as [frozen] exceptions (`scripts/eco_signoff_config.py`) |
-| `make late-flat-timing`, `make late-change-slack`, `make late-latency`, `make late-scan-shift`, `make late-reset-x` | the own checks on the ECO slice: flat timing with its netlist and parasitics in the four places, the late-change slack, the six-cycle latency (the latency bench patched for the new bins), scan shift, and the four-state reset simulation of the patched slice |
+| `make late-flat-timing`, `make late-change-slack`, `make late-latency`, `make late-scan-shift`, `make late-reset-x`, `make late-floorplan` | the own checks on the ECO slice: flat timing with its netlist and parasitics in the four places, the late-change slack, the six-cycle latency (the latency bench patched for the new bins), scan shift, the four-state reset simulation of the patched slice, and the floorplan targets on the ECO database (utilization at most 54.0%, with the spares that the ECO took counted apart) |
+| `make test-late-eco-flops` | the ECO stage must stop on a copy of the routed slice without `u_csr.status_bits[14]_reg` (`tests/cases/late_status_flop_removed.tcl`) |
 | `make check-abstract`, `make test-abstract`, `make check-lib-arcs`, `make test-lib-arcs` | the ECO slice's LEF and Liberty boundary arcs against the frozen slice's, and their bad inputs (a moved pin, a moved arc) |
 | `make bump-sources`, `make check-bump-sources` | write the top's IR feed points under the bump pads into its sign-off configuration from its power grid; check that the committed points match the grid (run by `make signoff` before the top's sign-off) |
 | `make check-reset-x`, `make check-scan-shift-final` | the four-state reset and the scan shift simulations |
