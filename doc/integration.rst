@@ -426,19 +426,17 @@ stage's sizing keeps every frozen cell and net dont-touch, so
 
 The items below are open in the delivered views.
 
-- Both levels are signed off from one ``make signoff``, at 6830594
-  (``runs/eighth_pass.rst``): the slice R21 and the top R22 on R21's views
-  end in SIGNOFF PASS, and flat timing, the IR sum, scan shift of both
-  levels, latency, late-change slack and the four-state reset pass on
-  them. ``make handoff``'s slice and top parts wrote their fifteen files
-  each in that run. The fifth ``make signoff`` (98508cf) signed off the
-  slice R24, whose fanout trees are smaller, and passed flat timing of the
-  top R25 with it (``runs/ninth_pass.rst``, section 4). The figures of the
-  sections above that name R12 and R13 (views, budgets, insertion delays)
-  were not derived again from the later runs; the sign-off excerpts in
-  ``runs/`` give theirs.
-- The slice's routed utilization is 54.7% on R21 (open there) and 53.7%
-  on R24 against 54.0%.
+- Both levels are signed off from one ``make signoff``, at 98508cf
+  (``runs/ninth_pass.rst``, section 4): the slice R24 and the top R25 on
+  R24's views end in SIGNOFF PASS, and flat timing, the IR sum, scan shift
+  of both levels, latency, late-change slack, the floorplan check (the
+  slice at 53.7% against 54.0%) and the four-state reset pass on them.
+  ``make handoff``'s slice and top parts wrote their fifteen files each in
+  that run. The fourth ``make signoff`` (6830594) had done the same for
+  R21 and R22, with the slice at 54.7%. The figures of the sections above
+  that name R12 and R13 (views, budgets, insertion delays) were not
+  derived again from the later runs; the sign-off excerpts in ``runs/``
+  give theirs.
 - The late change's ECO database (L9) misses setup and slew (section 12),
   and its boundary arcs moved by up to 22.2 ps at SS, within every port
   budget. Its sign-off runs, its hand-off and release 1.0 have no verdict.
