@@ -102,7 +102,7 @@ diff -ruN a/tb/trout_preload_pkg.sv b/tb/trout_preload_pkg.sv
 diff -ruN a/tb/trout_slice_tb.sv b/tb/trout_slice_tb.sv
 --- a/tb/trout_slice_tb.sv
 +++ b/tb/trout_slice_tb.sv
-@@ -2181,11 +2181,829 @@
+@@ -2181,11 +2181,833 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -327,8 +327,10 @@ diff -ruN a/tb/trout_slice_tb.sv b/tb/trout_slice_tb.sv
 +            fail($sformatf("bench: counter %0d.%0d expected at 1", bank, index[i]));
 +          csr_access(ACCESS_READ_CLEAR, counter_address(bank, index[i]));
 +        end
-+        if (index[i] > 0) csr_read(counter_address(BANK_RDLAT, index[i] - 1));
-+        if (index[i] < 255) csr_read(counter_address(BANK_RDLAT, index[i] + 1));
++        for (int bank = BANK_RDLAT; bank <= BANK_WRLAT; bank++) begin
++          if (index[i] > 0) csr_read(counter_address(bank, index[i] - 1));
++          if (index[i] < 255) csr_read(counter_address(bank, index[i] + 1));
++        end
 +        if (unclamped != bin) csr_read(counter_address(BANK_RDLAT, (c * BINS + unclamped) % 256));
 +        csr_read(counter_address(BANK_WRLAT, (c * BINS + BINS) % 256));
 +      end
@@ -348,9 +350,11 @@ diff -ruN a/tb/trout_slice_tb.sv b/tb/trout_slice_tb.sv
 +
 +    // The two readings of the edges part here: at BINS 42 latency 40 is
 +    // counter 22, not 25, and 30 is counter 21. At BINS 25 latency 13 is
-+    // counter 12.
++    // counter 12. The counter where widths doubling from the linear edge
++    // would put latency 40 (25 at BINS 42) must stay at 0.
 +    latencies = '{32'd13, 32'd30, 32'd40, 32'd1 << 25, 32'd1 << 31};
 +    bin_probes(0, latencies);
++    csr_read(counter_address(BANK_RDLAT, BINS / 2 + leading_one(32'd40 - 32'(BINS / 2) + 32'd1)));
 +    if (model.late_change && BINS == 42
 +        && (model.latency_bin(0, 32'd40) != 22 || model.latency_bin(0, 32'd30) != 21))
 +      fail("model bins of latencies 30 and 40 differ from the specification");
@@ -696,12 +700,28 @@ diff -ruN a/tb/trout_slice_tb.sv b/tb/trout_slice_tb.sv
 +    csr_write(SLICE_STATUS, 32'hFF00);
 +  endtask
 +
++  // Returns at a clk falling edge 0.8 to 1.2 ns after a ring_clk falling
++  // edge. The ring clock drifts against clk, and without this the clk edge at
++  // which a ring access takes effect moves by up to four cycles.
++  task automatic align_to_ring_clk();
++    realtime ring_edge;
++    forever begin
++      @(negedge vif.ring_clk);
++      ring_edge = $realtime;
++      @(negedge vif.clk);
++      if ($realtime - ring_edge >= 0.8 && $realtime - ring_edge <= 1.2) break;
++    end
++  endtask
++
++  // Counted in clk rising edges from that falling edge, a STATUS write sent
++  // there enters the crossing FIFO at the sixth ring_clk rising edge, 0.14 ns
++  // or more from edges 21 and 22, meets the first synchronizer flop at edge
++  // 22 and clears STATUS at edge 26. A completion played at step offset + 7
++  // sets STATUS at its E6, edge offset + 15, so the two meet at offset 11.
++  localparam int COMMON_OFFSET = 11;
++
 +  task automatic test_late_status();
 +    response_t actual;
-+    bit [31:0] first_seen;
-+    bit [31:0] last_seen;
-+    int        changes;
-+    int        first_set = -1;
 +
 +    setup_nibble_classes(5'd0);
 +    csr_write(SLICE_CONTROL, 32'h1);
@@ -725,46 +745,30 @@ diff -ruN a/tb/trout_slice_tb.sv b/tb/trout_slice_tb.sv
 +
 +    // a dropped increment against the clearing write, moved a cycle at a
 +    // time: cleared while the drop comes first, set from the common cycle on
-+    for (int offset = 0; offset < 48; offset++) begin
-+      bit [31:0] set_value = drop_bits(BANK_RDLAT);
-+      bit [31:0] seen;
++    for (int offset = 0; offset < 24; offset++) begin
++      bit [15:0] write_flits [$];
++      bit [31:0] expected = (offset < COMMON_OFFSET) ? 32'h0001 : 32'h0001 | drop_bits(BANK_RDLAT);
 +      preload_counter(BANK_RDLAT, 7, 32'hFFFF_FFFF);
-+      fork
-+        begin
-+          bit [15:0] write_flits [$];
-+          packet_flits_for(ACCESS_WRITE, int'(vif.slice_id), SLICE_STATUS, 32'hFF00, write_flits);
-+          response_queue.delete();
-+          ring_send(write_flits);
-+        end
-+        begin
-+          @(negedge vif.clk);
-+          schedule_reset(offset + 10);
-+          schedule_transaction(DIR_READ, offset, offset + 7, 60, class_addr(0));
-+          foreach (schedule[i]) plan_queue.push_back(schedule[i]);
-+        end
-+      join
++      packet_flits_for(ACCESS_WRITE, int'(vif.slice_id), SLICE_STATUS, 32'hFF00, write_flits);
++      schedule_reset(offset + 10);
++      schedule_transaction(DIR_READ, offset, offset + 7, 60, class_addr(0));
++      response_queue.delete();
++      align_to_ring_clk();
++      foreach (write_flits[i]) ring_transmit.push_back(write_flits[i]);
++      foreach (schedule[i]) plan_queue.push_back(schedule[i]);
 +      wait_plans_done();
 +      while (response_queue.size() == 0) @(posedge vif.ring_clk);
 +      void'(response_queue.pop_front());
 +      idle_cycles(10);
 +      csr_peek(SLICE_STATUS, actual);
-+      seen = actual.data & 32'hFF00;
-+      if (actual.status != STATUS_OK || (actual.data & ~32'hFF00) != 32'h1 || (seen != 0 && seen != set_value))
-+        fail($sformatf("offset %0d: STATUS %08h after a dropped increment met a clearing write",
-+                       offset, actual.data));
-+      if (offset == 0) first_seen = seen;
-+      else if (seen != last_seen) changes++;
-+      if (seen != 0 && first_set < 0) first_set = offset;
-+      last_seen = seen;
++      if (actual.status != STATUS_OK || actual.data != expected)
++        fail($sformatf("offset %0d: STATUS %08h after a dropped increment met a clearing write, expected %08h",
++                       offset, actual.data, expected));
 +      model.status &= ~32'hFF00;
-+      model.status |= seen;
-+      if (seen != 0) csr_write(SLICE_STATUS, 32'hFF00);
++      model.status |= expected & 32'hFF00;
++      if (offset >= COMMON_OFFSET) csr_write(SLICE_STATUS, 32'hFF00);
 +      csr_read(counter_address(BANK_RDLAT, 7));
 +    end
-+    $display("late_status: a dropped increment first outlasts the clearing write at offset %0d, %0d changes in 48",
-+             first_set, changes);
-+    if (first_seen != 0 || last_seen == 0)
-+      fail("the sweep of a dropped increment across a clearing write did not pass from cleared to set");
 +
 +    // a drop in every cycle outlasts two clearing writes
 +    preload_counter(BANK_RDLAT, 7, 32'hFFFF_FFFF);
@@ -932,7 +936,7 @@ diff -ruN a/tb/trout_slice_tb.sv b/tb/trout_slice_tb.sv
      model = new(CLASSES, int'(vif.slice_id));
      ring_monitor_clear();
      fork
-@@ -2195,29 +3013,19 @@
+@@ -2195,29 +3017,19 @@
        end
      join_none
      power_up();

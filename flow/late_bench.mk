@@ -49,3 +49,15 @@ test-late-bench-cases: $(LATE_JSON) $(LATE_BENCH_JSON)
 	bash scripts/late_bench_cases.sh
 
 .PHONY: test-late-bench-cases
+
+# =============================================================================
+# Other class counts
+# =============================================================================
+
+# The bin map run of the late-change bench on copies of the patched RTL and
+# bench at 8, 10 and 12 classes (BINS 32, 25 and 21). The slice is built at 6
+# classes, so no other run reaches the odd BINS or the other bin edges.
+late-bench-classes: $(LATE_JSON) $(LATE_BENCH_JSON)
+	bash scripts/late_bench_classes.sh
+
+.PHONY: late-bench-classes

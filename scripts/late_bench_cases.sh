@@ -11,11 +11,14 @@ jobs=${BENCH_JOBS:-3}
 failed=0
 
 cases=(
+    late_clear_wins
     late_doubling
     late_lower_wraps
     late_no_clamp
+    late_one_bank_wraps
     late_sat_clear_wins
     late_sat_never
+    late_sat_on_reach
     late_upper_wraps
     late_version0
 )

@@ -112,6 +112,8 @@ slice_lane=$!
             part late_reset_x make late-reset-x
             part late_floorplan make late-floorplan
             part late_eco_flops make test-late-eco-flops
+            part late_bench_cases make test-late-bench-cases BENCH_JOBS=1
+            part late_bench_classes make late-bench-classes BENCH_JOBS=1
         ) &
         late_checks=$!
         (
@@ -179,7 +181,7 @@ failed=$(awk '$2 != "pass" { print $1 }' "$times" | tr '\n' ' ')
 for needed in slice_build slice_signoff top_build top_signoff late_change latency_final scan_shift_slice \
               flat_timing scan_shift_top floorplan_final eco reset_x bump_sources ir_sum \
               late_eco late_slice_signoff late_abstract late_lib_arcs late_change_eco late_latency \
-              late_scan_shift late_reset_x late_floorplan late_eco_flops late_top_gds late_flat_timing late_top_signoff \
+              late_scan_shift late_reset_x late_floorplan late_eco_flops late_bench_cases late_bench_classes late_top_gds late_flat_timing late_top_signoff \
               handoff_slice handoff_top handoff_eco; do
     grep -q "^$needed " "$times" || failed="$failed $needed(not run)"
 done

@@ -155,6 +155,7 @@ the kit is copied into the repository.
 | `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); each level's routed timing after the ECO stage's threshold-voltage swaps and its slew and hold repair |
 | `make late-rtl`, `make late-synth`, `make late-tb` | the RTL and bench patches of the late change (`eco/`) applied to copies under `build/late`, and the patched slice synthesized |
 | `make test-late-bench-cases` | each planted bug of `tests/cases/late_*.patch` must fail the late-change bench (`signoff/trout_slice_eco.toml`) |
+| `make late-bench-classes` | the late-change bench's bin map run (`+test=late_bins`) on copies of the patched RTL and bench at 8, 10 and 12 classes |
 | `make late-eco`, `make late-gds`, `make late-views`, `make late-top-gds`, `make late-signoff-config` | the late change as an ECO on the routed slice (`flow/late_eco.tcl`), its GDS and views, the frozen top's layout with the ECO slice's GDS, and `build/late/trout_slice_eco.toml`, the ECO slice's sign-off configuration with the cells that the ECO removed listed as [frozen] exceptions (`scripts/eco_signoff_config.py`) |
 | `make late-flat-timing`, `make late-change-slack`, `make late-latency`, `make late-scan-shift`, `make late-reset-x`, `make late-floorplan` | the own checks on the ECO slice: flat timing with its netlist and parasitics in the four places, the late-change slack, the six-cycle latency (the latency bench patched for the new bins), scan shift, the four-state reset simulation of the patched slice, and the floorplan targets on the ECO database (utilization at most 54.0%, with the spares that the ECO took counted apart) |
 | `make test-late-eco-flops` | the ECO stage must stop on a copy of the routed slice without `u_csr.status_bits[14]_reg` (`tests/cases/late_status_flop_removed.tcl`) |
