@@ -244,10 +244,14 @@ when the content of its inputs changes. `build/` is not committed.
 - A run of `READ` or `READ_CLEAR` packets sent back to back to a node that
   refuses them loses responses (specification section 7.3); the root never
   sends one.
-- The benches cannot see the cycle in which a register write lands, so a
-  W1C clear against a hardware set in that same cycle is not tested at the
-  pins; the status bits that stay set under a continuous set are. Odd BINS
-  boundaries cannot be reached with six classes (42 bins).
+- The frozen slice's bench does not place a W1C clear of its status bits in
+  the cycle of a hardware set. The late-change bench does so for the
+  SATURATED bits: its `late_status` run aligns the ring write to `clk` and
+  requires the clear before the common cycle and the set from it on (this
+  rests on the bench's ring clock of 2 x 2.503 ns and the 1.25 ns core
+  clock). Odd BINS cannot be reached with six classes (42 bins), so
+  `make late-bench-classes` runs the bin map at 8, 10 and 12 classes on
+  copies of the patched RTL; the slice itself is built only at six.
 - Counter wrap at 2^32 is out of reach of short runs and is not tested.
 - The scan check does not tell the ring order of the four slices' chains, as
   long as the chains connect and their lengths are right.
