@@ -264,10 +264,16 @@ saturation rules were found consistent and are unchanged.
 
 The outcome of each case is fixed in the specification, already handled, or
 wrong, and no case was found wrong. Where a figure of the rebuilt slice is
-still to be measured, the outcome says open and the fix says "see runs". No
-test of DR-10 has been run at this commit, so every case is planned. The ECO
-bench is ``trout_slice_tb`` built on the patched RTL at 6 classes (BINS 42),
-with copies at 8, 10 and 12 classes where a case says so. A counter is
+still to be measured, the outcome says open and the fix says "see runs". The
+state of a case is tested where its runs pass at this commit, run where a run
+has been made and misses, and planned where no run has been made. The bench
+runs were made at 920b765 by ``signoff run signoff/trout_slice_eco.toml
+--only lock,design,bench,coverage,mutants`` (bench 16 of 16 runs, lines and
+branches 100%, mutants 28 of 30 and 19 of 20), ``make test-late-bench-cases``
+(10 of 10 planted bugs caught) and ``make late-bench-classes``, outside
+``make signoff``. The ECO bench is ``trout_slice_tb`` built on the patched RTL
+at 6 classes (BINS 42), with copies at 8, 10 and 12 classes where a case says
+so. A counter is
 preloaded by writing its word into the bank's SRAM model after ``READY``.
 STATUS values include ``READY`` (bit 0).
 
@@ -330,9 +336,12 @@ The cases are listed below.
        below, every octave edge and one below, the top bin's edge,
        2^32 - 1) in class 0 and class 5, expecting that counter at 1 and its
        neighbours at 0. Latency 40 gives counter 22 and leaves 25 at 0.
-       SHIFT 3 puts 167 in bin 20 and 168 in bin 21. The same at 8, 10 and
-       12 classes, where latency 13 at BINS 25 gives counter 12.
-     - planned
+       SHIFT 3 puts 167 in bin 20 and 168 in bin 21, and counter 25 stays at
+       0. ``make late-bench-classes`` runs the same at 8, 10 and 12 classes,
+       where latency 13 at BINS 25 gives counter 12, and fails on
+       ``late_doubling`` at each count. The bench fails on the planted bug
+       ``late_doubling``.
+     - tested
    * - DR-10.3
      - high
      - The leading one of the scaled latency can stand at 28 positions above
@@ -345,9 +354,9 @@ The cases are listed below.
        bandwidth and occupancy bins stay linear (section 15.1).
      - ``+test=late_bins``: class 0 at latency 2^25 gives counter 41 and
        leaves counter 42 at 0. Class 5 at 2^25, 2^31 and 2^32 - 1 gives
-       counter 251 and leaves counters 2 and 252 at 0. A mutant without the
-       clamp must fail it.
-     - planned
+       counter 251 and leaves counters 2 and 252 at 0. The bench fails on the
+       planted bug ``late_no_clamp``.
+     - tested
    * - DR-10.4
      - high
      - SATURATED and OVERFLOW were undefined. Set on reaching all ones, a
@@ -366,11 +375,14 @@ The cases are listed below.
        completion gives 0xFFFFFFFF and STATUS 0x0001, a second keeps
        0xFFFFFFFF and gives 0x1101. A counter of each other bank preloaded
        0xFFFFFFFF and incremented once gives 0x2201 (wrlat), 0x4401 (bw) and
-       0x8801 (occ). A dropped increment moved a cycle at a time across a
-       STATUS write of 0xFF00 leaves 0x0001 while it comes first and 0x1101
-       from the common cycle on. Mutants that set on reaching, let the clear
-       win or leave a bank wrapping must fail it.
-     - planned
+       0x8801 (occ). ``+test=late_status``: a dropped increment moved a cycle
+       at a time across a STATUS write of 0xFF00, with the write aligned to
+       ``clk``, leaves exactly 0x0001 while it comes first and 0x1101 from the
+       common cycle on. The bench fails on the planted bugs
+       ``late_sat_on_reach``,
+       ``late_sat_clear_wins``, ``late_clear_wins``, ``late_one_bank_wraps``,
+       ``late_sat_never``, ``late_lower_wraps`` and ``late_upper_wraps``.
+     - tested
    * - DR-10.5
      - medium
      - The plan's spare cells were not placed by the frozen flow, and the
@@ -410,8 +422,8 @@ The cases are listed below.
        the write and the scan, and after the scan. In the first two the
        scan's READ_CLEAR of counter 7 returns 0xFFFFFFFF and leaves 0, and
        STATUS ends at 0x0001 and 0x1101. In the third counter 7 stays at
-       0xFFFFFFFF and STATUS ends at 0x1101.
-     - planned
+       0xFFFFFFFF and STATUS ends at 0x1101. No planted bug targets it.
+     - tested
    * - DR-10.7
      - medium
      - Under an increment into the bank in every cycle, a READ or READ_CLEAR
@@ -427,8 +439,10 @@ The cases are listed below.
        read completions into other rdlat counters in every cycle for 5,000
        cycles, and the scan's READ_CLEAR of counter 7 issued at the start.
        It is answered ``BUSY`` with data 0, issued again, and answered
-       ``OK`` with 0xFFFFFFFF after the stream ends, leaving counter 7 at 0.
-     - planned
+       ``OK`` with 0xFFFFFFFF, leaving counter 7 at 0. The run does not check
+       that the ``OK`` comes after the stream has ended. No planted bug
+       targets it.
+     - tested
    * - DR-10.8
      - high
      - Section 14 listed 312 spare cells as a provision while section 15.5
@@ -462,7 +476,7 @@ The cases are listed below.
      - ``+test=late_saturation`` with the completions four cycles apart
        (DR-10.1) for the macro path, and ``+test=late_status`` for
        ``BUSY`` under a sustained stream (DR-10.7).
-     - planned
+     - tested
    * - DR-10.10
      - medium
      - ID read NUM_CLASSES 6 and BINS 42 in both configurations. With class
@@ -474,10 +488,11 @@ The cases are listed below.
      - ID bits 27:24 (VERSION) read 1 in the ECO configuration and 0 in the
        frozen slice, where they are an unlisted field. No address changes
        (section 15.3, interface sections 7.2 and 7.6).
-     - ``+test=late_registers``: ID reads 0x012A0600 plus ``slice_id``,
-       where the frozen slice reads 0x002A0600 plus ``slice_id``.
-       ``+test=late_bins``: latency 30 in class 0 gives counter 21.
-     - planned
+     - ``+test=late_registers``: ID reads 0x012A0600 plus ``slice_id``;
+       the frozen bench reads 0x002A0600 plus ``slice_id`` on the frozen
+       slice. ``+test=late_bins``: latency 30 in class 0 gives counter 21.
+       The bench fails on the planted bug ``late_version0``.
+     - tested
    * - DR-10.11
      - medium
      - The ECO stage repaired the ECO slice while every present cell was
@@ -507,9 +522,10 @@ The cases are listed below.
        checks ``u_csr.status_bits[12]_reg`` to ``[15]_reg`` by name, as scan
        flip-flops on ``clk``, and stops with an error if one is missing
        (section 15.5).
-     - The ECO script passes the check on the signed-off database, and stops
-       on a copy from which ``u_csr.status_bits[14]_reg`` is removed (a case
-       in ``tests/cases/``).
+     - The ECO script passes the check on the signed-off database, and
+       ``make test-late-eco-flops`` requires it to stop on a copy from which
+       ``u_csr.status_bits[14]_reg`` is removed
+       (``tests/cases/late_status_flop_removed.tcl``).
      - planned
    * - DR-10.13
      - medium
@@ -536,8 +552,8 @@ The cases are listed below.
      - ``+test=late_bins``: one class-0 request of 40 bytes before a sample,
        with BW_SHIFT 0, gives hist_bw counter 40, and 30 outstanding
        requests with OCC_SHIFT 0 give hist_occ counter 30, where latencies
-       of 40 and 30 would give bins 22 and 21.
-     - planned
+       of 40 and 30 would give bins 22 and 21. No planted bug targets it.
+     - tested
 
 3 Closure Changes
 =================
