@@ -104,8 +104,8 @@ and `runs/signoff_trout_top_r25.txt`, flat timing and IR sum
 The figures of R24 and R25 below are read from that run's sign-off
 reports and check logs; the SLVT shares are counted from its final
 netlists. Rows that name R21 and R22 (the fourth `make signoff`, 6830594,
-`runs/eighth_pass.rst`) or the ECO configuration at 03813cf were not run
-again in the fifth.
+`runs/eighth_pass.rst`) were not run again in the fifth; the ECO configuration's coverage and
+mutants were run at 920b765, outside `make signoff`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -122,8 +122,8 @@ again in the fifth.
 | Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R24's netlist (98508cf; in CI since 82ce2da) |
 | Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.40% and 0.35%; top 1.20% on both rails; sum 1.60% (VDD) and 1.55% (VSS) | `signoff` ir on R24 and R25, `make check-ir-sum` on their reports, 98508cf |
 | Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 555.6 ps and 117.4 ps, the loop timed through the forwarding registers too | `make check-late-change` on R24, 98508cf |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% and 100% | `signoff` coverage on R24 and R25 (98508cf), and of `signoff/trout_slice_eco.toml` at 03813cf |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R24 and R25 (98508cf), and of the ECO configuration at 03813cf |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% of 607 lines and 248 branches | `signoff` coverage on R24 and R25 (98508cf), and of `signoff/trout_slice_eco.toml` at 920b765 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R24 and R25 (98508cf), and of the ECO configuration at 920b765 |
 | Bench run time | all runs under 40 s | slice 3.4 s, top 21.0 s of simulation | `signoff` on R24 and R25, 98508cf |
 | Reset, four-state | no unknown control output | none, both levels, RTL and netlist | `make check-reset-x` in the fifth `make signoff` (98508cf) and in CI |
 | Scan chains | every chain shifts | slice routed: 8 chains (845 x 6, 841 and 242 flops) pass on R24; top routed, flat with the slice netlist in all four places: 8 chains of 4,273 to 1,291 flops pass on R25 | `scan_shift_sim` on R24 and R25 (98508cf) |
