@@ -525,8 +525,11 @@ The cases are listed below.
      - The ECO script passes the check on the signed-off database, and
        ``make test-late-eco-flops`` requires it to stop on a copy from which
        ``u_csr.status_bits[14]_reg`` is removed
-       (``tests/cases/late_status_flop_removed.tcl``).
-     - planned
+       (``tests/cases/late_status_flop_removed.tcl``). The target's commands,
+       run by hand on the sixth ``make signoff``'s slice R26, stopped with
+       ``ECO: flip-flop u_csr.status_bits[14]_reg is missing``, and the ECO
+       L11 passed the check on R26 itself.
+     - tested
    * - DR-10.13
      - medium
      - Section 15.5 gave R10's E3 to E4 slack but not its loop slack, which
