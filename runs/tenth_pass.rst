@@ -30,7 +30,7 @@ inputs had no buffer of their own.
 The stage's log of L9 read the estimated setup slack of the new cells'
 paths, under the flow's SDC with placement parasitics, as -79.8 ps before
 its repair and +6.2 ps after it, against -250.4 ps once routed and
-extracted.
+extracted. Section 4.2 shows that the fanout was not the whole cause.
 
 2 Trial P1: the placement estimate on the frozen slice
 ======================================================
@@ -94,3 +94,114 @@ The machine was then shut down, and the clone and its build folder went
 with it. L10 gives no routed or extracted figure, so it neither shows nor
 refutes that the split buffers close the ECO's setup; the sixth
 ``make signoff`` (section 4) runs the same stage from a clean clone.
+
+4 The sixth make signoff, at 993d862
+====================================
+
+``make signoff`` ran once from a clean clone of main at 993d862, with
+``build/`` a link to a new, empty folder under ``/var/cache``, from
+02:13:00 UTC, with ``TOP_THREADS=7`` and ``ECO_THREADS=8`` as in the fifth.
+The clone was not pulled during the run, and no result of another run was
+used. For the first 90 minutes of the slice's build a clean clone of
+a4bb9ee ran ``.ci/run`` beside it (empty HOME, ``CI_CORES=4``, at nice 10;
+17 of 17 steps passed in 4,428 s), and the late-change bench runs of
+920b765 ran at nice 10 for 17 minutes; the slice's detailed route took
+5,191 s against R24's 3,997 s.
+
+4.1 The slice R26
+-----------------
+
+R26 is built from the same sources as R24, and the build repeated it: the
+detailed route's markers fell 13,681, 2,319, 2,063, 64, 8, 8, 0 as in R24,
+the ECO stage made the same 15 threshold-voltage swaps, and the flow's
+final timing read setup +15.2 ps at SS and hold +3.2 ps at FF, with
+32,104 standard cells at 53.7% utilization. The build took 7,132 s. Its
+whole sign-off ended in **SIGNOFF PASS** with 27 checks passed in 2,710 s:
+setup +9.3 ps at SS, hold +3.3 ps at FF, 51.4 mW, 14 figures recorded
+(the lock check is not applicable in a clone outside the project's own
+folder). The late-change slack passed with 555.6 ps on E3 to E4 and
+117.4 ps on the increment loop.
+
+4.2 The late-change ECO L11 on R26
+----------------------------------
+
+The part ``late_eco`` ran the ECO stage with the split buffers of
+3f7e417 on R26 at 8 threads from 04:11:52. Its netlist edits and repair
+read as L10's had: 1,394 new cells from the cones, 59 spares taken, 752
+cells removed, 1,366 inputs of 182 present nets moved behind split
+buffers, no cell added by ``repair_design``, and an estimated worst setup
+of +9.7 ps at SS after ``repair_timing``. The two nets listed in
+``flow/late_eco_access_pins.txt`` lost their wires from the start, and
+the route met no DRT-1231 stop, so the stage ran once (6,842 s) where L9
+needed two. The route ended with 0 markers after 12 passes (9,116,
+2,119, 1,462, 515, 213, 121, 97, 51, 16, 8, 8, 0), with 2,490 nets
+rerouted and no antenna violation, and the part (stage, GDS, three views,
+bench file and sign-off configuration) passed in 7,200 s.
+
+The ECO slice misses setup by more than L9 did:
+
+============================================  ==============  ==============
+Figure (``eco_report.txt``, SS unless noted)  L9 on R24       L11 on R26
+============================================  ==============  ==============
+new cells (split buffers among them)          1,394 (0)       1,576 (182)
+fill cells removed                            31,812          33,388
+largest legalizer move                        20.6 um         25.4 um
+setup, worst and total, flow's SDC            -250.4,         -295.2,
+                                              -12,848.9 ps    -16,208.6 ps
+hold at FF                                    +0.5 ps         +0.3 ps
+increment loop, ``make late-change-slack``    -54.1 ps        -151.3 ps
+E3 to E4, same check                          301.5 ps        291.8 ps
+============================================  ==============  ==============
+
+The worst path now runs from ``u_hist_rdlat.last_hit_reg`` through three
+frozen cells of the bank's forwarding select and nine new cells into
+``u_hist_rdlat.last_data[55]_reg/D``, and each new net on it has at most
+four loads. Its delay is in a few detoured wires. The routed length of
+each net against the half-perimeter of its cells' origins, read from the
+ECO's DEF (scratch script, not committed):
+
+==================  ====  ==========  ==========  =========================
+Net                 Pins  HPWL (um)   Routed      Driver, load and slew
+==================  ====  ==========  ==========  =========================
+``_12829_``         4     27.3        145.0 um    frozen AO21x1, 25.8 fF,
+                                                  248 ps (R26: 28.1 um)
+``eco_net_694``     4     25.5        125.1 um    NAND2x1, 22.5 fF, 204 ps
+``eco_net_886``     3     24.3        102.4 um    OA211x2, 22.8 fF, 157 ps
+``eco_net_763``     3     22.6        70.3 um     AO21x1, 14.9 fF, 191 ps
+==================  ====  ==========  ==========  =========================
+
+``eco_net_694`` climbs from the cells at about (57, 116) um to M6 at
+y = 140.8 um and returns through x = 78 um. Over the whole slice the
+1,532 new nets are routed 1.35 times their half-perimeter (90th
+percentile 1.77, largest 9.2), the present nets 1.18 times, and R26's
+nets 1.14 times. The split buffers took the new fanout off the frozen tree
+roots, as intended, but the new cells sit in the banks' busiest area,
+and the router detours their nets around the frozen wiring. The
+placement estimate with which the stage repairs cannot see those
+detours, so the repair reads +9.7 ps and the route gives -295.2 ps. So
+the fanout on the tree roots was not the only cause of L9's miss, as
+section 1 took it to be; L9's wires were not measured this way before
+its machine was replaced.
+
+The next change to the stage follows from this. Repair of the new cells
+has to read the routed or globally routed wires: a repair round after
+the incremental global route with its parasitics, and a routed round that
+sizes the new drivers and buffers the new nets on the extracted wires and
+reroutes only them, as the frozen flow's routed ECO rounds do. Spreading
+the new cells out of the busiest rows would shorten the detours too.
+Neither has been tried.
+
+The other parts of the ECO:
+
+============================================  ================================
+Part                                          Result
+============================================  ================================
+``late_abstract`` (LEF against R26's)         pass
+``late_lib_arcs`` (boundary arcs)             FAIL: 2,625 of 2,736 tables at
+                                              SS and 2,408 at FF moved by more
+                                              than 0.5 ps; the largest, 19.0 ps
+                                              at SS on ``bus_in*``, is under
+                                              its port group's budget (390 ps)
+``late_change_eco``                           FAIL: increment loop -151.3 ps
+``late_latency``                              pass
+============================================  ================================
