@@ -205,3 +205,27 @@ Part                                          Result
 ``late_change_eco``                           FAIL: increment loop -151.3 ps
 ``late_latency``                              pass
 ============================================  ================================
+
+4.3 Checks added beside the run
+-------------------------------
+
+Three checks were added to the late lane after 993d862, so this run did
+not make them; their commands were run by hand on its databases:
+
+- ``make late-floorplan`` (35bf48a) holds the ECO database to the
+  floorplan targets, with the spares that the ECO took or removed counted
+  apart. On L11 it fails on utilization, 54.2% against 54.0%, and passes
+  the rest: 312 of 312 spares, 59 of them taken, 8 scan chains holding
+  6,153 flops (``check_floorplan_eco_l11.txt``).
+- ``make test-late-eco-flops`` (35bf48a) requires the ECO stage to stop on
+  a copy of the routed slice without ``u_csr.status_bits[14]_reg``. On
+  R26 it stopped with ``ECO: flip-flop u_csr.status_bits[14]_reg is
+  missing``. The first by-hand run had no ``BUILD_ROOT`` in its
+  environment, which ``make`` exports, and stopped on that instead.
+- The late-change bench of 920b765, at 6 classes in a clone of that
+  commit: ``signoff run signoff/trout_slice_eco.toml --only
+  lock,design,bench,coverage,mutants -j 2`` passed the bench (16 of 16
+  runs), coverage (607 of 607 lines, 248 of 248 branches) and mutants (28
+  of 30, 19 of 20); ``make test-late-bench-cases`` caught all 10 planted
+  bugs; ``make late-bench-classes`` passed ``late_bins`` at 8, 10 and 12
+  classes.
