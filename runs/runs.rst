@@ -74,6 +74,9 @@ R25   top on R24's views, same run       GDS, views   +25.6      0.0         +5.
 L9    late-change ECO on R24, same run   ECO, views   -250.4     -12,848.9   +0.5       --        0      54.1%, misses setup
 P1    R24 timed on placement estimate    final        +9.7       --          --         --        --     SPEF read +15.2
 L10   late-change ECO on R24, 3f7e417    ECO route    --         --          --         --        --     ended with machine
+R26   slice, make signoff at 993d862     GDS, views   +15.2      0.0         +3.2       0         0      53.7% of 12,632 um2
+L11   late-change ECO on R26, same run   ECO, views   -295.2     -16,208.6   +0.3       --        0      54.2%, misses setup
+P2    L11 new cells sized on its SPEF    final        -40.2      -232.7      --         --        --     161 resized, no route
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -88,7 +91,7 @@ trials W1 and W2, and the late-change ECO L4 to L6) and ``seventh_pass.rst``
 (the third ``make signoff``, whose slice R20 took four runs of its ECO
 round, R20a to R20; R20a to R20c read the ECO stage's figures before the
 round, and their DRC column is the round's last marker count) and ``eighth_pass.rst`` (the fourth ``make signoff``, R21, R22 and the
-late-change ECO L7, whose DRC column is its route's last marker count). The record ``ninth_pass.rst`` holds the cause and fix of L7's fill stall, the trials U1 to U3 towards the slice's utilization (their hold column is at FF, at global route) and L8 and R23, which ended when their machine was shut down, and the fifth ``make signoff`` (R24, R25 and the late-change ECO L9, whose setup is under the flow's SDC with the late change's 135 ps of extra uncertainty). The record ``tenth_pass.rst`` holds the cause of L9's setup miss, the trial P1 (R24's worst setup at SS under the flow's SDC with placement parasitics in place of its SPEF), the ECO L10 with split buffers, which ended with its machine, and the sixth ``make signoff``. In L5's and L6's DRC
+late-change ECO L7, whose DRC column is its route's last marker count). The record ``ninth_pass.rst`` holds the cause and fix of L7's fill stall, the trials U1 to U3 towards the slice's utilization (their hold column is at FF, at global route) and L8 and R23, which ended when their machine was shut down, and the fifth ``make signoff`` (R24, R25 and the late-change ECO L9, whose setup is under the flow's SDC with the late change's 135 ps of extra uncertainty). The record ``tenth_pass.rst`` holds the cause of L9's setup miss, the trial P1 (R24's worst setup at SS under the flow's SDC with placement parasitics in place of its SPEF), the ECO L10 with split buffers, which ended with its machine, the sixth ``make signoff`` (R26, the top R27 and the late-change ECO L11, whose setup is under the flow's SDC), and the trial P2 (L11's new cells sized on its extracted wires, neither legalized nor rerouted). In L5's and L6's DRC
 column is the router's marker count when the run ended: L5 was stopped
 after its eighth pass, and L6 reached 0 markers but ended with the session
 while it was writing its database. In R16's DRC

@@ -189,7 +189,21 @@ the incremental global route with its parasitics, and a routed round that
 sizes the new drivers and buffers the new nets on the extracted wires and
 reroutes only them, as the frozen flow's routed ECO rounds do. Spreading
 the new cells out of the busiest rows would shorten the detours too.
-Neither has been tried.
+
+Trial P2 measured how much of the miss sizing alone recovers on the
+extracted wires. It read L11's final database and SPEF in an OpenROAD
+session of its own at 4 threads (scratch script, not committed), marked
+every present cell and net dont-touch, started an incremental global
+route (without it ``repair_timing`` crashed in the global router's
+callback on the first cell swap) and ran ``repair_timing -setup`` with
+buffering, pin swaps, cloning and buffer removal off, under the flow's
+SDC. It resized 161 new cells and took the worst setup at SS from
+-295.2 ps to -40.2 ps (total -16,208.6 to -232.7 ps); the worst path then
+ran from ``u_hist_bw``'s macro through frozen cells to its write data.
+The resized cells were neither legalized nor rerouted, and the SPEF's
+wires were kept, so the figure is an estimate of such a round, not a
+result. Under sign-off's 35 ps uncertainty it would leave about 60 ps,
+short of the 100 ps that ``make late-change-slack`` asks on the loop.
 
 The other parts of the ECO:
 
