@@ -386,37 +386,40 @@ beside it, and fails if one moved. Each rejects a copy of the frozen view
 with one pin or one setup arc moved (``make test-abstract`` and
 ``make test-lib-arcs``).
 
-The first ECO database is L9, made by the fifth ``make signoff``
-(98508cf) on the slice R24 (``runs/ninth_pass.rst``, section 4.3, and
-``runs/eco_report_l9.txt``). It does not meet its timing, so it is not a
-deliverable; the figures below are its record.
+The latest ECO database is L11, made by the sixth ``make signoff``
+(993d862) on the slice R26, which repeats R24 (``runs/tenth_pass.rst``,
+section 4.2, and ``runs/eco_report_l11.txt``). It does not meet its
+timing, so it is not a deliverable; the figures below are its record, with
+those of L9 (fifth ``make signoff``, 98508cf, on R24) beside them.
 
 =============================================================  ====================================
-Item                                                           Figure (L9 on R24)
+Item                                                           Figure (L11 on R26; L9 on R24)
 =============================================================  ====================================
-abstract of the ECO slice against the frozen one               equal: size, 916 pins, pin order,
-(size, pins, layers and shapes, pin order, obstructions)       obstructions
-boundary arcs moved by more than 0.5 ps at SS and FF,          2,618 of 2,736 at SS, 2,561 at FF;
-with the slice budget of each port group                       largest 22.2 ps (``bus_out``, budget
-                                                               455 ps); every move under its budget
-cells added, spare cells taken, cells removed                  1,394; 59; 752
-nets rerouted                                                  2,308 (2 for pin access), 0 markers
-setup at SS and hold at FF of the ECO slice, before and after  +15.2 and +3.2 ps before; -250.4 and
-                                                               +0.5 ps after, under the flow's SDC
-E3 to E4 and increment-loop slack at SS, before and after      555.6 and 117.4 ps before; 301.5 and
-                                                               -54.1 ps after
-frozen comparison: pins, pin order, outline, placement with    not run: the ECO slice's sign-off
-the listed exceptions                                          stopped on a missing design file
-flat timing with the ECO slice in all four placements          FAIL: setup -150.4 ps at SS in
-                                                               ``func`` (180 endpoints); hold +0.5 ps
-                                                               at FF; ``shift`` passes
-sign-off of the ECO slice and of the top on its views          no verdict (see above; the top's run
-                                                               was ended by hand before its end)
+abstract of the ECO slice against the frozen one               equal in both (size, 916 pins, pin
+(size, pins, layers and shapes, pin order, obstructions)       order, obstructions)
+boundary arcs moved by more than 0.5 ps at SS and FF,          L11: 2,625 of 2,736 at SS, 2,408 at
+with the slice budget of each port group                       FF; largest 19.0 ps (``bus_in*``,
+                                                               budget 390 ps). L9: 2,618 and
+                                                               2,561; largest 22.2 ps. Every move
+                                                               is under its budget
+cells added (split buffers), spare cells taken, cells removed  L11: 1,576 (182), 59, 752;
+                                                               L9: 1,394 (0), 59, 752
+nets rerouted, router markers                                  L11: 2,490, 0; L9: 2,308, 0
+setup at SS and hold at FF under the flow's SDC, before and    +15.2 and +3.2 ps before; L11:
+after                                                          -295.2 and +0.3 ps; L9: -250.4 and
+                                                               +0.5 ps
+E3 to E4 and increment-loop slack at SS (100 ps each), before  555.6 and 117.4 ps before; L11:
+and after                                                      291.8 and -151.3 ps; L9: 301.5 and
+                                                               -54.1 ps
+routed utilization (54.0%)                                     L11: 54.2%; R26: 53.7%
 =============================================================  ====================================
 
-The setup miss comes from frozen drivers that the copied cones load: the
-stage's sizing keeps every frozen cell and net dont-touch, so
-``u_hist_bw.slot_half_reg`` ends up driving 43 loads with 593 ps of slew.
+The setup miss comes from the new nets' wires: in the banks' busiest rows
+the router takes some of them up to five times their half-perimeter
+(``eco_net_694``, 125.1 um for 25.5 um), which the stage's repair on
+placement estimates cannot see. A trial that sized the new cells on L11's
+extracted wires, without legalizing or rerouting them, read -40.2 ps
+(trial P2).
 
 13 Open Items and Estimates
 ===========================
@@ -437,9 +440,10 @@ The items below are open in the delivered views.
   that name R12 and R13 (views, budgets, insertion delays) were not
   derived again from the later runs; the sign-off excerpts in ``runs/``
   give theirs.
-- The late change's ECO database (L9) misses setup and slew (section 12),
-  and its boundary arcs moved by up to 22.2 ps at SS, within every port
-  budget. Its sign-off runs, its hand-off and release 1.0 have no verdict.
+- The late change's ECO database (L11) misses setup (section 12) and the
+  utilization limit, and its boundary arcs moved by up to 19.0 ps at SS,
+  within every port budget. The ECO is not signed off, and release 1.0 is
+  not declared.
 - DRC ran on sampled windows of the die (36 of 150 on the slice R10, 143 of
   713 on the top R11). The router's V1.M1.EN.1 markers on the clock gates'
   ``SE`` and ``ENA`` pins, seen in R7 and R9, did not appear in those
