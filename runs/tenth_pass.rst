@@ -218,7 +218,25 @@ Part                                          Result
                                               its port group's budget (390 ps)
 ``late_change_eco``                           FAIL: increment loop -151.3 ps
 ``late_latency``                              pass
+``late_scan_shift``                           pass
+``late_reset_x``                              pass
+``late_slice_signoff``                        FAIL in 2,470 s: 26 checks pass,
+                                              ``slack`` and ``electrical``
+                                              fail
 ============================================  ================================
+
+The ECO slice's sign-off gave its first verdict
+(``signoff_trout_slice_eco_l11.txt``). Its [frozen] table passed (pins,
+pin order, outline, and placement with the 752 removed cells as
+exceptions), and so did equivalence with the patched RTL, the patched
+bench on RTL and netlist (16 and 24 items), coverage, mutants, LVS, DRC,
+IR drop and the goals (1,576 cells added, 752 removed). It failed setup
+at SS in ``func`` by 195.2 ps (74 of 12,833 endpoints, -4,972 ps in all,
+the path of the table above under sign-off's uncertainty) and slew on 36
+new cells' inputs at SS (up to 384 ps against 320 ps, ``eco_cell_633/A``
+and ``eco_cell_690/A``); hold kept +0.3 ps at FF. The routed wire length
+rose from 246,374 um (R26) to 278,793 um, 29,080 um of which is on the
+new nets, so the plain router lengthened present nets too.
 
 4.3 Checks added beside the run
 -------------------------------
