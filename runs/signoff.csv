@@ -13,6 +13,20 @@ trout_slice,setup_slack_ns,0.009336
 trout_slice,synth_cells,25565
 trout_slice,timed_endpoints,26490
 trout_slice,wire_length_um,246374
+trout_slice_eco,bench_completions_per_cycle,2
+trout_slice_eco,cell_area_um2,5075.65
+trout_slice_eco,core_area_um2,12631.9
+trout_slice_eco,die_area_um2,13233.9
+trout_slice_eco,excepted_endpoints,620
+trout_slice_eco,exceptions,12
+trout_slice_eco,hold_slack_ns,0.000338
+trout_slice_eco,max_delays_ns,1.75
+trout_slice_eco,period_ns,1.25
+trout_slice_eco,power_mw,51.4285
+trout_slice_eco,setup_slack_ns,-0.195212
+trout_slice_eco,synth_cells,26164
+trout_slice_eco,timed_endpoints,26490
+trout_slice_eco,wire_length_um,278793
 trout_top,bench_completions_per_cycle,2
 trout_top,cell_area_um2,4744.55
 trout_top,core_area_um2,67770.2
@@ -27,3 +41,17 @@ trout_top,setup_slack_ns,0.02557
 trout_top,synth_cells,17718
 trout_top,timed_endpoints,31678
 trout_top,wire_length_um,219823
+trout_top_eco,bench_completions_per_cycle,2
+trout_top_eco,cell_area_um2,4744.55
+trout_top_eco,core_area_um2,67770.2
+trout_top_eco,die_area_um2,68910.9
+trout_top_eco,excepted_endpoints,424
+trout_top_eco,exceptions,10
+trout_top_eco,hold_slack_ns,0.005675
+trout_top_eco,max_delays_ns,1.25
+trout_top_eco,period_ns,1.25
+trout_top_eco,power_mw,219.51
+trout_top_eco,setup_slack_ns,0.02557
+trout_top_eco,synth_cells,17718
+trout_top_eco,timed_endpoints,31678
+trout_top_eco,wire_length_um,219823

@@ -261,3 +261,43 @@ not make them; their commands were run by hand on its databases:
   of 30, 19 of 20); ``make test-late-bench-cases`` caught all 10 planted
   bugs; ``make late-bench-classes`` passed ``late_bins`` at 8, 10 and 12
   classes.
+
+4.4 The top R27, the top on the ECO slice, and the end of the run
+------------------------------------------------------------------
+
+The top R27 was built on R26's views at 7 threads in 10,678 s and read
+R25's figures: its whole sign-off ended in **SIGNOFF PASS** with 28
+checks passed (setup +25.6 ps, hold +5.7 ps, IR drop 1.20% on both rails,
+219.3 mW), flat timing of R27 with R26 passed in ``func`` and ``shift``
+at SS and FF with the summary of ``flat_timing_r25.txt`` line for line
+(setup +18.6 ps at SS, hold +18.4 ps at SS and +4.1 ps at FF), and the IR
+sum (1.60% and 1.55%), the top's scan shift, the floorplan check (53.7%,
+42.8%, 3.510 um), the ECO stage's check, the four-state reset and both
+hand-offs passed.
+
+Flat timing with L11 in the four places failed only in ``func`` at SS
+(-195.2 ps, 296 endpoints; ``flat_timing_eco_l11.txt``); hold kept
++0.3 ps at FF. The top's sign-off on the ECO slice
+(``signoff_trout_top_eco_l11.txt``) ended in SIGNOFF FAIL with 27 checks
+passed: ``levels`` failed because the ECO slice's own sign-off failed,
+and ``frozen`` stopped with ``frozen.start is the final layout itself``,
+because ``signoff/trout_top_eco.toml`` names the top's own final
+database as the frozen reference. That is a fault of the configuration,
+not yet mended: the reference must be a saved copy of the frozen top.
+
+``make signoff`` ended on its own after 21,509 s (5 h 58 min) with the
+parts ``late_lib_arcs``, ``late_change_eco``, ``late_slice_signoff``,
+``late_flat_timing`` and ``late_top_signoff`` failed and every other part
+passed (``build/signoff_all/times.txt``: slice 7,132 s, slice sign-off
+2,710 s, ECO 7,200 s, top 10,678 s, top sign-off 2,172 s, top scan shift
+2,229 s, the top's sign-off on the ECO slice 2,118 s).
+
+5 What this pass leaves open
+============================
+
+- The ECO stage must repair the new cells on routed wires (section 4.2,
+  trial P2), and the ECO slice must come back under 54.0%.
+- ``signoff/trout_top_eco.toml`` must name a saved copy of the frozen
+  top as its [frozen] reference.
+- The boundary arcs of the ECO slice move under every port budget but
+  over the 0.5 ps of ``make check-lib-arcs``.

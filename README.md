@@ -10,58 +10,58 @@ window summaries, a 512-record trace buffer, threshold interrupts and the root
 of a 16-bit register ring. The DMA engine's two 257-bit buses pass through the
 slices, one register stage in each.
 
-![Routed top: four slices around the spine](runs/final_trout_top_r22.png)
+![Routed top: four slices around the spine](runs/final_trout_top_r25.png)
 
-The routed top of run R22 (`runs/runs.rst`, the fourth `make signoff` at
-6830594): the four slices in red, the spine between them with its trace
+The routed top of run R25 (`runs/runs.rst`, the fifth `make signoff` at
+98508cf; R27 of the sixth read the same figures): the four slices in red, the spine between them with its trace
 buffer macros in the north, and the M8 and M9 supply mesh over the whole die.
 
 ## Status
 
-The fifth `make signoff` ran from a clean clone of main at 98508cf, with
-`build/` an empty folder outside the checkout, from 19:26 UTC
-(`runs/ninth_pass.rst`, section 4). Every part of the frozen design
-passed, in 5 h 46 min; the late lane failed, and the run was ended by hand
-at 01:13:36 UTC with the top's sign-off on the ECO slice still running:
+The sixth `make signoff` ran from a clean clone of main at 993d862, with
+`build/` an empty folder outside the checkout, from 02:13 UTC
+(`runs/tenth_pass.rst`, section 4). Every part of the frozen design passed again, with the same figures as
+the fifth; the late change's ECO was built, routed and given its first
+sign-off verdict, and fails on setup:
 
-- The slice R24 (the first built with the fanout trees of 98508cf) was
-  built from the RTL to GDS and views in 5,623 s, and its whole sign-off
-  ended in **SIGNOFF PASS**, 27 checks passed
-  (`runs/signoff_trout_slice_r24.txt`): setup +9.3 ps at SS, hold
-  +3.3 ps at FF, IR drop 0.40%, 0 routing violations, no DRC marker,
-  51.4 mW. Its routed utilization is 53.7% against the floorplan check's
-  54.0% (R21: 54.7%). The late-change slack (555.6 and 117.4 ps), the
+- The slice R26, built from the same sources as R24 of the fifth run, came
+  out equal to it (same route, same 15 swaps, 32,104 cells at 53.7%), and
+  its whole sign-off ended in **SIGNOFF PASS**, 27 checks passed: setup
+  +9.3 ps at SS, hold +3.3 ps at FF, IR drop 0.40%, 0 routing violations,
+  no DRC marker, 51.4 mW (`runs/signoff_trout_slice_r24.txt` holds the
+  same figures for R24). The late-change slack (555.6 and 117.4 ps), the
   six-cycle latency, the slice's scan shift and its hand-off passed.
-- The top R25 was built on R24's views in 11,454 s at 7 threads; flat
-  timing of R25 with R24 in all four placements passes in `func` and
-  `shift` at SS and FF (setup +18.6 ps at SS, hold +18.4 ps at SS and
-  +4.1 ps at FF; `runs/flat_timing_r25.txt`).
-  Its whole sign-off ended in **SIGNOFF PASS**, 28 checks passed
-  (`runs/signoff_trout_top_r25.txt`): setup +25.6 ps, hold +5.7 ps,
-  IR drop 1.20% on both rails, no slew miss, 0 routing violations, no DRC
-  marker, 219.3 mW; the IR sum with R24 is 1.60% (VDD) and 1.55% (VSS)
-  against 3%.
-- The late change has its first ECO database (L9 on R24): 1,394 new
-  cells, 59 spares, 752 cells removed, routed to 0 markers, filled, with
-  GDS and views; its abstract equals R24's, and latency, scan shift and
-  the four-state reset pass on it. It is not signed off: it misses setup
-  by 250.4 ps at SS under the flow's SDC (-54.1 ps on the increment loop
-  in `make late-change-slack`) and slew on new cells' inputs (643.7 ps),
-  because the stage cannot size or buffer frozen drivers that its copied
-  cones load; its boundary arcs moved by up to 22.2 ps (under every port
-  budget, but the compare fails on any move over 0.5 ps); and its
-  sign-off stopped at once on a design file that no part had built yet
-  (fixed in `scripts/signoff_all.sh`).
+- The top R27 was built on R26's views in 10,678 s at 7 threads and
+  equals R25; its whole sign-off ended in **SIGNOFF PASS**, 28 checks
+  passed: setup +25.6 ps, hold +5.7 ps, IR drop 1.20% on both rails
+  (sum with R26 1.60% and 1.55% against 3%), 219.3 mW. Flat timing of R27
+  with R26 in all four placements passes in `func` and `shift` at SS and
+  FF (setup +18.6 ps at SS, hold +18.4 ps at SS and +4.1 ps at FF), and
+  the top's scan shift (8 chains), the floorplan check (slice 53.7%, top
+  42.8%, channels 3.510 um), the ECO stage's check and the IR sum pass.
+- The late change's ECO L11 on R26 added 182 split buffers so that no
+  frozen fanout-tree root takes the new inputs, and routed in one run to
+  0 markers. Its sign-off gave its first verdict, **SIGNOFF FAIL** with
+  26 checks passed (`runs/signoff_trout_slice_eco_l11.txt`): the [frozen]
+  table (pins, pin order, outline, placement with the removed cells as
+  exceptions), equivalence with the patched RTL, the patched bench on RTL
+  and netlist, coverage, mutants, LVS, DRC and IR drop pass, and setup
+  (-195.2 ps at SS) and slew (36 new cells' inputs up to 384 ps) fail. Its
+  abstract equals R26's, and latency, scan shift and the four-state reset
+  pass on it. The cause is in the new nets' wires: in the banks' busiest
+  rows the router takes some of them up to five times their
+  half-perimeter, which the stage's repair on placement estimates cannot
+  see; sizing the new cells on the extracted wires read -40.2 ps under the
+  flow's SDC in trial P2 (not legalized or rerouted). Its utilization is
+  54.2% against 54.0%, and its boundary arcs moved by up to 19.0 ps, under
+  every port budget. The top's sign-off on the ECO slice passed 27
+  checks and failed `levels` (the ECO slice fails) and `frozen`, whose
+  configuration names the top's own final database as its reference
+  (`runs/signoff_trout_top_eco_l11.txt`). `make signoff` ended on its own
+  in 5 h 58 min.
 
-So the frozen design R24 and R25 is signed off at both levels from one
-`make signoff`, with every own check of the frozen design passing
-(scan shift of both levels, floorplan, ECO stage, four-state reset, IR sum,
-bump feed points, hand-off). The fourth `make signoff` (6830594,
-`runs/eighth_pass.rst`) had done the same for R21 and R22, at 54.7%
-slice utilization; its late lane failed in the ECO's fill, whose cause was
-found and fixed in 21e8e69 (`runs/ninth_pass.rst`, section 1). Neither run
-passes as a whole, since the late change does not sign off, so release 1.0
-is not declared.
+So the frozen design is signed off at both levels again from one
+`make signoff`, and the late change is not; release 1.0 is not declared.
 
 ## RTL freeze
 
@@ -101,7 +101,9 @@ the fifth `make signoff`, from a clean clone at 98508cf
 (`runs/ninth_pass.rst`; sign-off excerpts `runs/signoff_trout_slice_r24.txt`
 and `runs/signoff_trout_top_r25.txt`, flat timing and IR sum
 `runs/flat_timing_r25.txt`), and `runs/signoff.csv` holds their figures.
-The figures of R24 and R25 below are read from that run's sign-off
+The sixth `make signoff` (993d862, `runs/tenth_pass.rst`) rebuilt them as
+R26 and R27 and read the same sign-off, flat-timing, IR-sum, scan and
+floorplan figures. The figures of R24 and R25 below are read from the fifth's sign-off
 reports and check logs; the SLVT shares are counted from its final
 netlists. Rows that name R21 and R22 (the fourth `make signoff`, 6830594,
 `runs/eighth_pass.rst`) were not run again in the fifth; the ECO configuration's coverage and
@@ -186,27 +188,30 @@ when the content of its inputs changes. `build/` is not committed.
 
 ## Open items
 
-- No whole `make signoff` has passed: the fourth (6830594) and the
-  fifth (98508cf) signed off the frozen slice, and the fourth the frozen
-  top too, but the late change fails in both (`runs/eighth_pass.rst`,
-  `runs/ninth_pass.rst`). In the fifth, the slice took 1 h 34 min
-  (no routed ECO round was needed), the top 3 h 11 min at 7 threads and
-  the late ECO 3 h 26 min at 8 threads in two runs.
-- The late change's ECO (L9 on R24, fifth `make signoff`) misses setup at
-  SS by 250.4 ps under the flow's SDC and slew on new cells' inputs by up
-  to 323.7 ps: its sizing keeps every frozen cell and net dont-touch, so
-  it cannot size or buffer a frozen driver that the copied cones load
-  (`u_hist_bw.slot_half_reg` drives 43 loads). The stage has to let repair
-  size or buffer those drivers inside the bank cone. Its boundary arcs
-  moved by up to 22.2 ps at SS (`make check-lib-arcs` fails on any move
-  over 0.5 ps), most likely because the router redraws every net of the
-  slice; not checked net by net. Its route stopped once on DRT-1231 at a
-  frozen scan flop's input on an untouched net in L7 and in L9 (a
-  different pin each time), which costs a second run of the stage of
-  about two hours; the cause in the router is not found. Flat timing with
-  the ECO slice fails (setup -150.4 ps at SS in `func`, 180 endpoints),
-  its hand-off was written, and the sign-off of the ECO slice and of the
-  top on it have no verdict (`signoff/pending`, row `late_eco/trout_slice`).
+- No whole `make signoff` has passed: the fourth (6830594), the fifth
+  (98508cf) and the sixth (993d862) signed off the frozen design, but the
+  late change fails in each (`runs/eighth_pass.rst`,
+  `runs/ninth_pass.rst`, `runs/tenth_pass.rst`). In the sixth, the slice
+  took 1 h 59 min (its route slowed by a CI run beside it), the top
+  2 h 58 min at 7 threads and the late ECO 2 h at 8 threads in one run.
+- The late change's ECO (L11 on R26, sixth `make signoff`) misses setup
+  at SS by 195.2 ps under sign-off's constraints (295.2 ps under the
+  flow's, -151.3 ps on the increment loop in `make late-change-slack`)
+  and slew on 36 new cells' inputs (up to 384 ps). The split buffers of
+  3f7e417 took the new fanout off the frozen tree roots, which L9 had
+  blamed, but the router takes some new nets in the banks' busiest rows up
+  to five times their half-perimeter, and the stage repairs on placement
+  estimates. Sizing the new cells on the extracted wires read -40.2 ps
+  under the flow's SDC in trial P2, without legalizing or rerouting them;
+  a repair round on routed wires is the next change to the stage, not yet
+  made. The ECO's utilization is 54.2% against 54.0%. Its boundary arcs
+  moved by up to 19.0 ps at SS (`make check-lib-arcs` fails on any move
+  over 0.5 ps), and its wire length grew by 32,400 um, of which 29,080 um
+  is on new nets, so the router redraws present nets too. The DRT-1231
+  stop of L7 and L9 did not recur with the two pins listed from them.
+  Flat timing with the ECO slice fails only in `func` at SS (-195.2 ps,
+  296 endpoints) (`signoff/pending`, rows `late_eco/trout_slice` and
+  `check_floorplan/trout_slice_eco/utilization`).
 - L7's fill stall is fixed (21e8e69): the stage released its locked
   cells through handles of fill cells that it had destroyed, which broke
   the instance table's free list; L9's fill placed 30,229 cells at once.
