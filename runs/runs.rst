@@ -75,6 +75,7 @@ L9    late-change ECO on R24, same run   ECO, views   -250.4     -12,848.9   +0.
 P1    R24 timed on placement estimate    final        +9.7       --          --         --        --     SPEF read +15.2
 L10   late-change ECO on R24, 3f7e417    ECO route    --         --          --         --        --     ended with machine
 R26   slice, make signoff at 993d862     GDS, views   +15.2      0.0         +3.2       0         0      53.7% of 12,632 um2
+R27   top on R26's views, same run       GDS, views   +25.6      0.0         +5.7       0         0      42.8% outside slices
 L11   late-change ECO on R26, same run   ECO, views   -295.2     -16,208.6   +0.3       --        0      54.2%, misses setup
 P2    L11 new cells sized on its SPEF    final        -40.2      -232.7      --         --        --     161 resized, no route
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================

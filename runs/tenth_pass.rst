@@ -205,6 +205,10 @@ wires were kept, so the figure is an estimate of such a round, not a
 result. Under sign-off's 35 ps uncertainty it would leave about 60 ps,
 short of the 100 ps that ``make late-change-slack`` asks on the loop.
 
+The routed ECO slice is pictured in ``final_trout_slice_eco_l11.png``
+(written by ``flow/layout_image.py`` from L11's final database, as
+``make images-final`` does for the frozen levels).
+
 The other parts of the ECO:
 
 ============================================  ================================
