@@ -229,7 +229,8 @@ when the content of its inputs changes. `build/` is not committed.
   command as it stood at 1efb9f7, stopped so at once. `make signoff` now records only, and
   `make release` runs the release bars of the four configurations, each in
   a run of its own, after the record is committed; it has not been run,
-  since the ECO configurations have no database to judge.
+  since the ECO configurations do not sign off (L11, sixth `make signoff`,
+  993d862).
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in sign-off's DRC of
   R10, R21 or R22 (6830594); their cause in the router is not removed.
