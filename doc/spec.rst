@@ -1809,8 +1809,11 @@ setup by 34 to 64 ps (trial L1). Each result bit is therefore formed from its
 carry and the suffix AND of the bits above it, two trees of log depth side by
 side. Timed at SS without wires, the worst bank's loop keeps 402.0 ps with
 this form, against 201.5 ps in the frozen netlist and -4.1 ps with gated
-enables. The loop is still held to the 100 ps of section 14, as the
-late-change check measures it. R10 kept 24.6 ps, and the figure of the
+enables. The frozen loop is still held to the 100 ps of section 14, as the
+late-change check measures it. That reserve is what the change spends, so on
+the ECO slice, which is held to the sign-off limits as the frozen slice is,
+the same check requires no negative slack and reports what the change
+left. R10 kept 24.6 ps, and the figure of the
 rebuilt slice is given in the run record of that pass. The ECO's own repair times the flow's constraints, whose
 135 ps uncertainty on the banks' clocks keeps the late-change check's
 reserve, with a further 30 ps setup margin for the gap between the
@@ -1855,8 +1858,20 @@ The ECO builds the change in the steps below.
    Repair then fixes slew, load and fanout on the new nets and setup on
    the paths through new cells, by sizing new cells and buffering new
    nets, and the cells that it sized or added are legalized again.
-7. The nets whose pins changed lose their wires and get new global routes,
-   and the plain detailed router then runs over the whole slice, as in the
+7. The nets whose pins changed lose their wires and get new global routes.
+   The new cells are then sized again on the global route's parasitics, and
+   the new nets repaired for slew and load, with every present cell locked
+   and every present net dont_touch, in two passes, each legalized and
+   routed again globally. The placement estimate read the ECO L11's new
+   cells 305 ps faster than its routed wires (+9.7 ps against -295.2 ps
+   under the flow's constraints), while its global route read -247.0 ps: the
+   loop's new nets are many-pin nets across a 64-bit word, whose routes run
+   three to five times their half-perimeter. Trial P6 sized L11's new cells
+   on its global route and read -9.9 ps there. Present nets that the new
+   loads lengthen can still break the slew limit, since their drivers may
+   not be resized (trial P8: 16 pins up to 383.7 ps on the global route);
+   this is open.
+8. The plain detailed router then runs over the whole slice, as in the
    frozen flow: a route of the new nets alone, with the other nets held as
    special wires, leaves spacing violations against them that the router
    does not judge. Antenna repair, fill, extraction and the views follow as

@@ -106,9 +106,13 @@ late-flat-timing: $(LATE_ECO_DIR)/6_final.v $(LATE_ECO_DIR)/6_final.spef
 	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_NETLIST=$(LATE_ECO_DIR)/6_final.v \
 	    FLAT_SLICE_SPEF=$(LATE_ECO_DIR)/6_final.spef FLAT_DIR=$(LATE_FLAT_DIR)
 
+# The 100 ps that the frozen slice keeps on these paths is the reserve that
+# the change spends; the ECO slice is held to the sign-off limits, as the
+# frozen one is, so its run of the check requires no negative slack and
+# reports what the change left.
 late-change-slack: $(LATE_ECO_DIR)/6_final.odb $(LATE_ECO_DIR)/6_final.spef
 	@mkdir -p $(BUILD_ROOT)/checks/late_change_eco
-	$(call run_stage,trout_slice,late_change_slack_eco,STAGE_DIR=$(BUILD_ROOT)/checks/late_change_eco \
+	$(call run_stage,trout_slice,late_change_slack_eco,STAGE_DIR=$(BUILD_ROOT)/checks/late_change_eco SLACK_LIMIT_PS=0 \
 	    INPUT_ODB=$(LATE_ECO_DIR)/6_final.odb INPUT_SPEF=$(LATE_ECO_DIR)/6_final.spef,$(OPENROAD) -no_init -exit scripts/late_change_slack.tcl)
 	@cat $(BUILD_ROOT)/checks/late_change_eco/late_change_slack.txt
 

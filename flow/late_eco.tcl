@@ -16,6 +16,13 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set timing_before [timing_summary]
 
+# The frozen slice's cells and nets by name, for the repair on the global
+# route below.
+set present_insts {}
+foreach inst [$block getInsts] { dict set present_insts [$inst getName] 1 }
+set present_nets {}
+foreach net [$block getNets] { dict set present_nets [$net getName] 1 }
+
 proc elapsed {} { return [format "%.1f min" [expr {([clock seconds] - $::start_time) / 60.0}]] }
 
 # =============================================================================
@@ -520,6 +527,102 @@ foreach net_name [lsort -unique $empty_nets] {
         odb::dbNet_destroy $net
     }
 }
+# =============================================================================
+# Repair on the global route
+# =============================================================================
+
+# The placement estimate read L11's new cells 305 ps faster than their routed
+# wires (+9.7 ps against -295.2 ps under the flow's constraints), while the
+# global route of the same database read -247.0 ps: the loop's new nets are
+# many-pin nets across a 64-bit word, whose routes run three to five times
+# their half-perimeter, and the placement estimate does not see that. Trial
+# P6 sized L11's new cells on its global route and read -9.9 ps there. So
+# the new cells are sized again here on the global route's parasitics, with
+# every present cell locked and dont_touch as before, and the new nets are
+# repaired for slew and load; the sized and added cells are legalized and
+# their nets routed again, twice.
+set eco_route_margin_ps 30
+set gr_masters {}
+foreach inst [$block getInsts] { dict set gr_masters [$inst getName] [[$inst getMaster] getName] }
+set gr_instances_before [llength [$block getInsts]]
+estimate_parasitics -global_routing
+set timing_global [timing_summary]
+puts "ECO on the global route, before repair: $timing_global"
+set gr_locked {}
+foreach name [dict keys $locked] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend gr_locked $name
+}
+# Cells and nets that the first repair added are new ones too. Fill is not
+# marked, since it is taken out below where a new cell goes.
+set marked_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $present_insts [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    $inst setDoNotTouch 1
+    lappend marked_cells $inst
+}
+set marked_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $present_nets [$net getName]] || [$net isDoNotTouch]} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 1
+    lappend marked_nets $net
+}
+foreach pass {1 2} {
+    global_route -start_incremental
+    apply_cell_policy setup
+    repair_timing -setup -setup_margin $eco_route_margin_ps -skip_buffering -skip_pin_swap \
+        -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+    # repair_design buffers a new net in front of its loads, and refuses a
+    # dont_touch load (RSZ-3006, trial P6): the present cells are released
+    # for it, while every present net stays dont_touch, so that it repairs
+    # the new nets alone. The masters of the present cells are compared
+    # below.
+    # The flow's wire length cap is left out here: on P8 it put 22 buffers
+    # on 17 new nets that met their slew, out in rows that the fill still
+    # filled. Fill is taken out around each cell that this round adds.
+    foreach inst $marked_cells { $inst setDoNotTouch 0 }
+    repair_design -slew_margin 20 -cap_margin 20
+    foreach inst $marked_cells { $inst setDoNotTouch 1 }
+    apply_cell_policy repair
+    set added_places {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $gr_masters [$inst getName]]} continue
+        set box [$inst getBBox]
+        dict set added_places [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                                    [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {[dict size $added_places]} { incr fill_removed [clear_fill $added_places [expr {round(2 * $dbu)}]] }
+    detailed_placement -max_displacement {8 2}
+    global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion_repair_$pass.rpt
+    estimate_parasitics -global_routing
+    puts "ECO on the global route, repair pass $pass at [elapsed]: [timing_summary]"
+}
+set timing_global_repaired [timing_summary]
+foreach inst $marked_cells { $inst setDoNotTouch 0 }
+foreach net $marked_nets { $net setDoNotTouch 0 }
+foreach name $gr_locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+
+set gr_resized 0
+set gr_added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $gr_masters $name]} { incr gr_added; continue }
+    if {[dict get $gr_masters $name] eq [[$inst getMaster] getName]} continue
+    if {[dict exists $present_insts $name]} {
+        error "ECO: repair on the global route changed the present cell $name ([dict get $gr_masters $name] to [[$inst getMaster] getName])"
+    }
+    incr gr_resized
+}
+check_placement -verbose
+puts "repair on the global route done at [elapsed]: $gr_resized new cells resized, $gr_added cells added"
+
 write_db $stage_dir/eco_placed.odb
 puts "global route done at [elapsed]"
 
@@ -653,11 +756,15 @@ set cones [string trimright [read $handle]]
 close $handle
 set lines [list \
     "timing of the frozen slice, its own SPEF:" $timing_before "" \
+    "timing of the ECO slice on its global route, before repair there:" $timing_global "" \
+    "timing of the ECO slice on its global route, after repair there:" $timing_global_repaired "" \
     "timing of the ECO slice, extracted:" $timing_after "" \
     [format "%-24s%6d" "new cells" [llength $new_cells]] \
     [format "%-24s%6d" "  split buffers" $split_count] \
     [format "%-24s%6d" "  inputs behind them" $split_loads] \
     [format "%-24s%6d" "cells added by repair" $repair_added] \
+    [format "%-24s%6d" "  on the global route" $gr_added] \
+    [format "%-24s%6d" "cells resized there" $gr_resized] \
     [format "%-24s%6d" "spares taken" [llength $spares]] \
     [format "%-24s%6d" "cells removed" [llength $removed]] \
     [format "%-24s%6d" "fill cells removed" $fill_removed] \
