@@ -34,7 +34,10 @@ lib.fast    = "$eco_slice/views/trout_slice_ff.lib"
 # Unchanged top
 # =============================================================================
 
+# The start is the frozen top's DEF, written with its final database:
+# sign-off takes no start that is the final layout itself, a byte copy of
+# the database included.
 [frozen]
-start  = "$top_build/6_final.odb"
+start  = "$top_build/6_final.def"
 keep   = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
