@@ -63,6 +63,14 @@ sign-off verdict, and fails on setup:
 So the frozen design is signed off at both levels again from one
 `make signoff`, and the late change is not; release 1.0 is not declared.
 
+Since that run, the ECO stage repairs the new cells on the global route's
+parasitics before its detailed route (`runs/eleventh_pass.rst`): on L11's
+placed database that repair read -247.0 ps before and -2.5 ps after under
+the flow's SDC (trial P8, not routed). The changed stage has not yet run in
+`make`, so L11 stays the ECO of record. The top's ECO configuration now
+names the frozen top's DEF as its [frozen] start, and its frozen check alone
+passed 24 of 24 items on the sixth run's build.
+
 ## RTL freeze
 
 The RTL is frozen at commit 610cfeb, which fixed the ring node's answer to
@@ -203,8 +211,11 @@ when the content of its inputs changes. `build/` is not committed.
   to five times their half-perimeter, and the stage repairs on placement
   estimates. Sizing the new cells on the extracted wires read -40.2 ps
   under the flow's SDC in trial P2, without legalizing or rerouting them;
-  a repair round on routed wires is the next change to the stage, not yet
-  made. The ECO's utilization is 54.2% against 54.0%. Its boundary arcs
+  the stage now repairs the new cells on the global route instead, which
+  sees those wires (L11's guides read -247.0 ps against -295.2 ps routed;
+  trial P8 repaired them to -2.5 ps), but it has not yet run in `make`, and
+  slew on 16 pins of present nets that take new loads stays over the limit
+  there (`runs/eleventh_pass.rst`). The ECO's utilization is 54.2% against 54.0%. Its boundary arcs
   moved by up to 19.0 ps at SS (`make check-lib-arcs` fails on any move
   over 0.5 ps), and its wire length grew by 32,400 um, of which 29,080 um
   is on new nets, so the router redraws present nets too. The DRT-1231
