@@ -37,11 +37,14 @@ show the same lengths for those nets (guide length over half-perimeter
 2 Trials
 ========
 
+- P4: the guide lengths of L11's ``eco_placed.odb`` against the wire
+  lengths of its routed DEF, net by net (section 1).
 - P3: ``repair_timing -match_cell_footprint`` on L11's SPEF. The kit's
   libraries give every drive strength of a function one footprint, so it
   made the same moves as P2 (-40.2 ps, 46 of its 127 changes were sizes,
   not only threshold-voltage swaps). A swap of threshold voltage alone
-  (``-sequence vt_swap``) stopped on ODB-0372 at a dont_touch net.
+  (``-sequence vt_swap``, trial P7) stopped on ODB-0372 at a dont_touch
+  net.
 - P6: L11's new cells sized (``repair_timing -setup -skip_buffering``,
   margin 20 ps) on the global route of ``eco_placed.odb``, every present
   cell locked and dont_touch, then legalized and routed globally again,
@@ -55,8 +58,15 @@ show the same lengths for those nets (guide length over half-perimeter
   (margin 30 ps) and of ``repair_design`` with the present cells released
   but every present net dont_touch, fill taken out around added cells,
   legalization with the present cells locked, and a check that no present
-  cell changed master. It read -247.0 ps before and -2.5 ps after, resized
-  100 new cells and added 2 buffers. Three earlier forms stopped: on
+  cell changed master. It read -247.0 ps before and -2.5 ps after in the
+  session, resized 100 new cells and added 2 buffers; its database read
+  back read -9.9 ps setup at SS and -0.4 ps hold at FF, as P6's did. In the
+  session, hold read -41.0 ps at SS and -31.6 ps at FF after the repair,
+  against 22.0 and -0.4 ps read back; which of the two the routed wires
+  follow is not settled, and the ECO's extraction will show it. The run was
+  repeated with the committed section (67b7967) for the excerpt
+  ``eco_global_repair_p8.txt``; ``placed_trout_slice_eco_p8.png`` is its
+  placed database (not routed, fill taken out where new cells went). Three earlier forms stopped: on
   DPL-0036 (the flow's wire-length cap put 22 buffers in rows full of
   fill, so the cap is left out there), on ODB-0362 and ODB-0372 (fill and
   the supply nets had been marked dont_touch).

@@ -79,9 +79,11 @@ R27   top on R26's views, same run       GDS, views   +25.6      0.0         +5.
 L11   late-change ECO on R26, same run   ECO, views   -295.2     -16,208.6   +0.3       --        0      54.2%, misses setup
 P2    L11 new cells sized on its SPEF    final        -40.2      -232.7      --         --        --     161 resized, no route
 P3    P2 with footprint-matched sizing   final        -40.2      -232.7      --         --        --     same moves as P2
+P4    L11 guides against routed length   global rt.   --         --          --         --        --     guides 4.7x HPWL
 P5    L11 placed, full global route      global rt.   -330.8     -13,336.6   --         --        --     detours stay
 P6    L11 new cells sized on global rt.  global rt.   -9.9       -24.0       -0.4       --        --     read back from db
-P8    ECO stage's global-route repair    global rt.   -2.5       -2.5        --         --        --     100 resized, 2 added
+P7    L11 Vt swaps alone on its SPEF     final        --         --          --         --        --     ODB-0372, stopped
+P8    ECO stage's global-route repair    global rt.   -9.9       -24.0       -0.4       --        --     100 resized, 2 added
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -96,7 +98,7 @@ trials W1 and W2, and the late-change ECO L4 to L6) and ``seventh_pass.rst``
 (the third ``make signoff``, whose slice R20 took four runs of its ECO
 round, R20a to R20; R20a to R20c read the ECO stage's figures before the
 round, and their DRC column is the round's last marker count) and ``eighth_pass.rst`` (the fourth ``make signoff``, R21, R22 and the
-late-change ECO L7, whose DRC column is its route's last marker count). The record ``ninth_pass.rst`` holds the cause and fix of L7's fill stall, the trials U1 to U3 towards the slice's utilization (their hold column is at FF, at global route) and L8 and R23, which ended when their machine was shut down, and the fifth ``make signoff`` (R24, R25 and the late-change ECO L9, whose setup is under the flow's SDC with the late change's 135 ps of extra uncertainty). The record ``tenth_pass.rst`` holds the cause of L9's setup miss, the trial P1 (R24's worst setup at SS under the flow's SDC with placement parasitics in place of its SPEF), the ECO L10 with split buffers, which ended with its machine, the sixth ``make signoff`` (R26, the top R27 and the late-change ECO L11, whose setup is under the flow's SDC), and the trial P2 (L11's new cells sized on its extracted wires, neither legalized nor rerouted). The record ``eleventh_pass.rst`` holds the trials P3 to P8 on L11's databases, which led to the ECO stage's repair on the global route (setup under the flow's SDC; P6's hold is at FF). In L5's and L6's DRC
+late-change ECO L7, whose DRC column is its route's last marker count). The record ``ninth_pass.rst`` holds the cause and fix of L7's fill stall, the trials U1 to U3 towards the slice's utilization (their hold column is at FF, at global route) and L8 and R23, which ended when their machine was shut down, and the fifth ``make signoff`` (R24, R25 and the late-change ECO L9, whose setup is under the flow's SDC with the late change's 135 ps of extra uncertainty). The record ``tenth_pass.rst`` holds the cause of L9's setup miss, the trial P1 (R24's worst setup at SS under the flow's SDC with placement parasitics in place of its SPEF), the ECO L10 with split buffers, which ended with its machine, the sixth ``make signoff`` (R26, the top R27 and the late-change ECO L11, whose setup is under the flow's SDC), and the trial P2 (L11's new cells sized on its extracted wires, neither legalized nor rerouted). The record ``eleventh_pass.rst`` holds the trials P3 to P8 on L11's databases, which led to the ECO stage's repair on the global route (setup under the flow's SDC; P6's and P8's figures are of the database read back, their hold at FF), with P8's placed picture ``placed_trout_slice_eco_p8.png`` and excerpt ``eco_global_repair_p8.txt``. In L5's and L6's DRC
 column is the router's marker count when the run ended: L5 was stopped
 after its eighth pass, and L6 reached 0 markers but ended with the session
 while it was writing its database. In R16's DRC

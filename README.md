@@ -65,8 +65,8 @@ So the frozen design is signed off at both levels again from one
 
 Since that run, the ECO stage repairs the new cells on the global route's
 parasitics before its detailed route (`runs/eleventh_pass.rst`): on L11's
-placed database that repair read -247.0 ps before and -2.5 ps after under
-the flow's SDC (trial P8, not routed). The changed stage has not yet run in
+placed database that repair read -247.0 ps before and -9.9 ps after under
+the flow's SDC (trial P8 at 67b7967, read back from its database, not routed). The changed stage has not yet run in
 `make`, so L11 stays the ECO of record. The top's ECO configuration now
 names the frozen top's DEF as its [frozen] start, and its frozen check alone
 passed 24 of 24 items on the sixth run's build.
@@ -213,7 +213,7 @@ when the content of its inputs changes. `build/` is not committed.
   under the flow's SDC in trial P2, without legalizing or rerouting them;
   the stage now repairs the new cells on the global route instead, which
   sees those wires (L11's guides read -247.0 ps against -295.2 ps routed;
-  trial P8 repaired them to -2.5 ps), but it has not yet run in `make`, and
+  trial P8 repaired them to -9.9 ps read back), but it has not yet run in `make`, and
   slew on 16 pins of present nets that take new loads stays over the limit
   there (`runs/eleventh_pass.rst`). The ECO's utilization is 54.2% against 54.0%. Its boundary arcs
   moved by up to 19.0 ps at SS (`make check-lib-arcs` fails on any move
