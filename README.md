@@ -53,8 +53,8 @@ sign-off verdict, and fails on setup:
   half-perimeter, which the stage's repair on placement estimates cannot
   see; sizing the new cells on the extracted wires read -40.2 ps under the
   flow's SDC in trial P2 (not legalized or rerouted). Its utilization is
-  54.2% against 54.0%, and its boundary arcs moved by up to 19.0 ps, under
-  every port budget. The top's sign-off on the ECO slice passed 27
+  54.2% against 54.0%, and its boundary arcs moved by up to 19.0 ps (on
+  `bus_in*`, whose budget is 390 ps; flat timing judges the budgets). The top's sign-off on the ECO slice passed 27
   checks and failed `levels` (the ECO slice fails) and `frozen`, whose
   configuration names the top's own final database as its reference
   (`runs/signoff_trout_top_eco_l11.txt`). `make signoff` ended on its own
