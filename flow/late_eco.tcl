@@ -122,6 +122,90 @@ set handle [open $stage_dir/eco_patch.txt]
 set patch [split [string trim [read $handle]] "\n"]
 close $handle
 
+# =============================================================================
+# New inputs on fanout trees' leaves
+# =============================================================================
+
+# The cone compare connects a new input to the root net of the signal that
+# it reads. Where that root drives present fanout buffers (fanout_*), the
+# root's driver is a small cell or a flip-flop that may not be resized, and
+# routed again for one more pin, such a net read up to 367.7 ps of slew in
+# L11 (u_hist_rdlat.slot_half_reg/QN: 116.8 ps in the frozen slice, 349.4 ps
+# routed in L11, 329.4 ps on the global route of trial P9). Such a new input
+# therefore reads the output of the root's fanout buffer nearest to the
+# present cells that its cell reads on its other inputs (or nearest to the
+# root's driver), which carries the same value; the root net keeps its
+# frozen pins, and equivalence proves the change.
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc fanout_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match fanout_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+        lappend leaves [list $inst [[$out getNet] getName]]
+    }
+    return $leaves
+}
+set leaf_moved 0
+set patched {}
+foreach line $patch {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] ni {C S}} { lappend patched $line; continue }
+    set pins [lrange $fields 3 end]
+    set master [$db findMaster [lindex $fields 2]]
+    if {$master eq "NULL"} { error "ECO: no master [lindex $fields 2]" }
+    set inputs {}
+    foreach {pin net_name} $pins {
+        set mterm [$master findMTerm $pin]
+        if {$mterm eq "NULL"} { error "ECO: [lindex $fields 2] has no pin $pin" }
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { dict set inputs $pin 1 }
+    }
+    # Where the other inputs' present drivers lie.
+    set sum_x 0.0; set sum_y 0.0; set count 0
+    foreach {pin net_name} $pins {
+        if {![dict exists $inputs $pin]} continue
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || [$driver getPlacementStatus] in {NONE UNPLACED}} continue
+        lassign [inst_centre $driver] x y
+        set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]; incr count
+    }
+    set out_fields [lrange $fields 0 2]
+    foreach {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        set leaves [expr {$net eq "NULL" || ![dict exists $inputs $pin] ? {} : [fanout_leaves $net]}]
+        if {[llength $leaves]} {
+            if {$count} {
+                set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            } elseif {[net_driver $net] ne ""} {
+                set target [inst_centre [net_driver $net]]
+            } else {
+                set target [inst_centre [lindex $leaves 0 0]]
+            }
+            lassign $target tx ty
+            set best ""; set best_distance 0
+            foreach leaf $leaves {
+                lassign [inst_centre [lindex $leaf 0]] x y
+                set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+                if {$best eq "" || $distance < $best_distance} { set best [lindex $leaf 1]; set best_distance $distance }
+            }
+            set net_name $best
+            incr leaf_moved
+        }
+        lappend out_fields $pin $net_name
+    }
+    lappend patched [join $out_fields "\t"]
+}
+set patch $patched
+puts "new inputs moved from fanout roots to their leaves: $leaf_moved"
+
 # The inputs of new cells and taken spares on present nets, by net.
 set new_loads {}
 proc note_new_load {iterm net_name} {
@@ -246,58 +330,6 @@ while {[llength $worklist]} {
 puts "netlist edits done at [elapsed]: [llength $new_cells] new cells, [llength $spares] spares, [llength $removed] removed"
 
 # =============================================================================
-# New loads behind new buffers
-# =============================================================================
-
-# The cone compare connects each new input to the present net of the signal
-# that it reads, which in the frozen slice is the root of that signal's
-# buffer tree. In L9 a register output that drove four fanout buffers took
-# 39 new inputs, and its QN reached 593 ps of slew and missed setup by
-# 250 ps at SS: the present driver may not be resized or buffered, and the
-# new inputs had no buffer of their own. A present net that takes more than
-# two new inputs therefore drives one new buffer, and its new inputs move to
-# the buffer's output, a new net that repair then buffers and sizes like the
-# other new nets. The present driver sees one input more than in the frozen
-# slice, and the present loads keep their net.
-set split_min_loads 3
-set split_buffer    BUFx4_ASAP7_75t_L
-set split_master [$db findMaster $split_buffer]
-if {$split_master eq "NULL"} { error "ECO: no master $split_buffer" }
-set split_count 0
-set split_loads 0
-dict for {net_name loads} $new_loads {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} { error "ECO: no net $net_name" }
-    set iterms {}
-    foreach load [lsort -unique $loads] {
-        lassign $load inst_name pin
-        set inst [$block findInst $inst_name]
-        # A taken spare that the edits removed again has no load here.
-        if {$inst eq "NULL"} continue
-        set iterm [find_iterm $inst $pin]
-        if {[$iterm getNet] ne $net} continue
-        lappend iterms $iterm
-    }
-    if {[llength $iterms] < $split_min_loads} continue
-    set buffer_name "eco_cell_split_$split_count"
-    set out_name    "eco_net_split_$split_count"
-    if {[$block findInst $buffer_name] ne "NULL"} { error "ECO: instance $buffer_name exists" }
-    set out_net [odb::dbNet_create $block $out_name]
-    set buffer [odb::dbInst_create $block $split_master $buffer_name]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $out_net
-    }
-    [find_iterm $buffer A] connect $net
-    [find_iterm $buffer Y] connect $out_net
-    dict set touched $out_name 1
-    lappend new_cells $buffer
-    incr split_count
-    incr split_loads [llength $iterms]
-}
-puts "new loads behind new buffers at [elapsed]: $split_loads inputs of $split_count present nets"
-
-# =============================================================================
 # Placement of the new cells
 # =============================================================================
 
@@ -336,6 +368,112 @@ proc connected_places {inst places} {
 set places {}
 foreach round {1 2 3 4 5 6} {
     foreach inst $new_cells {
+        set place [connected_places $inst $places]
+        if {[llength $place]} { dict set places [$inst getName] $place }
+    }
+}
+
+# =============================================================================
+# New loads behind new buffers
+# =============================================================================
+
+# The cone compare connects each new input to the present net of the signal
+# that it reads, which in the frozen slice is the root of that signal's
+# buffer tree. In L9 a register output that drove four fanout buffers took
+# 39 new inputs, and its QN reached 593 ps of slew and missed setup by
+# 250 ps at SS: the present driver may not be resized or buffered, and the
+# new inputs had no buffer of their own. A present net that takes three new
+# inputs or more, or a new input that starts more than
+# $split_distance_um um from the net's driver, therefore drives one new
+# buffer, and its new inputs move to the buffer's output, a new net that
+# repair then buffers and sizes like the other new nets. The buffer starts
+# at the driver's output pin: placed at the mean of its loads (L11), it
+# drew the present net out across the bank's word, and trial P8 left 26
+# pins over the slew limit on present nets, among them the split buffers'
+# own inputs (up to 383.7 ps on the global route). The present driver sees
+# one input more than in the frozen slice, a few sites away, and the
+# present loads keep their net.
+set split_min_loads   3
+set split_distance_um 10
+set split_buffer    BUFx4_ASAP7_75t_L
+set split_master [$db findMaster $split_buffer]
+if {$split_master eq "NULL"} { error "ECO: no master $split_buffer" }
+set split_count 0
+set split_loads 0
+set split_far   0
+
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { return [list $x $y] }
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    return {}
+}
+
+proc cell_place {inst places} {
+    if {[dict exists $places [$inst getName]]} { return [dict get $places [$inst getName]] }
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+dict for {net_name loads} $new_loads {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "ECO: no net $net_name" }
+    set iterms {}
+    foreach load [lsort -unique $loads] {
+        lassign $load inst_name pin
+        set inst [$block findInst $inst_name]
+        # A taken spare that the edits removed again has no load here.
+        if {$inst eq "NULL"} continue
+        set iterm [find_iterm $inst $pin]
+        if {[$iterm getNet] ne $net} continue
+        lappend iterms $iterm
+    }
+    if {![llength $iterms]} continue
+    set origin [driver_place $net]
+    set far 0
+    if {[llength $origin]} {
+        lassign $origin x0 y0
+        foreach iterm $iterms {
+            lassign [cell_place [$iterm getInst] $places] x y
+            if {abs($x - $x0) + abs($y - $y0) > $split_distance_um * $dbu} { set far 1; break }
+        }
+    }
+    if {[llength $iterms] < $split_min_loads && !$far} continue
+    if {![llength $origin]} { error "ECO: present net $net_name has no driver to place a split buffer at" }
+    set buffer_name "eco_cell_split_$split_count"
+    set out_name    "eco_net_split_$split_count"
+    if {[$block findInst $buffer_name] ne "NULL"} { error "ECO: instance $buffer_name exists" }
+    set out_net [odb::dbNet_create $block $out_name]
+    set buffer [odb::dbInst_create $block $split_master $buffer_name]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    [find_iterm $buffer A] connect $net
+    [find_iterm $buffer Y] connect $out_net
+    dict set touched $out_name 1
+    dict set places $buffer_name $origin
+    lappend new_cells $buffer
+    incr split_count
+    incr split_loads [llength $iterms]
+    if {[llength $iterms] < $split_min_loads} { incr split_far }
+}
+puts "new loads behind new buffers at [elapsed]: $split_loads inputs of $split_count present nets, $split_far of them for distance alone"
+
+# The new cells settle again between their ends, with each split buffer held
+# at its driver: the first starts above counted every present load of a
+# split net.
+foreach round {1 2 3 4 5 6} {
+    foreach inst $new_cells {
+        if {[string match eco_cell_split_* [$inst getName]]} continue
         set place [connected_places $inst $places]
         if {[llength $place]} { dict set places [$inst getName] $place }
     }
@@ -595,8 +733,19 @@ foreach pass {1 2} {
         dict set added_places [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
                                                     [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
-    if {[dict size $added_places]} { incr fill_removed [clear_fill $added_places [expr {round(2 * $dbu)}]] }
-    detailed_placement -max_displacement {8 2}
+    # Fill is cleared in wider windows where the legalizer finds no room,
+    # as for the first placement (a trial's repair put 6 buffers where 2 um
+    # of cleared fill left 3 of them no place).
+    set legal 0
+    foreach margin_um {2 4 8} {
+        if {[dict size $added_places]} { incr fill_removed [clear_fill $added_places [expr {round($margin_um * $dbu)}]] }
+        if {![catch {detailed_placement -max_displacement [list [expr {4 * $margin_um}] $margin_um]} message]} {
+            set legal 1
+            break
+        }
+        puts "legalization on the global route with $margin_um um of cleared fill failed: $message"
+    }
+    if {!$legal} { error "ECO: the cells that repair added on the global route found no legal place" }
     global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion_repair_$pass.rpt
     estimate_parasitics -global_routing
     puts "ECO on the global route, repair pass $pass at [elapsed]: [timing_summary]"
@@ -622,6 +771,91 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 puts "repair on the global route done at [elapsed]: $gr_resized new cells resized, $gr_added cells added"
+
+# =============================================================================
+# Present drivers sized up in place
+# =============================================================================
+
+# A present net that the edits gave or took a pin is routed again, and in
+# this region the global route takes some such nets around the new cells'
+# wires (trial P9: _12829_, 24.6 um tall, was routed from its AO21x1 driver
+# at 396 ps of slew, against 99.8 ps in the frozen slice). Repair may not
+# touch the present nets, so the driver of each such net whose pins read
+# more than $present_slew_ps ps on the global route takes the next larger
+# drive of its function and threshold voltage, at its own origin, where the
+# sites on its right hold only fill; the [frozen] placement check counts it
+# as resized, not moved. Flip-flops, clock gates and macros stay, and a net
+# that no size mends is reported.
+set present_slew_ps 290
+proc next_sizes {master_name} {
+    if {![regexp {^(.+)x(\d+)(p\d+)?_ASAP7_75t_(\w+)$} $master_name match base drive fraction flavour]} { return {} }
+    set own [expr {$drive + ($fraction eq "" ? 0 : [string range $fraction 1 end] / 10.0)}]
+    set sizes {}
+    foreach lib [$::db getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp {^(.+)x(\d+)(p\d+)?_ASAP7_75t_(\w+)$} [$master getName] match b d f v]} continue
+            if {$b ne $base || $v ne $flavour} continue
+            set size [expr {$d + ($f eq "" ? 0 : [string range $f 1 end] / 10.0)}]
+            if {$size > $own} { lappend sizes [list $size $master] }
+        }
+    }
+    return [lmap entry [lsort -real -index 0 $sizes] { lindex $entry 1 }]
+}
+proc fits_in_place {inst master} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set fill {}
+    foreach other [$::block getInsts] {
+        if {$other eq $inst} continue
+        set b [$other getBBox]
+        if {[$b xMax] <= $x0 || [$b xMin] >= $x1 || [$b yMax] <= [$box yMin] || [$b yMin] >= [$box yMax]} continue
+        if {[[$other getMaster] getType] ne "CORE_SPACER"} { return {} }
+        lappend fill $other
+    }
+    if {$x1 > [[$::block getCoreArea] xMax]} { return {} }
+    return [list ok $fill]
+}
+set sized_present {}
+set slow_present {}
+foreach net_name [lsort [dict keys $touched]] {
+    if {![dict exists $present_nets $net_name]} continue
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $present_slew_ps} continue
+    set driver [net_driver $net]
+    set done 0
+    if {$driver ne "" && ![[$driver getMaster] isBlock] && ![[$driver getMaster] isSequential] \
+            && ![string match ICG* [[$driver getMaster] getName]]} {
+        set from [[$driver getMaster] getName]
+        foreach master [next_sizes $from] {
+            set fit [fits_in_place $driver $master]
+            if {![llength $fit]} continue
+            foreach fill_cell [lindex $fit 1] { odb::dbInst_destroy $fill_cell; incr fill_removed }
+            set status [$driver getPlacementStatus]
+            $driver setPlacementStatus PLACED
+            if {![$driver swapMaster $master]} { error "ECO: [$driver getName] does not take [$master getName]" }
+            $driver setPlacementStatus $status
+            lappend sized_present [format "%s %s to %s (%s, %.1f ps)" [$driver getName] $from [$master getName] $net_name $worst]
+            set done 1
+            break
+        }
+    }
+    if {!$done} { lappend slow_present [format "%s (%s, %.1f ps)" $net_name [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}] $worst] }
+}
+if {[llength $sized_present]} { estimate_parasitics -global_routing }
+set timing_global_sized [timing_summary]
+puts "present drivers sized up in place at [elapsed]: [llength $sized_present], [llength $slow_present] slow present nets left"
+foreach entry $sized_present { puts "  sized: $entry" }
+foreach entry $slow_present { puts "  left: $entry" }
+puts "ECO on the global route, after sizing present drivers: $timing_global_sized"
 
 write_db $stage_dir/eco_placed.odb
 puts "global route done at [elapsed]"
@@ -765,6 +999,8 @@ set lines [list \
     [format "%-24s%6d" "cells added by repair" $repair_added] \
     [format "%-24s%6d" "  on the global route" $gr_added] \
     [format "%-24s%6d" "cells resized there" $gr_resized] \
+    [format "%-24s%6d" "present drivers sized" [llength $sized_present]] \
+    [format "%-24s%6d" "new inputs on leaves" $leaf_moved] \
     [format "%-24s%6d" "spares taken" [llength $spares]] \
     [format "%-24s%6d" "cells removed" [llength $removed]] \
     [format "%-24s%6d" "fill cells removed" $fill_removed] \
@@ -779,6 +1015,10 @@ set lines [list \
     $cones "" "cells removed:"]
 set lines [linsert $lines 2 "route: the plain router over the whole slice" ""]
 foreach entry $removed { lappend lines "  $entry" }
+lappend lines "" "present drivers sized up in place:"
+foreach entry $sized_present { lappend lines "  $entry" }
+lappend lines "" "present nets over $present_slew_ps ps on the global route that no size mended:"
+foreach entry $slow_present { lappend lines "  $entry" }
 write_report eco_report.txt [join $lines "\n"]
 
 # The removed cells, one name a line, for the exceptions of the ECO's
