@@ -583,10 +583,12 @@ signoff:
 # the figures with that record and refuses --release in a run that writes it.
 RELEASE_CONFIGS ?= signoff/trout_slice.toml signoff/trout_top.toml \
                    $(BUILD_ROOT)/late/trout_slice_eco.toml signoff/trout_top_eco.toml
+# RELEASE_JOBS, where set, is the number of cores that each run may use.
+RELEASE_JOBS ?=
 release:
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@for config in $(RELEASE_CONFIGS); do name=$$(basename $$config .toml); \
-	    signoff run $$config --release --out $(BUILD_ROOT)/signoff/$${name}_release \
+	    signoff run $$config --release $(if $(RELEASE_JOBS),-j $(RELEASE_JOBS)) --out $(BUILD_ROOT)/signoff/$${name}_release \
 	        > $(BUILD_ROOT)/signoff/$${name}_release.log 2>&1; tail -n 1 $(BUILD_ROOT)/signoff/$${name}_release.log; \
 	    grep -q '^SIGNOFF PASS' $(BUILD_ROOT)/signoff/$${name}_release.log || exit 1; done
 
