@@ -1840,14 +1840,25 @@ The ECO builds the change in the steps below.
    SATURATED set inputs and the VERSION bit) are taken from that netlist into
    the signed-off database and connected to the nets of the present cells.
    The binning units' part is mapped onto spare gates as described above.
+   A new input that reads the root net of a frozen fanout tree (a net that
+   drives present ``fanout_*`` buffers) reads the output of that tree's
+   buffer nearest to the present drivers of its cell's other inputs
+   instead, which carries the same value: such roots are driven by small
+   cells or flip-flops, and in L11 one more pin on them, routed again, took
+   their slew up to 367.7 ps (``u_hist_rdlat.slot_half_reg/QN``: 116.8 ps
+   in the frozen slice, 349.4 ps in L11).
 3. Present cells whose outputs lose every load are removed. These are the
    cells of the frozen bin clamp of each binning unit that the new bin select
    replaces, and each tie cell whose four spares were all taken.
 4. Each present net that takes three or more inputs of new cells or taken
-   spares drives one new buffer (``eco_cell_split_N``, BUFx4 before
-   sizing), and those inputs move to the buffer's output, so that the
-   present driver sees one input more than in the frozen slice and the
-   present loads keep their net.
+   spares, or one whose start lies more than 10 um from the net's driver,
+   drives one new buffer (``eco_cell_split_N``, BUFx4 before sizing), and
+   those inputs move to the buffer's output, so that the present driver
+   sees one input more than in the frozen slice and the present loads keep
+   their net. The buffer starts at the driver's output pin: L11 started it
+   at the mean of its loads, which drew the present net out across the
+   bank's word (trial P8: 26 pins over the slew limit on the global route,
+   the split buffers' own inputs among them).
 5. Fill cells are removed only where new cells go: inside the area of each
    binning unit, beside each bank's incrementer, and beside
    the status flip-flops and read multiplexer of ``csr``.
@@ -1867,10 +1878,21 @@ The ECO builds the change in the steps below.
    under the flow's constraints), while its global route read -247.0 ps: the
    loop's new nets are many-pin nets across a 64-bit word, whose routes run
    three to five times their half-perimeter. Trial P6 sized L11's new cells
-   on its global route and read -9.9 ps there. Present nets that the new
-   loads lengthen can still break the slew limit, since their drivers may
-   not be resized (trial P8: 16 pins up to 383.7 ps on the global route);
-   this is open.
+   on its global route and read -9.9 ps there. Where the repair's added
+   cells find no place, the fill around them is cleared wider (2, 4, then
+   8 um). A present net that the edits gave or took a pin is routed again
+   too, and in the banks the global route takes some such nets around the
+   new wires (trial P9: ``_12829_``, 24.6 um tall, at 396.1 ps of slew
+   from its AO21x1 driver, against 99.8 ps in the frozen slice). The
+   combinational driver of each such net whose pins read over 290 ps on
+   the global route takes the next larger drive of its function and
+   threshold voltage at its own origin, where the sites on its right hold
+   only fill; flip-flops, clock gates and macros are not sized, and a net
+   that no size mends is listed in the ECO report. Trial P10 with steps 2,
+   4 and 7 as written here, on R26: -128.1 ps before this repair and
+   +16.6 ps after it at SS under the flow's constraints, no slew violation,
+   and two AO21x1 drivers sized to AO21x2, all on the global route (not
+   routed).
 8. The plain detailed router then runs over the whole slice, as in the
    frozen flow: a route of the new nets alone, with the other nets held as
    special wires, leaves spacing violations against them that the router
@@ -1889,6 +1911,10 @@ Exception          Reason
 removed cells      frozen cells of the replaced cones and tie cells left without
                    a load (step 3)
 =================  ===============================================================
+
+Present drivers sized in step 7 keep their origin; the placement comparison
+is expected to count them as resized, not moved, and the ECO's sign-off
+shows whether it does.
 
 The placement comparison counts a removed start cell as a change, but
 neither an added cell nor fill, and an exception that matches no change

@@ -1,0 +1,69 @@
+=====================================================================
+Twelfth pass: split buffers at the driver, fanout leaves, the ECO L12
+=====================================================================
+
+This record holds the trials P9 and P10, which changed the late-change
+ECO stage (``flow/late_eco.tcl``) at f75c096, and the ECO L12 that ``make``
+then built with it. P9 and P10 ran the stage itself on the signed-off slice
+R26 (the sixth ``make signoff`` at 993d862) in a clone outside the flow, at
+eight threads, and stopped after its repair on the global route, before
+the detailed route: their figures are of the global route's parasitics,
+not routed. Setup is at SS under the flow's SDC (the clock's 35 ps and the
+late change's 100 ps of uncertainty on the banks' clocks). Hold read in
+these sessions is -30.6 ps at FF on present paths from ``bus_in*`` to the
+bus registers, which no ECO cell touches and which the frozen slice meets
+on its extracted wires; it is the global route's estimate of unchanged
+nets, and the ECO's extraction settles it (P8 read the same gap).
+
+1 Where the present nets' slew came from
+========================================
+
+After P8, the pins over the 320 ps slew limit were on four present nets.
+Their slews in the frozen slice R26, on its own SPEF, and in L11, routed:
+
+=================  ======================================  ========  ========
+Net                Driver                                  R26 (ps)  L11 (ps)
+=================  ======================================  ========  ========
+``_12829_``        ``_29679_`` AO21x1                      99.8      358.5
+``_13173_``        ``_30054_`` NAND2x1 (fanout tree root)  103.3     367.7
+``_00030_``        ``u_hist_rdlat.slot_half_reg`` QN        117.0     365.8
+``_14884_``        fanout tree root                        286.2     340.4
+=================  ======================================  ========  ========
+
+(each net's worst pin in L11's sign-off report, and the same pin in R26,
+read with a 50 ps limit set in the session so that every pin was listed). In L11, ``_12829_`` lost one load to
+the replaced cone and took one split buffer, and its wire capacitance rose
+from 5.2 fF to 23.7 fF for pins that span the same 24.6 um. The global
+route of P9 took ``_13173_`` from its driver at (54, 107) um east on M6 to
+66 um, north on M3 to 145 um and back to a load at (59, 121) um: a present
+net that the edits touched is routed again after the new cells' nets have
+taken the tracks above the banks, and goes round them. Section 1 of
+``eleventh_pass.rst`` found no such detour for the new many-pin nets; for
+these present nets there is one.
+
+2 Trials
+========
+
+- P9: split buffers start at the present driver's output pin instead of
+  the mean of their loads, and a present net also splits for a single new
+  input that starts more than 10 um from the driver: 1,650 inputs behind
+  420 buffers (L11: 1,366 behind 182; 238 split for distance alone). The
+  global route read -67.1 ps before its repair and +5.0 ps after (L11's
+  placed database with P8's repair: -247.0 and -2.5 ps). 19 pins on the
+  four present nets above still read up to 396.1 ps.
+- P10: as P9, and a new input that reads the root of a frozen fanout tree
+  reads the output of that tree's buffer nearest to its cell's other
+  present drivers instead (315 inputs); the repair's added cells are
+  legalized with fill cleared at 2, 4 and then 8 um (P10's first run
+  stopped on DPL-0036 with 2 um, 3 of 6 buffers unplaced); and the
+  combinational driver of a present net still over 290 ps takes the next
+  larger drive at its own origin where fill alone lies to its right. It
+  read -128.1 ps before the repair (one fanout buffer more on the moved
+  inputs' paths) and +16.6 ps after, with 36 new cells resized and 6
+  added, two present drivers sized (``_29679_`` and ``_29929_``, AO21x1 to
+  AO21x2) and no pin over the slew limit, all on the global route. Its
+  new inputs sit behind 412 split buffers (216 for distance alone).
+
+Both trials put the new cells in place with 48,000 to 49,000 fill cells
+removed, and their legalization needed 8 um of cleared fill (L11: 1 um).
+The committed stage is P10's.
