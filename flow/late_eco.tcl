@@ -850,7 +850,24 @@ foreach net_name [lsort [dict keys $touched]] {
     }
     if {!$done} { lappend slow_present [format "%s (%s, %.1f ps)" $net_name [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}] $worst] }
 }
-if {[llength $sized_present]} { estimate_parasitics -global_routing }
+# The legalizer keeps the cells that it read at its last call, and the fill
+# placed after the route went into the sites that a sized driver now covers
+# (L12: _29679_ and _29929_ overlapped two ECO_FILLER cells, and the stage
+# stopped on DPL-0033 after a clean route of 165 minutes). A legalization
+# that may move nothing, with the present cells locked, makes it read the
+# sized cells again; the check below stops the stage here, before the route.
+if {[llength $sized_present]} {
+    set size_locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $present_insts [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend size_locked $inst
+    }
+    detailed_placement -max_displacement {0 0}
+    foreach inst $size_locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    estimate_parasitics -global_routing
+}
 set timing_global_sized [timing_summary]
 puts "present drivers sized up in place at [elapsed]: [llength $sized_present], [llength $slow_present] slow present nets left"
 foreach entry $sized_present { puts "  sized: $entry" }
@@ -913,6 +930,9 @@ if {[catch {detailed_route {*}$route_args} message]} {
     error "DRT-1231: [llength [lsort -unique $listed]] nets listed in $access_file; the stage runs again"
 }
 puts "detailed route done at [elapsed]"
+# The routed database is kept, so that a stop in the steps after the route
+# can be looked into, and its route used again by hand, without a new route.
+write_db $stage_dir/eco_routed.odb
 
 set markers 0
 if {[file exists $stage_dir/eco_route_drc.rpt]} {

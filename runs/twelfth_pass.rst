@@ -67,3 +67,39 @@ these present nets there is one.
 Both trials put the new cells in place with 48,000 to 49,000 fill cells
 removed, and their legalization needed 8 um of cleared fill (L11: 1 um).
 The committed stage is P10's.
+
+3 The ECO L12
+=============
+
+L12 ran ``make late-eco`` (``ECO_THREADS=8``) in a clone of main at f6dfab6,
+on the sixth run's build (R26 and its patched netlist), from 16:30 UTC,
+through a shell driver outside the repository that calls the late lane's
+make targets in the order of ``make signoff``; ``make release`` of the frozen configurations ran beside it from
+16:37 to 17:58 at six cores. Its stage log excerpt is ``eco_stage_l12.txt``.
+
+- The stage repeated P10 exactly up to its detailed route: 315 inputs on
+  fanout leaves, 1,623 inputs behind 412 split buffers, 48,262 fill cells
+  removed, -128.1 ps before and +16.6 ps after the repair on the global
+  route at SS under the flow's SDC, two AO21x1 drivers sized to AO21x2,
+  no present net over 290 ps.
+- Its detailed route over the whole slice reached 0 violations after 14
+  passes (9,564 after the first, 23 in the two before the last) and ended
+  165.4 minutes into the stage (L11: 0 after 13 passes, 112.7 minutes,
+  with nothing beside it).
+- The stage then stopped on DPL-0033 after placing 46,863 fill cells: the
+  two sized drivers overlapped two of the new fill cells. The legalizer
+  keeps the cells that it read at its last call, which came before the
+  sizing, so ``filler_placement`` filled the sites that the wider cells
+  now cover. No database was written after the route, so L12 left no
+  routed database, no extraction and no sign-off figure, and the late
+  lane's later parts did not run (``late_eco FAIL 9950`` s).
+
+The stage now (i) runs a legalization that may move nothing, with the
+present cells locked, after sizing present drivers, so that the legalizer
+reads the sized cells again, and checks the placement there, before the
+route, and (ii) writes ``eco_routed.odb`` right after the detailed route.
+A session on R26 that legalized once, sized ``_29679_`` to AO21x2 at its
+origin and placed fill reproduced the overlap (DPL-0033); with the added
+legalization the fill went round it and the check passed. Trial P11 runs
+the changed stage up to its global route, with fill placed and checked
+there.
