@@ -64,12 +64,26 @@ So the frozen design is signed off at both levels again from one
 `make signoff`, and the late change is not; release 1.0 is not declared.
 
 Since that run, the ECO stage repairs the new cells on the global route's
-parasitics before its detailed route (`runs/eleventh_pass.rst`): on L11's
-placed database that repair read -247.0 ps before and -9.9 ps after under
-the flow's SDC (trial P8 at 67b7967, read back from its database, not routed). The changed stage has not yet run in
-`make`, so L11 stays the ECO of record. The top's ECO configuration now
-names the frozen top's DEF as its [frozen] start, and its frozen check alone
-passed 24 of 24 items on the sixth run's build.
+parasitics before its detailed route (`runs/eleventh_pass.rst`), starts
+each split buffer at its present driver, moves new inputs from a frozen
+fanout tree's root to its nearest leaf, and sizes up in place the
+combinational driver of a present net that still reads over 290 ps
+(`runs/twelfth_pass.rst`). Trial P10 ran that stage on R26 up to its
+global route: -128.1 ps before and +16.6 ps after the repair at SS under
+the flow's SDC, no slew violation, two drivers sized (not routed). The
+ECO L12 (f6dfab6, on R26) repeated it, routed the whole slice to
+0 violations in 14 passes, and then stopped on DPL-0033: the fill placed
+after the route overlapped the two sized drivers, since the legalizer still
+held the cells that it had read before the sizing. No database was kept
+after the route, so L12 has no sign-off figure. The stage now makes the
+legalizer read the sized cells again and checks the placement before the
+route (trial P11 placed and checked the fill there), and keeps its routed
+database. L11 stays the ECO of record.
+
+`make release` ran the release bars of the two frozen configurations on
+the sixth run's build (R26, R27) from a clone at f6dfab6: **SIGNOFF PASS**
+at both levels (`runs/release_frozen_r26_r27.txt`). The two ECO
+configurations have not been signed off, so release 1.0 is not declared.
 
 ## RTL freeze
 
@@ -159,7 +173,7 @@ the kit is copied into the repository.
 | `make gds`, `make views` | both levels to GDS and views, into `build/trout_slice` and `build/trout_top` |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and stand-alone SDC by mode and corner of each level in `build/handoff/LEVEL/`, and of the ECO slice in `build/handoff/eco/` where it has been built |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs with `--record`, and the routed floorplan, reset, scan, latency, late-change, ECO, flat timing and IR sum checks, the slice's sign-off beside the top's build; beside them the late-change ECO, its sign-off and checks, and the top's sign-off on the ECO slice; then `make handoff` of both levels and the ECO (wall times in `build/signoff_all/times.txt`) |
-| `make release` | the release bars (`signoff run ... --release`) of the four configurations, each in a run of its own, after the record of `make signoff` is committed (not yet run) |
+| `make release` | the release bars (`signoff run ... --release`) of the four configurations, each in a run of its own, after the record of `make signoff` is committed; `RELEASE_CONFIGS` names fewer and `RELEASE_JOBS` sets the cores of each run (run on the frozen configurations only, on R26 and R27) |
 | `make flat-timing` | flat timing of the cluster with each slice copy's parasitics, at SS and FF, in `func` and `shift` |
 | `make check-floorplan-final`, `make check-latency`, `make check-ir-sum` | routed utilization, outline, channels, SLVT share and scan; the six-cycle latency; the IR sum of both levels |
 | `make check-late-change`, `make test-late-change`, `make check-eco` | the slack kept for the late change on the routed slice in mode `func`, and its bad input (a 1,000 ps limit); each level's routed timing after the ECO stage's threshold-voltage swaps and its slew and hold repair |
@@ -205,23 +219,24 @@ when the content of its inputs changes. `build/` is not committed.
 - The late change's ECO (L11 on R26, sixth `make signoff`) misses setup
   at SS by 195.2 ps under sign-off's constraints (295.2 ps under the
   flow's, -151.3 ps on the increment loop in `make late-change-slack`)
-  and slew on 36 new cells' inputs (up to 384 ps). The split buffers of
-  3f7e417 took the new fanout off the frozen tree roots, which L9 had
-  blamed, but the router takes some new nets in the banks' busiest rows up
-  to five times their half-perimeter, and the stage repairs on placement
-  estimates. Sizing the new cells on the extracted wires read -40.2 ps
-  under the flow's SDC in trial P2, without legalizing or rerouting them;
-  the stage now repairs the new cells on the global route instead, which
-  sees those wires (L11's guides read -247.0 ps against -295.2 ps routed;
-  trial P8 repaired them to -9.9 ps read back), but it has not yet run in `make`, and
-  slew on 16 pins of present nets that take new loads stays over the limit
-  there (`runs/eleventh_pass.rst`). The ECO's utilization is 54.2% against 54.0%. Its boundary arcs
-  moved by up to 19.0 ps at SS (`make check-lib-arcs` fails on any move
-  over 0.5 ps), and its wire length grew by 32,400 um, of which 29,080 um
-  is on new nets, so the router redraws present nets too. The DRT-1231
-  stop of L7 and L9 did not recur with the two pins listed from them.
-  Flat timing with the ECO slice fails only in `func` at SS (-195.2 ps,
-  296 endpoints) (`signoff/pending`, rows `late_eco/trout_slice` and
+  and slew on 36 pins (up to 384 ps), on new cells' inputs and on present
+  nets that took new loads (`runs/signoff_trout_slice_eco_l11.txt`). The
+  router takes some new nets in the banks' busiest rows up to five times
+  their half-perimeter, and present nets that the edits touched were
+  routed again around the new wires (`_12829_`: 99.8 ps of slew in R26,
+  358.5 ps in L11). The stage now repairs on the global route, which sees
+  those wires, and keeps present nets short (trial P10: +16.6 ps and no
+  slew violation on the global route, not routed); its first run in
+  `make` (L12) routed clean and stopped on the fill (see Status), so no routed
+  figure of it exists yet. Two attempts (L9, L11) have been judged by
+  sign-off and failed; the third is not yet judged. The ECO's utilization
+  is 54.2% against 54.0% (L11); P10 puts 412 split buffers where L11 put
+  182, so it will not fall. L11's boundary arcs moved by up to 19.0 ps at
+  SS (`make check-lib-arcs` fails on any move over 0.5 ps), and its wire
+  length grew by 32,400 um, of which 29,080 um is on new nets, so the
+  router redraws present nets too. Flat timing with the ECO slice fails
+  only in `func` at SS (-195.2 ps, 296 endpoints) (`signoff/pending`,
+  rows `late_eco/trout_slice` and
   `check_floorplan/trout_slice_eco/utilization`).
 - L7's fill stall is fixed (21e8e69): the stage released its locked
   cells through handles of fill cells that it had destroyed, which broke
@@ -239,9 +254,10 @@ when the content of its inputs changes. `build/` is not committed.
   committed record: R20's sign-off, started with `scripts/signoff_all.sh`'s
   command as it stood at 1efb9f7, stopped so at once. `make signoff` now records only, and
   `make release` runs the release bars of the four configurations, each in
-  a run of its own, after the record is committed; it has not been run,
-  since the ECO configurations do not sign off (L11, sixth `make signoff`,
-  993d862).
+  a run of its own, after the record is committed; it has been run on the
+  two frozen configurations only (both **SIGNOFF PASS** on R26 and R27,
+  `runs/release_frozen_r26_r27.txt`), since the ECO configurations do not
+  sign off.
 - The V1.M1.EN.1 markers of R7 and R9 (router vias at the end of the clock
   gates' 18 nm `SE` and `ENA` pins) did not appear in sign-off's DRC of
   R10, R21 or R22 (6830594); their cause in the router is not removed.
