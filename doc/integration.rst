@@ -419,7 +419,11 @@ the router takes some of them up to five times their half-perimeter
 (``eco_net_694``, 125.1 um for 25.5 um), which the stage's repair on
 placement estimates cannot see. A trial that sized the new cells on L11's
 extracted wires, without legalizing or rerouting them, read -40.2 ps
-(trial P2).
+(trial P2). The stage now repairs on the global route, starts split buffers
+at the present driver, moves new inputs from fanout roots to their leaves
+and sizes present drivers in place (``runs/twelfth_pass.rst``); its first
+run in ``make``, L12 (f6dfab6), routed clean and stopped on its fill, and
+left no database, so no figure of that stage stands in the table above.
 
 13 Open Items and Estimates
 ===========================
@@ -443,7 +447,8 @@ The items below are open in the delivered views.
 - The late change's ECO database (L11) misses setup (section 12) and the
   utilization limit, and its boundary arcs moved by up to 19.0 ps at SS,
   within every port budget. The ECO is not signed off, and release 1.0 is
-  not declared.
+  not declared. ``make release`` passed the release bars of the two frozen
+  configurations on R26 and R27 (``runs/release_frozen_r26_r27.txt``).
 - DRC ran on sampled windows of the die (36 of 150 on the slice R10, 143 of
   713 on the top R11). The router's V1.M1.EN.1 markers on the clock gates'
   ``SE`` and ``ENA`` pins, seen in R7 and R9, did not appear in those
