@@ -103,3 +103,20 @@ origin and placed fill reproduced the overlap (DPL-0033); with the added
 legalization the fill went round it and the check passed. Trial P11 runs
 the changed stage up to its global route, with fill placed and checked
 there.
+
+4 The ECO L13
+=============
+
+L13 ran ``make late-eco`` with the mended stage (1a0bdeb) on R26 in the same
+clone, at 14 threads, from 19:27 UTC. Up to its route it repeated L12
+exactly (+16.6 ps at SS on the global route, the same two drivers sized),
+and the placement check after the sizing passed. Its route stood at 903
+violations after four passes at 20:44 (L12: 942), at about 16 to 20
+minutes a pass, and was ended unfinished at 20:50 so that this pass's
+work could land; it has no routed database or figure either. A route of
+the whole slice after this ECO takes about two to three hours on this
+machine, so the stage's next run needs a session of its own with the
+sign-off runs after it.
+
+A local ``.ci/run`` on a clean clone of 61dbe2a, with an empty HOME and
+``CI_CORES=8`` beside L13's route, passed 17 of 17 steps in 1,690 s.

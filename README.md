@@ -78,7 +78,7 @@ held the cells that it had read before the sizing. No database was kept
 after the route, so L12 has no sign-off figure. The stage now makes the
 legalizer read the sized cells again and checks the placement before the
 route (trial P11 placed and checked the fill there), and keeps its routed
-database. L11 stays the ECO of record.
+database. L13 ran the mended stage and was ended in its route (903 violations after four passes) before this landing. L11 stays the ECO of record.
 
 `make release` ran the release bars of the two frozen configurations on
 the sixth run's build (R26, R27) from a clone at f6dfab6: **SIGNOFF PASS**
