@@ -112,7 +112,7 @@ clone, at 14 threads, from 19:27 UTC. Up to its route it repeated L12
 exactly (+16.6 ps at SS on the global route, the same two drivers sized),
 and the placement check after the sizing passed. Its route stood at 903
 violations after four passes at 20:44 (L12: 942), at about 16 to 20
-minutes a pass, and was ended unfinished at 20:50 so that this pass's
+minutes a pass, and was ended unfinished at 20:44 so that this pass's
 work could land; it has no routed database or figure either. A route of
 the whole slice after this ECO takes about two to three hours on this
 machine, so the stage's next run needs a session of its own with the
