@@ -100,9 +100,13 @@ reads the sized cells again, and checks the placement there, before the
 route, and (ii) writes ``eco_routed.odb`` right after the detailed route.
 A session on R26 that legalized once, sized ``_29679_`` to AO21x2 at its
 origin and placed fill reproduced the overlap (DPL-0033); with the added
-legalization the fill went round it and the check passed. Trial P11 runs
-the changed stage up to its global route, with fill placed and checked
-there.
+legalization the fill went round it and the check passed. Trial P11 ran
+the changed stage up to its global route and placed and checked fill
+there; the check passed, and there was no slew or capacitance violator on the
+global route (excerpt ``eco_global_repair_p11.txt``; its placed database,
+before the trial's fill, is ``placed_trout_slice_eco_p11.png``: the new
+cells in the banks' middle rows, white where fill was taken out around
+them and not yet put back).
 
 4 The ECO L13
 =============

@@ -68,7 +68,7 @@ parasitics before its detailed route (`runs/eleventh_pass.rst`), starts
 each split buffer at its present driver, moves new inputs from a frozen
 fanout tree's root to its nearest leaf, and sizes up in place the
 combinational driver of a present net that still reads over 290 ps
-(`runs/twelfth_pass.rst`). Trial P10 ran that stage on R26 up to its
+(`runs/twelfth_pass.rst`). Trial P10 ran that stage (f75c096) on R26 up to its
 global route: -128.1 ps before and +16.6 ps after the repair at SS under
 the flow's SDC, no slew violation, two drivers sized (not routed). The
 ECO L12 (f6dfab6, on R26) repeated it, routed the whole slice to
@@ -77,8 +77,8 @@ after the route overlapped the two sized drivers, since the legalizer still
 held the cells that it had read before the sizing. No database was kept
 after the route, so L12 has no sign-off figure. The stage now makes the
 legalizer read the sized cells again and checks the placement before the
-route (trial P11 placed and checked the fill there), and keeps its routed
-database. L13 ran the mended stage and was ended in its route (903 violations after four passes) before this landing. L11 stays the ECO of record.
+route (trial P11 placed and checked the fill there, with no slew violator on the global route; `runs/placed_trout_slice_eco_p11.png`), and keeps its routed
+database. L13 ran the mended stage (1a0bdeb) and was ended in its route (903 violations after four passes) before this landing. L11 stays the ECO of record.
 
 `make release` ran the release bars of the two frozen configurations on
 the sixth run's build (R26, R27) from a clone at f6dfab6: **SIGNOFF PASS**
