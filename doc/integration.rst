@@ -336,8 +336,8 @@ by the budgets of section 6.
 ``irq[3:0]`` are level outputs registered on ``clk``. ``irq[i]`` is high
 while IRQ_STATUS[i] and IRQ_ENABLE[i] are both 1. A write of 1 to the
 IRQ_STATUS bit clears it, and a source that is still active sets it again.
-The TRACE interrupt, for example, stays asserted until records have been read
-below TRACE_LEVEL. An interrupt controller on another clock must synchronize
+The TRACE interrupt, for example, can be cleared only once records have been
+read below TRACE_LEVEL. An interrupt controller on another clock must synchronize
 the outputs.
 
 11 Scan

@@ -190,9 +190,12 @@ At each ``ts_sample`` strobe the slice takes each class's sample byte count
 and outstanding count, clears the sample byte count, and issues one
 ``hist_bw`` and one ``hist_occ`` increment per cycle, class 0 first. The bins
 are ``min(bytes >> BW_SHIFT, BINS - 1)`` and ``min(outstanding >> OCC_SHIFT,
-BINS - 1)``. Sample increments are made only while ``CONTROL.enable`` is 1. A
-strobe that arrives before the previous sequence has issued its last increment
-is ignored, and its bytes are counted in the next sample.
+BINS - 1)``. Sample increments are made only while ``CONTROL.enable`` is 1.
+``CONTROL.enable`` is taken when the strobe is taken, and the strobe's
+increments are issued whole or not at all. A strobe that arrives before the
+previous sequence has issued its last increment is ignored, and its bytes are
+counted in the next sample. With SAMPLE_CYCLES at 16 or more, no strobe is
+ignored at any class count.
 
 4 DMA Bus
 =========
@@ -356,6 +359,8 @@ listed below.
 Access                                                     Outcome
 =========================================================  ===========================================
 target above 4                                             ``ERROR``, from the root
+opcode other than READ, WRITE or READ_CLEAR                ``ERROR``, from the root after two flits
+host packet with a gap between its flits                   ``ERROR``, from the root after the last flit
 unmapped address                                           ``ERROR``
 WRITE to a counter                                         ``ERROR``, counter unchanged
 WRITE to a read-only register                              ``OK``, ignored
@@ -463,7 +468,8 @@ Address            Name           Type  Fields
 =================  =============  ====  ===============================================================
 
 A read of TRACE_DATA_LO or TRACE_DATA_HI while the trace buffer is empty
-returns 0 and removes nothing. The merge adds the window summaries of the four
+returns 0 and removes nothing. A TRACE_DATA_LO read of an empty buffer holds no
+record. The merge adds the window summaries of the four
 slices when all four summary links hold a beat, adds them field by field and
 writes the sums to WINDOW_TOTAL of that beat's class.
 
@@ -747,7 +753,9 @@ The outcomes on the ring are listed below.
 ===================================================  ===========================================================
 Case                                                 Outcome
 ===================================================  ===========================================================
-header sent while ``ring_out_ready`` is low          dropped, with the rest of its packet
+header sent while ``ring_out_ready`` is low          dropped, as is every flit that arrives while
+                                                     ``ring_out_ready`` is low; a flit that arrives after the
+                                                     rise is taken as a header
 second access while one is in progress               held off by ``ring_out_ready``, one access on the ring
 core reset of a slice with an access taken           node answers ``NOT_READY`` at once
 core answer arriving after a ``NOT_READY``           discarded
@@ -789,8 +797,10 @@ Port                 ``rst_n`` low, ``ring_rst_n`` high         ``ring_rst_n`` l
 ===================  =========================================  ===============================================
 ``tapN_*``           ignored until ``READY``                    observed and counted as usual
 ``busN_*``           passes, two cycles                         passes, two cycles
-``ring_in_*``        taken, slice accesses answered             dropped
-                     ``NOT_READY``
+``ring_in_*``        taken. An access that reaches its core     dropped
+                     before the core has left reset is
+                     answered ``NOT_READY``, and a later one
+                     is served
 ``ring_out_ready``   unchanged                                  low until the MARKER returns
 ``ring_out_*``       RESPONSEs continue                         no flit, a RESPONSE in progress is cut
 ``irq``              low, IRQ_STATUS and IRQ_ENABLE cleared     unchanged

@@ -389,9 +389,12 @@ outstanding count, and clears the sample byte count. It then issues one
 bandwidth increment and one occupancy increment per cycle, class 0 first, to
 ``hist_bw`` and ``hist_occ``. The bandwidth bin is ``min(bytes >> BW_SHIFT,
 BINS - 1)`` and the occupancy bin is ``min(outstanding >> OCC_SHIFT, BINS -
-1)``. Sample increments are made only when ``CONTROL.enable`` is 1. A
-``ts_sample`` strobe that arrives before the previous sequence has issued its
-last increment is ignored, and its bytes are counted in the next sample. The
+1)``. Sample increments are made only when ``CONTROL.enable`` is 1.
+``CONTROL.enable`` is taken when the strobe is taken, and the strobe's
+increments are issued whole or not at all. A ``ts_sample`` strobe that
+arrives before the previous sequence has issued its last increment is
+ignored, and its bytes are counted in the next sample. With
+SAMPLE_CYCLES at 16 or more, no strobe is ignored at any class count. The
 outstanding count of a sample includes the requests and excludes the
 completions registered at or before the strobe edge. The sample byte count
 includes the requests registered at that edge and saturates at 2^32 - 1.
@@ -588,6 +591,7 @@ entry that leaves in a cycle counts as free in that cycle. A read and a write ou
 the same cycle. When the queue is full, a new record is dropped and
 ``OUTLIER_LOST`` is set. When one entry is free and two records arrive, the
 read record is kept, the write record is dropped and ``OUTLIER_LOST`` is set.
+When both are kept, the read record is queued ahead of the write record.
 
 6.2 Window summaries
 --------------------
@@ -639,7 +643,7 @@ TRACE_DATA_HI returns the upper half of the held record and removes it. A
 read of TRACE_DATA_HI without a preceding TRACE_DATA_LO read fetches the
 oldest record and removes it. Repeated TRACE_DATA_LO reads return the same
 record. A read of either register while the buffer is empty returns 0 and
-removes nothing. TRACE_COUNT does not count a record that the merge holds in
+removes nothing. A TRACE_DATA_LO read of an empty buffer holds no record. TRACE_COUNT does not count a record that the merge holds in
 its write register and has not yet written. The round-robin order is slice 0
 to 3, starting at slice 0 after reset.
 
@@ -969,8 +973,8 @@ the period of 10,000 ps leaves them loose.
 -----------
 
 Each DMA bus passes through one column, and each slice holds one register
-stage of its bus at mid-height, so a bus bit crosses three windows on its way
-from the north pin of the top to the south pin. The windows are listed below.
+stage of its bus (section 10.2), so a bus bit crosses three windows on its
+way from the north pin of the top to the south pin. The windows are listed below.
 
 ======  =================================================  =============
 Window  From, to                                           Length (ps)
@@ -1177,8 +1181,11 @@ The latency and sample columns face each other, so both increment loops sit
 in the strip between them, at the pins of their macros. Each macro keeps its
 pins on a vertical edge on M4. The north macros are placed against the north
 core edge and the south macros against the south core edge. This leaves a
-band about 59 um tall at mid-height with no macro, which holds the bus stage,
-the logic shared by both directions and the routing between the halves.
+band about 59 um tall at mid-height with no macro, which holds the logic
+shared by both directions and the routing between the halves. Placement
+puts the bus registers in the south part of the slice, most of them beside
+their ``bus_out`` pins at the south core edge, so a bit's net from its
+``bus_in`` port buffer to its register is up to about 140 um long.
 
 A strip along the pin edge of each macro is kept at low placement density for
 its hold buffers. Row segments between and beside the macros are short, and
