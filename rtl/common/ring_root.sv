@@ -124,6 +124,11 @@ module ring_root
     // Host packet
     // -------------------------------------------------------------------------
 
+    // A host packet is four flits for WRITE and two for every other opcode.
+    function automatic logic [1:0] host_trailing_flits(input logic [3:0] opcode);
+        host_trailing_flits = (opcode == OPCODE_WRITE) ? 2'd3 : 2'd1;
+    endfunction
+
     assign request_opcode = request_header[15:12];
     assign request_target = request_header[11:9];
     assign request_local  = is_access(request_opcode) && !request_broken && (request_target == TARGET_TOP);
@@ -132,8 +137,8 @@ module ring_root
     always_ff @(posedge ring_clk) begin
         if (state == IDLE) begin
             request_header <= host_flit_data;
-            collect_left   <= trailing_flits(host_flit_data[15:12]);
-        end else if (state == COLLECT) begin
+            collect_left   <= host_trailing_flits(host_flit_data[15:12]);
+        end else if ((state == COLLECT) && host_flit_valid) begin
             collect_left   <= collect_left - 2'd1;
         end
     end
@@ -160,7 +165,8 @@ module ring_root
         end
     end
 
-    // A packet that stops before its last flit is answered ERROR.
+    // A packet with a gap is still taken to its last flit, and then answered
+    // ERROR, so that none of its flits is read as a header.
     always_ff @(posedge ring_clk) begin
         if (state == IDLE) begin
             request_broken <= 1'b0;
@@ -182,14 +188,12 @@ module ring_root
                 end
             end
             IDLE : begin
-                if (host_flit_header && (trailing_flits(host_flit_data[15:12]) == 2'd0)) begin
-                    state_next = DISPATCH;
-                end else if (host_flit_header) begin
+                if (host_flit_header) begin
                     state_next = COLLECT;
                 end
             end
             COLLECT : begin
-                if (!host_flit_valid || (collect_left == 2'd1)) begin
+                if (host_flit_valid && (collect_left == 2'd1)) begin
                     state_next = DISPATCH;
                 end
             end

@@ -222,7 +222,7 @@ module ring_tb;
 
     // Sends one access and checks its answer. Returns 0 if a ring reset took it.
     task automatic access(input logic [3:0] opcode, input logic [2:0] target, input logic [15:0] address,
-                          input logic [31:0] wdata, input bit cut = 0, input bit junk = 0);
+                          input logic [31:0] wdata, input bit gap = 0, input bit junk = 0);
         logic [15:0] flits [4];
         int n, lvl;
         time t_send;
@@ -232,8 +232,7 @@ module ring_tb;
         logic [31:0] data;
         flits[0] = {opcode, target, 7'd0, 2'd0};
         flits[1] = address; flits[2] = wdata[15:0]; flits[3] = wdata[31:16];
-        n = (opcode == 2) ? 4 : (opcode == 1 || opcode == 3) ? 2 : (opcode == 4) ? 3 : 1;
-        if (cut && n > 1) n = n - 1;
+        n = (opcode == 2) ? 4 : 2;
         lvl = target;
         // wait for ready
         @(negedge ring_clk);
@@ -242,11 +241,15 @@ module ring_tb;
         t_send = $time;
         expecting = 1; resp_count = 0;
         for (int i = 0; i < n; i++) begin
+            // idle cycles before the last flit
+            if (gap && i == n - 1) begin
+                host_in_valid = 0; host_in_data = 16'hxxxx;
+                repeat ($urandom_range(1, 12)) @(negedge ring_clk);
+            end
             host_in_valid = 1; host_in_data = flits[i];
             @(negedge ring_clk);
         end
-        host_in_valid = 0; host_in_data = 16'hxxxx;
-        if (cut) begin @(negedge ring_clk); host_in_data = 0; end
+        host_in_valid = 0;
         host_in_data = 0;
         // flits sent while ready is low, up to the cycle before it rises, must all be dropped
         if (junk) junk_request = 1;
@@ -274,8 +277,8 @@ module ring_tb;
             $display("ERROR %t bad response header %h for target %0d", $time, resp[0], target); errors++; end
         case (st) 0: n_ok++; 1: n_busy++; 2: n_not_ready++; 3: n_error++; endcase
         if ($test$plusargs("adebug")) $display("%t access op %0d target %0d addr %h sent %t -> status %0d data %h", $time, opcode, target, address, t_send, st, data);
-        if (opcode < 1 || opcode > 3 || target > 4 || cut) begin
-            if (st != 3 || data != 0) begin $display("ERROR %t expected ERROR for opcode %0d target %0d cut %0d, got %0d %h", $time, opcode, target, cut, st, data); errors++; end
+        if (opcode < 1 || opcode > 3 || target > 4 || gap) begin
+            if (st != 3 || data != 0) begin $display("ERROR %t expected ERROR for opcode %0d target %0d gap %0d, got %0d %h", $time, opcode, target, gap, st, data); errors++; end
             return;
         end
         if (st == 2) begin
@@ -355,22 +358,22 @@ module ring_tb;
         logic [2:0] target;
         logic [15:0] address;
         logic [31:0] wdata;
-        bit cut;
+        bit gap;
         bit junk;
         r = $urandom_range(0, 99);
         opcode = 4'($urandom_range(1, 3));
         target = 3'($urandom_range(0, 4));
         address = 16'($urandom_range(0, 15));
         wdata = $urandom;
-        cut = 0;
+        gap = 0;
         if (r < 4) target = 3'($urandom_range(5, 7));
         else if (r < 7) address = 16'h0080;
         else if (r < 10) address = 16'h0100 + 16'($urandom_range(0, 255));
         else if (r < 12) opcode = 4'($urandom_range(4, 15));
-        else if (r < 14) begin cut = 1; end
+        else if (r < 14) gap = 1;
         else if (r < 18) address = 16'h00F0;
         junk = ($urandom_range(0, 9) == 0);
-        access(opcode, target, address, wdata, cut, junk);
+        access(opcode, target, address, wdata, gap, junk);
     endtask
 
     // ------------------------------------------------------------------ main
