@@ -74,7 +74,8 @@
       "+test=irq",
       "+test=hazards",
       "+test=classes",
-      "+test=resets"
+      "+test=resets",
+      "+test=framing"
     ]
   },
   "spec": "doc/spec.rst",

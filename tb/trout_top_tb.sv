@@ -362,6 +362,9 @@ module trout_top_tb;
   int          busy_seen;
   longint      access_ring_cycles [2];
   int          access_kinds [2];
+  longint      response_first_ring;
+  bit          ready_exact;
+  longint      ready_rise_ring;
 
   initial begin
     ring_in_valid      = 1'b0;
@@ -376,6 +379,8 @@ module trout_top_tb;
     busy_seen          = 0;
     access_ring_cycles = '{0, 0};
     access_kinds       = '{0, 0};
+    ready_exact        = 1'b0;
+    ready_rise_ring    = -1;
   end
 
   always @(negedge ring_clk) begin
@@ -404,10 +409,12 @@ module trout_top_tb;
           fail("the flits of a RESPONSE are not in consecutive cycles");
         if (flits_before >= 3) fail($sformatf("a RESPONSE has more than three flits (%h)", ring_out_data));
         else response_flits.push_back(ring_out_data);
+        if (flits_before == 0) response_first_ring = ring_cycle;
         last_flit_ring = ring_cycle;
         if (flits_before == 2) begin
           ring_ready_due     = ring_cycle + 8;
           ring_ready_seen    = 1'b0;
+          ready_rise_ring    = ring_cycle + 1;
         end
       end
     end else if (access_open && flits_before inside {[1:2]} && !ring_in_reset) begin
@@ -420,6 +427,14 @@ module trout_top_tb;
     if (ring_out_ready) ring_ready_seen = 1'b1;
     if (ring_cycle == ring_ready_due && !ring_ready_seen && ring_rst_n && ring_fall_ring < ring_ready_due - 16)
       fail("ring_out_ready did not rise within eight cycles of the last RESPONSE flit");
+
+    // exact ring_out_ready edges, where the test asks for them
+    if (ready_exact && access_open && !ring_in_reset && ring_cycle > access_header_ring && flits_before < 3
+        && ring_out_ready)
+      fail($sformatf("ring_out_ready is high %0d ring cycles after a header, before the last RESPONSE flit",
+                     ring_cycle - access_header_ring));
+    if (ready_exact && ring_cycle == ready_rise_ring && !ring_in_reset && !ring_out_ready)
+      fail("ring_out_ready did not rise in the cycle after the last RESPONSE flit");
   end
 
   task automatic wait_ring_ready(int limit = 4000);
@@ -446,7 +461,8 @@ module trout_top_tb;
   bit [1:0]  host_status;
   bit [31:0] host_rdata;
   bit [15:0] host_header;
-  int        host_gap_at;
+  int        host_gap_after [4];
+  longint    host_last_flit_ring;
   bit        host_discarded;
   bit        host_request;
   bit        host_done;
@@ -454,7 +470,7 @@ module trout_top_tb;
   initial begin
     host_request = 1'b0;
     host_done    = 1'b0;
-    host_gap_at  = -1;
+    clear_host_gaps();
     forever begin
       wait (host_request);
       serve_access();
@@ -462,6 +478,11 @@ module trout_top_tb;
       host_done    = 1'b1;
     end
   end
+
+  // idle ring cycles that the host leaves after each flit of its next packet
+  function automatic void clear_host_gaps();
+    foreach (host_gap_after[i]) host_gap_after[i] = 0;
+  endfunction
 
   task automatic ring_access(input int opcode, input int target, input bit [15:0] address, input bit [31:0] wdata,
                              output bit [1:0] status, output bit [31:0] rdata, output bit discarded);
@@ -501,13 +522,17 @@ module trout_top_tb;
     access_header_ring  = ring_cycle;
     access_header_cycle = cycle;
     foreach (flits[i]) begin
-      if (i == host_gap_at) begin
-        ring_in_valid = 1'b0;
-        @(negedge ring_clk);
-      end
-      ring_in_valid = 1'b1;
-      ring_in_data  = flits[i];
+      ring_in_valid       = 1'b1;
+      ring_in_data        = flits[i];
+      host_last_flit_ring = ring_cycle;
       @(negedge ring_clk);
+      if (i < flits.size() - 1) begin
+        repeat (host_gap_after[i]) begin
+          ring_in_valid = 1'b0;
+          ring_in_data  = 16'($urandom);
+          @(negedge ring_clk);
+        end
+      end
     end
     ring_in_valid = 1'b0;
     ring_in_data  = 16'($urandom);
@@ -1376,9 +1401,9 @@ module trout_top_tb;
     end
     foreach (gaps[i]) begin
       bit [15:0] address = (targets[i] == TARGET_TOP) ? TOP_TRACE_LEVEL : SLICE_CONTROL;
-      host_gap_at = gaps[i];
+      host_gap_after[gaps[i] - 1] = 1;
       expect_status(kinds[i], targets[i], address, STATUS_ERROR, "packet with a gap");
-      host_gap_at = -1;
+      clear_host_gaps();
       if (host_header[11:9] != 3'(targets[i]))
         fail($sformatf("ERROR answer to a packet with a gap carries target %0d, expected %0d", host_header[11:9],
                        targets[i]));
@@ -1740,6 +1765,161 @@ module trout_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: framing
+  // ---------------------------------------------------------------------------
+  // Host packets of every opcode with idle cycles between their flits, and
+  // flits that look like headers. Each must get one ERROR RESPONSE after its
+  // last flit and change nothing, which the model checks on the counters and
+  // registers read back at the end.
+
+  int        framing_gaps;
+  bit [31:0] framing_outlier [4];
+
+  task automatic test_framing();
+    boot();
+    ready_exact  = 1'b1;
+    framing_gaps = $urandom_range(10);
+    framing_setup();
+    gapped_packets();
+    lookalike_writes();
+    framing_state_check();
+    short_packets();
+    framing_state_check();
+  endtask
+
+  // 2 to 12 idle cycles, each length in turn
+  function automatic int next_gap();
+    return 2 + framing_gaps++ % 11;
+  endfunction
+
+  // A packet that the root must answer ERROR, with the gaps set in
+  // host_gap_after. quiet is the number of ring cycles after the answer in
+  // which nothing may come out and ring_out_ready must stay high.
+  task automatic expect_framing_error(int opcode, int target, bit [15:0] address, bit [31:0] wdata, int quiet,
+                                      string what);
+    bit [15:0] want = {OPCODE_RESPONSE, 3'(target), 7'd0, STATUS_ERROR};
+    string     gaps = $sformatf("gaps %0d %0d %0d", host_gap_after[0], host_gap_after[1], host_gap_after[2]);
+    plain_access(opcode, target, address, wdata);
+    clear_host_gaps();
+    if (host_discarded) begin
+      fail($sformatf("%s: opcode %0d target %0d (%s) got no answer", what, opcode, target, gaps));
+      return;
+    end
+    if (host_header != want || host_rdata != 32'd0)
+      fail($sformatf("%s: opcode %0d target %0d (%s) answered %h %h %h, expected %h 0000 0000", what, opcode, target,
+                     gaps, host_header, host_rdata[15:0], host_rdata[31:16], want));
+    if (response_first_ring <= host_last_flit_ring)
+      fail($sformatf("%s: opcode %0d target %0d (%s) answered in ring cycle %0d, before its last flit (ring cycle %0d)",
+                     what, opcode, target, gaps, response_first_ring, host_last_flit_ring));
+    repeat (quiet) begin
+      @(negedge ring_clk);
+      if (!ring_out_ready) begin
+        fail($sformatf("%s: ring_out_ready fell after the answer to opcode %0d target %0d (%s) with no header sent",
+                       what, opcode, target, gaps));
+        return;
+      end
+    end
+  endtask
+
+  // Known counts in latency counters 5 of every slice, and registers with
+  // known values that the gapped writes aim at.
+  task automatic framing_setup();
+    for (int s = 0; s < 4; s++) begin
+      slice_write(s, SLICE_CONTROL, 32'h1);
+      class_write(s, 0, CLASS_LIMIT_LO, 32'hFFFF_FFFF);
+      class_write(s, 0, CLASS_QOS, 32'h1F0);
+      framing_outlier[s] = $urandom;
+      class_write(s, 1, CLASS_OUTLIER, framing_outlier[s]);
+      schedule_clear(s);
+      for (int i = 0; i < 3 + s; i++) begin
+        void'(schedule(s, DIR_READ, i, 2 * i, 5, 44'h000_0012_3456));
+        void'(schedule(s, DIR_WRITE, i, 2 * i, 5, 44'h000_0012_3456));
+      end
+    end
+    wait_directed_done();
+    wait_cycles(20);
+    for (int s = 0; s < 4; s++)
+      for (int bank = BANK_RDLAT; bank <= BANK_WRLAT; bank++)
+        if (model.slices[s].counter(bank, 5) == 0)
+          fail($sformatf("bench left counter 5 of bank %0d in slice %0d at 0", bank, s));
+    top_write(TOP_TRACE_LEVEL, 32'h0000_0203);
+    top_write(TOP_THRESHOLD, 32'h0001_2345);
+  endtask
+
+  // Access opcodes to every target with the gap after each flit in turn,
+  // then after every flit. The other opcodes take two flits.
+  task automatic gapped_packets();
+    for (int target = 0; target < 8; target++) begin
+      bit [15:0] register = (target == TARGET_TOP) ? TOP_TRACE_LEVEL : SLICE_CLASS + 16'(16 + CLASS_OUTLIER);
+      bit [15:0] counter  = (target == TARGET_TOP) ? TOP_TRACE_LEVEL : 16'(256 * BANK_RDLAT + 5);
+      host_gap_after[0] = next_gap();
+      expect_framing_error(OPCODE_READ, target, register, 32'd0, 32, "READ with a gap");
+      host_gap_after[0] = next_gap();
+      expect_framing_error(OPCODE_READ_CLEAR, target, counter, 32'd0, 32, "READ_CLEAR with a gap");
+      for (int position = 0; position < 4; position++) begin
+        if (position < 3) host_gap_after[position] = next_gap();
+        else for (int i = 0; i < 3; i++) host_gap_after[i] = next_gap();
+        expect_framing_error(OPCODE_WRITE, target, register, $urandom, 32, "WRITE with a gap");
+      end
+    end
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode inside {OPCODE_READ, OPCODE_WRITE, OPCODE_READ_CLEAR}) continue;
+      for (int round = 0; round < 2; round++) begin
+        int target = (2 * opcode + round) % 8;
+        host_gap_after[0] = next_gap();
+        expect_framing_error(opcode, target, round ? 16'h0005 : {OPCODE_READ_CLEAR, 3'(target % 4), 9'd0}, 32'd0, 32,
+                             "header that is not an access, with a gap");
+      end
+    end
+  endtask
+
+  // WRITEs whose later flits read as READ_CLEAR and WRITE headers, for
+  // instance a READ_CLEAR of counter 5 of slice 0 after the header's gap.
+  task automatic lookalike_writes();
+    host_gap_after[0] = 9;
+    expect_framing_error(OPCODE_WRITE, TARGET_TOP, 16'h3000, 32'h0000_0005, 48, "WRITE with header flits");
+    host_gap_after[1] = next_gap();
+    expect_framing_error(OPCODE_WRITE, TARGET_TOP, 16'h3000, 32'h3200_2800, 48, "WRITE with header flits");
+    host_gap_after[0] = next_gap();
+    expect_framing_error(OPCODE_WRITE, 2, 16'h3000, 32'h3200_2800, 48, "WRITE with header flits");
+    host_gap_after[1] = next_gap();
+    expect_framing_error(OPCODE_WRITE, 1, 16'h3000, 32'h0005_3200, 48, "WRITE with header flits");
+    host_gap_after[2] = next_gap();
+    expect_framing_error(OPCODE_WRITE, 3, 16'h3000, 32'h3200_2800, 48, "WRITE with header flits");
+    host_gap_after[0] = next_gap();
+    expect_framing_error(OPCODE_WRITE, TARGET_TOP, 16'h2800, {16'h0155, TOP_TRACE_LEVEL}, 48,
+                         "WRITE with header flits");
+    for (int i = 0; i < 3; i++) host_gap_after[i] = next_gap();
+    expect_framing_error(OPCODE_WRITE, TARGET_TOP, 16'h3000, 32'h0005_3000, 48, "WRITE with header flits");
+  endtask
+
+  // Opcodes 0, RESPONSE and MARKER in two flits without a gap, each followed
+  // at once by an access that the model answers.
+  task automatic short_packets();
+    expect_framing_error(0, TARGET_TOP, 16'h3000, 32'd0, 0, "opcode 0 in two flits");
+    expect_access(OPCODE_READ, TARGET_TOP, TOP_TRACE_LEVEL);
+    expect_framing_error(OPCODE_RESPONSE, 1, 16'h2800, 32'd0, 0, "RESPONSE in two flits");
+    class_write(1, 1, CLASS_OUTLIER, ~framing_outlier[1]);
+    expect_framing_error(OPCODE_MARKER, 0, 16'h3000, 32'd0, 0, "MARKER in two flits");
+    counter_read(0, BANK_RDLAT, 5, 1'b1);
+    expect_framing_error(OPCODE_RESPONSE, 6, 16'h0000, 32'd0, 0, "RESPONSE in two flits");
+    counter_read(3, BANK_WRLAT, 5, 1'b1);
+  endtask
+
+  // Every counter and register that a packet above could have reached
+  task automatic framing_state_check();
+    for (int s = 0; s < 4; s++) begin
+      counter_read(s, BANK_RDLAT, 5, 1'b0);
+      counter_read(s, BANK_WRLAT, 5, 1'b0);
+      slice_read(s, SLICE_CLASS + 16'(16 + CLASS_OUTLIER));
+      slice_read(s, SLICE_CONTROL);
+      slice_read(s, SLICE_STATUS);
+    end
+    expect_access(OPCODE_READ, TARGET_TOP, TOP_TRACE_LEVEL);
+    expect_access(OPCODE_READ, TARGET_TOP, TOP_THRESHOLD);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: irq
   // ---------------------------------------------------------------------------
 
@@ -2007,6 +2187,14 @@ module trout_top_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "framing") begin
+      test_framing();
+      test_ended = 1'b1;
+    end
+  end
+
   task automatic run_test();
     for (int s = 0; s < 4; s++) begin
       stream_on[s]    = 1'b0;
@@ -2032,9 +2220,10 @@ module trout_top_tb;
       "hazards":  watchdog_ns = 100_000.0;
       "classes":  watchdog_ns = 200_000.0;
       "resets":   watchdog_ns = 250_000.0;
+      "framing":  watchdog_ns = 60_000.0;
       default:    ;
     endcase
-    if (!(test_name inside {"workload", "links", "ring", "irq", "hazards", "classes", "resets"}))
+    if (!(test_name inside {"workload", "links", "ring", "irq", "hazards", "classes", "resets", "framing"}))
       fail($sformatf("unknown test %s", test_name));
     test_started = 1'b1;
     wait (test_ended);
