@@ -483,7 +483,9 @@ IRQ_STATUS[i] and IRQ_ENABLE[i], so it follows them one ``clk`` cycle later.
 Bit  Name          Set when
 ===  ============  ==================================================================
 0    TRACE         TRACE_COUNT is at least TRACE_LEVEL and TRACE_LEVEL is not 0
-1    WINDOW        the last beat of a window's summaries has been added
+1    WINDOW        the last beat of a window's summaries has been added, exactly
+                   2 x NUM_CLASSES + 9 ``clk`` cycles after ``ts_gen`` raises
+                   ``ts_window``, whatever the outlier traffic
 2    BANDWIDTH     a class's read plus write bytes reach its nonzero BW_THRESHOLD
 3    TRANSACTIONS  a class's read plus write transactions reach its nonzero TXN_THRESHOLD
 ===  ============  ==================================================================
