@@ -88,9 +88,15 @@ configurations have not been signed off, so release 1.0 is not declared.
 ## RTL freeze
 
 The RTL is frozen at commit 610cfeb, which fixed the ring node's answer to
-a second access (found by the bench run `second_access`). Any later RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
+a second access (found by the bench run `second_access`). One change has
+followed: 4c3dedf mends the root's host framing, so that a host packet with
+a gap between its flits is answered `ERROR` only after its last flit and
+none of its flits is taken as a header, and a host packet is four flits for
+WRITE and two for every other opcode. The top bench's `framing` run
+(da78d80) fails on the root before it. The slice's synthesized netlist is
+unchanged by it (compared byte for byte in the seventh `make signoff`). Any
+later RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Outline
 
@@ -267,7 +273,8 @@ when the content of its inputs changes. `build/` is not committed.
 - Mutants that survive the benches: in the slice, the full flag of the ring
   request FIFO (a node writes it only when no access is outstanding), the
   sweep-done flag of one bank (READY is the AND of all four), and the reset of
-  a matcher bypass register; in the top (`signoff` mutants over 2a5d4d0), a
+  a matcher bypass register; in the top (`signoff` mutants over 2a5d4d0, and
+the same four over da78d80), a
   synchronizer first stage of one slice's request FIFO, a forwarding
   register bit of one bank, bit 11 of a bank's wait counter (an access
   there waits at most six cycles), and the root's marker timing.
