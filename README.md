@@ -18,6 +18,15 @@ buffer macros in the north, and the M8 and M9 supply mesh over the whole die.
 
 ## Status
 
+The seventh `make signoff` (clone of main at da78d80, `runs/thirteenth_pass.rst`)
+rebuilt both levels with the mended ring root (4c3dedf). The slice R28
+(equal to R26), the top R29, the late-change ECO slice L14 and the top on
+L14 each ended in **SIGNOFF PASS**, and flat timing passes with both
+slices. Two own checks of the ECO miss and stand in `signoff/pending`: its
+utilization (54.4% against 54.0%) and `make check-lib-arcs` (arcs moved up
+to 20.86 ps). `make release` has not been run on this build, so release
+1.0 is not declared. The paragraphs below describe the sixth run.
+
 The sixth `make signoff` ran from a clean clone of main at 993d862, with
 `build/` an empty folder outside the checkout, from 02:13 UTC
 (`runs/tenth_pass.rst`, section 4). Every part of the frozen design passed again, with the same figures as
