@@ -89,6 +89,9 @@ P10   P9, fanout leaves, drivers sized   global rt.   +16.6      0.0         -- 
 L12   late-change ECO on R26, f6dfab6    ECO fill     --         --          --         --        0      stopped: DPL-0033
 P11   mended stage up to global route    global rt.   +16.6      0.0         --         --        --     fill checked, passes
 L13   late-change ECO on R26, 1a0bdeb    ECO route    --         --          --         --        903    ended unfinished
+R28   slice, make signoff at da78d80     GDS, views   +15.2      0.0         +3.2       0         0      53.7% of 12,632 um2
+R29   top, mended root, R28's views      GDS, views   +58.8      0.0         +5.2       0         0      42.9% outside slices
+L14   late-change ECO on R28, 1a0bdeb    ECO, views   -54.5      -153.7      +0.3       --        0      54.4%, signs off
 ====  =================================  ===========  =========  ==========  =========  ========  =====  ======================
 
 In R7E's DRC column, 68 is the number of nets that the swaps left without
@@ -103,7 +106,7 @@ trials W1 and W2, and the late-change ECO L4 to L6) and ``seventh_pass.rst``
 (the third ``make signoff``, whose slice R20 took four runs of its ECO
 round, R20a to R20; R20a to R20c read the ECO stage's figures before the
 round, and their DRC column is the round's last marker count) and ``eighth_pass.rst`` (the fourth ``make signoff``, R21, R22 and the
-late-change ECO L7, whose DRC column is its route's last marker count). The record ``ninth_pass.rst`` holds the cause and fix of L7's fill stall, the trials U1 to U3 towards the slice's utilization (their hold column is at FF, at global route) and L8 and R23, which ended when their machine was shut down, and the fifth ``make signoff`` (R24, R25 and the late-change ECO L9, whose setup is under the flow's SDC with the late change's 135 ps of extra uncertainty). The record ``tenth_pass.rst`` holds the cause of L9's setup miss, the trial P1 (R24's worst setup at SS under the flow's SDC with placement parasitics in place of its SPEF), the ECO L10 with split buffers, which ended with its machine, the sixth ``make signoff`` (R26, the top R27 and the late-change ECO L11, whose setup is under the flow's SDC), and the trial P2 (L11's new cells sized on its extracted wires, neither legalized nor rerouted). The record ``eleventh_pass.rst`` holds the trials P3 to P8 on L11's databases, which led to the ECO stage's repair on the global route (setup under the flow's SDC; P6's and P8's figures are of the database read back, their hold at FF), with P8's placed picture ``placed_trout_slice_eco_p8.png`` and excerpt ``eco_global_repair_p8.txt``. The record ``twelfth_pass.rst`` holds the trials P9 and P10 on R26, which ran the ECO stage up to its repair on the global route (setup under the flow's SDC, not routed), and the ECO L12 that make built with P10's stage (its route reached 0 violations, and the stage stopped on the fill placed after it), with its stage log excerpt ``eco_stage_l12.txt``, the trial P11 of the mended stage (excerpt ``eco_global_repair_p11.txt``, placed picture ``placed_trout_slice_eco_p11.png``), and the ECO L13 with it, ended in its route. In L5's and L6's DRC
+late-change ECO L7, whose DRC column is its route's last marker count). The record ``ninth_pass.rst`` holds the cause and fix of L7's fill stall, the trials U1 to U3 towards the slice's utilization (their hold column is at FF, at global route) and L8 and R23, which ended when their machine was shut down, and the fifth ``make signoff`` (R24, R25 and the late-change ECO L9, whose setup is under the flow's SDC with the late change's 135 ps of extra uncertainty). The record ``tenth_pass.rst`` holds the cause of L9's setup miss, the trial P1 (R24's worst setup at SS under the flow's SDC with placement parasitics in place of its SPEF), the ECO L10 with split buffers, which ended with its machine, the sixth ``make signoff`` (R26, the top R27 and the late-change ECO L11, whose setup is under the flow's SDC), and the trial P2 (L11's new cells sized on its extracted wires, neither legalized nor rerouted). The record ``eleventh_pass.rst`` holds the trials P3 to P8 on L11's databases, which led to the ECO stage's repair on the global route (setup under the flow's SDC; P6's and P8's figures are of the database read back, their hold at FF), with P8's placed picture ``placed_trout_slice_eco_p8.png`` and excerpt ``eco_global_repair_p8.txt``. The record ``twelfth_pass.rst`` holds the trials P9 and P10 on R26, which ran the ECO stage up to its repair on the global route (setup under the flow's SDC, not routed), and the ECO L12 that make built with P10's stage (its route reached 0 violations, and the stage stopped on the fill placed after it), with its stage log excerpt ``eco_stage_l12.txt``, the trial P11 of the mended stage (excerpt ``eco_global_repair_p11.txt``, placed picture ``placed_trout_slice_eco_p11.png``), and the ECO L13 with it, ended in its route. The record ``thirteenth_pass.rst`` holds the mend of the root's host framing and the seventh ``make signoff`` (R28, R29 and L14, whose setup is under the flow's SDC; excerpts ``signoff_trout_slice_r28.txt``, ``signoff_trout_top_r29.txt``, ``signoff_trout_slice_eco_l14.txt``, ``signoff_trout_top_eco_l14.txt``, ``flat_timing_r29_l14.txt``, ``eco_l14.txt``). In L5's and L6's DRC
 column is the router's marker count when the run ended: L5 was stopped
 after its eighth pass, and L6 reached 0 markers but ended with the session
 while it was writing its database. In R16's DRC

@@ -12,6 +12,8 @@ slices, one register stage in each.
 
 ![Routed top: four slices around the spine](runs/final_trout_top_r25.png)
 
+The routed top R29 and the ECO slice L14 of the seventh `make signoff` are in `runs/final_trout_top_r29.png` and `runs/final_trout_slice_eco_l14.png`.
+
 The routed top of run R25 (`runs/runs.rst`, the fifth `make signoff` at
 98508cf; R27 of the sixth read the same figures): the four slices in red, the spine between them with its trace
 buffer macros in the north, and the M8 and M9 supply mesh over the whole die.
@@ -148,9 +150,11 @@ mutants were run at 920b765, outside `make signoff`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +9.3 ps; top +25.6 ps | `signoff` on R24 and R25, 98508cf |
-| Hold, signed off | 0 ps | slice +3.3 ps at FF; top +5.7 ps on R24's derated views | same runs |
+| Core clock at SS, signed off | 0 ps, with 5% OCV, 35 ps uncertainty | slice +9.3 ps; top +76.8 ps (R29, mended root); ECO slice L14 and the top on it SIGNOFF PASS | `signoff` on R28 and R29, seventh `make signoff` at da78d80 (`runs/signoff_trout_slice_r28.txt`, `runs/signoff_trout_top_r29.txt`, `runs/signoff_trout_slice_eco_l14.txt`, `runs/signoff_trout_top_eco_l14.txt`); R24/R25 at 98508cf read slice +9.3, top +25.6 |
+| Hold, signed off | 0 ps | slice +3.3 ps at FF; top +5.2 ps (R29) | same runs |
 | Flat timing, four placements | no negative slack | PASS in `func` and `shift` at SS and FF: setup +18.6 ps at SS, hold +18.4 ps at SS and +4.1 ps at FF; the four slices' mean clock arrivals within 4.6 ps at SS and 3.2 ps at FF (both clocks) | `make flat-timing` on R25 with R24, 98508cf (`runs/flat_timing_r25.txt`) |
+| Flat timing with the mended top | no negative slack | R29 with R28: PASS, func SS setup +18.6 ps, FF hold +2.7 ps; R29 with the ECO slice L14: PASS, func SS setup +17.8 ps, FF hold +0.6 ps | `make flat-timing`, `make late-flat-timing`, da78d80 (`runs/flat_timing_r29_l14.txt`) |
+| Late change, own checks on the ECO | utilization at most 54.0%; boundary arcs within 0.5 ps | 54.4% (miss); 2,343 arcs moved, up to 20.86 ps on `bus_in*` (miss); late-change slack 339.1 and 85.2 ps, latency, scan shift, reset pass | L14, da78d80 (`runs/eco_l14.txt`) |
 | Slice size | about 26,000 cells | 25,565 logic cells at synthesis; 32,104 placed in the routed slice, 312 spare cells and 78 ties among them | R24 |
 | Top's own size | about 14,000 cells | 17,718 logic cells at synthesis; 27,322 placed in the routed top with taps, tree, timestamp tree, long-net buffers and repair | R25 |
 | SLVT share | at most 25% of cells | slice 1.6% (528 of 32,104 cells), top 18 cells | R24, R25 (final netlists) |
@@ -159,7 +163,7 @@ mutants were run at 920b765, outside `make signoff`.
 | Channels between slices | at most 12 um | 3.510 um | `make check-floorplan-final` on R25, 98508cf |
 | Completions per cycle | at least 2.0 | slice 2.000, top 2.000 (slowest slice) | `signoff` bench on R24 and R25, 98508cf |
 | Latency, slice pins to counter | within 6 cycles | 5 edges for all 788 completions, RTL, synthesized and routed netlist | `make check-latency-final` on R24's netlist (98508cf; in CI since 82ce2da) |
-| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.40% and 0.35%; top 1.20% on both rails; sum 1.60% (VDD) and 1.55% (VSS) | `signoff` ir on R24 and R25, `make check-ir-sum` on their reports, 98508cf |
+| Static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.40% and 0.35%; top 1.20% on both rails; sum 1.60% (VDD) and 1.55% (VSS) | `signoff` ir on R28 and R29, `make check-ir-sum`, da78d80 (same figures on R24 and R25, 98508cf) |
 | Late change, slack kept at SS | 100 ps on E3 to E4 and the increment loop | 555.6 ps and 117.4 ps, the loop timed through the forwarding registers too | `make check-late-change` on R24, 98508cf |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.6% and 99.3%; late-change RTL and bench 100% of 607 lines and 248 branches | `signoff` coverage on R24 and R25 (98508cf), and of `signoff/trout_slice_eco.toml` at 920b765 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20; late change 28 of 30 and 19 of 20 | `signoff` mutants on R24 and R25 (98508cf), and of the ECO configuration at 920b765 |
