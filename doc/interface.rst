@@ -755,9 +755,10 @@ The outcomes on the ring are listed below.
 ===================================================  ===========================================================
 Case                                                 Outcome
 ===================================================  ===========================================================
-header sent while ``ring_out_ready`` is low          dropped, as is every flit that arrives while
-                                                     ``ring_out_ready`` is low; a flit that arrives after the
-                                                     rise is taken as a header
+header sent while ``ring_out_ready`` is low          never taken as a header; it and each later flit that
+                                                     arrives while ``ring_out_ready`` is low are dropped unless
+                                                     they are part of the packet in progress (section 6.2), and
+                                                     a flit that arrives after the rise is taken as a header
 second access while one is in progress               held off by ``ring_out_ready``, one access on the ring
 core reset of a slice with an access taken           node answers ``NOT_READY`` at once
 core answer arriving after a ``NOT_READY``           discarded
