@@ -63,5 +63,6 @@ at 14 threads, was kept). Every part passed except ``make check-lib-arcs``.
   (``eco_l14.txt``). Its sign-off ended **SIGNOFF PASS**, 28 checks, and
   the top's sign-off on it ended **SIGNOFF PASS**. Flat timing with L14
   passes (func SS setup +17.8 ps, FF hold +0.6 ps). Its utilization is
-  54.4% against 54.0% (open), and ``make check-lib-arcs`` fails: 2,343
-  arcs moved over 0.5 ps, up to 20.86 ps on ``bus_in*`` (budget 390 ps).
+  54.4% against 54.0% (open), and ``make check-lib-arcs`` fails: 2,610
+  of 2,736 arcs at SS and 2,343 at FF moved over 0.5 ps, up to 20.86 ps on
+  ``bus_in*`` at SS (budget 390 ps).

@@ -75,7 +75,8 @@ L12 ran ``make late-eco`` (``ECO_THREADS=8``) in a clone of main at f6dfab6,
 on the sixth run's build (R26 and its patched netlist), from 16:30 UTC,
 through a shell driver outside the repository that calls the late lane's
 make targets in the order of ``make signoff``; ``make release`` of the frozen configurations ran beside it from
-16:37 to 17:58 at six cores. Its stage log excerpt is ``eco_stage_l12.txt``.
+16:37 to 17:58 at six cores, and both ended in SIGNOFF PASS
+(``release_frozen_r26_r27.txt``). Its stage log excerpt is ``eco_stage_l12.txt``.
 
 - The stage repeated P10 exactly up to its detailed route: 315 inputs on
   fanout leaves, 1,623 inputs behind 412 split buffers, 48,262 fill cells
