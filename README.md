@@ -69,8 +69,8 @@ channels 3.510 um (`make check-floorplan-final`, seventh `make signoff`).
 ## Targets and measured results
 
 The targets are the specification's. Every figure below was measured on
-the builds of record (R28, R29 and L14) by the seventh `make signoff` at
-da78d80, by `signoff` or by the named `make` target; `runs/signoff.csv`
+the builds of record (R28, R29 and L14) of the seventh `make signoff` at
+da78d80, by the check that its row names; `runs/signoff.csv`
 holds the sign-off figures of all four configurations. Figures of earlier
 builds are in `runs/runs.rst` and the records it lists.
 
